@@ -1,0 +1,439 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and in the registers of
+``rdo_top`` and of each ``rdo_partition``. It is written to be verified
+from: every format, register, reset value and ordering rule that a
+testbench needs is stated here once. The block's internals are described
+in the specification.
+
+Cycles are counted in core clock periods (6.25 ns). A signal is said to be
+in cycle *t* when it is sampled by the rising edge that ends cycle *t*.
+
+Top-level ports
+---------------
+
+=================  ====  =======  ==================================================
+Port               Dir   Width    Function
+=================  ====  =======  ==================================================
+``clk``            in    1        core clock, 160 MHz
+``rst_n``          in    1        core reset, active low, asynchronous assertion
+``fe_data``        in    2048     front-end buses; column *k* at bits 128k+127:128k
+``fcmd_sync``      in    1        marks beat 0 of a crossing and a valid command
+``fcmd_code``      in    3        fast command, valid with ``fcmd_sync``
+``ser_data``       out   40       event word; zero while ``ser_valid`` is low
+``ser_valid``      out   1        ``ser_data`` holds a word
+``ser_ready``      in    1        the serializer takes the word
+``apb_pclk``       in    1        APB clock, 20 MHz, asynchronous to ``clk``
+``apb_presetn``    in    1        APB reset, active low, asynchronous assertion
+``apb_psel``       in    1        APB select
+``apb_penable``    in    1        APB enable
+``apb_pwrite``     in    1        APB write
+``apb_paddr``      in    12       APB byte address
+``apb_pwdata``     in    32       APB write data
+``apb_prdata``     out   32       APB read data
+``apb_pready``     out   1        APB ready
+``apb_pslverr``    out   1        APB error
+``test_mode``      in    1        low in operation, high in shift and capture
+``scan_en``        in    1        scan shift enable, retimed inside
+``scan_in``        in    22       scan chain inputs
+``scan_out``       out   22       scan chain outputs
+=================  ====  =======  ==================================================
+
+``scan_in[4p+i]`` and ``scan_out[4p+i]`` belong to chain *i* of partition
+*p*; bits 16 to 21 belong to the top's six chains. In operation
+``test_mode`` and ``scan_en`` are low and ``scan_out`` is not defined.
+
+Port timing
+~~~~~~~~~~~
+
+============================  ===========  =============================
+Ports                         Clock        External delay (max)
+============================  ===========  =============================
+``fe_data``                   core clock   3.4 ns input
+``fcmd_sync``, ``fcmd_code``  core clock   2.8 ns input
+``ser_*``                     core clock   2.5 ns input and output
+``apb_*``                     APB clock    22 ns input and output
+``scan_*``                    phase clock  10 ns input and output
+============================  ===========  =============================
+
+The delays count from the mean arrival of the core clock at the block's
+port registers, not from the ``clk`` pin. The outside registers that
+launch ``fe_data``, ``fcmd_*`` and ``ser_ready`` and capture ``ser_data``
+and ``ser_valid`` must therefore be clocked with the block's clock
+insertion delay, which is given for each corner in the integration notes
+(section "Clock insertion delay"). A chip that clocks them from the
+``clk`` pin sees the ports miss by that delay. Inputs are characterized
+with a ``sg13g2_buf_4`` driver and outputs with a 20 fF load.
+
+Crossings and fast commands
+---------------------------
+
+A crossing lasts four cycles, called beats 0 to 3. ``fcmd_sync`` is high in
+the cycle in which ``fe_data`` carries beat 0, and low in the three cycles
+that follow. ``fcmd_code`` is read only in that cycle, so at most one
+command is given per crossing.
+
+======  ======  =====================================================
+Code    Name    Action
+======  ======  =====================================================
+0       IDLE    none
+1       L1A     L1 accept for the crossing *latency* crossings back
+2       BC0     the crossing that carries it has BCID 0
+3       ECR     the next L1 accept gets L1 ID 0
+4-7     --      reserved: ignored and counted in ``UNKNOWN_COMMANDS``
+======  ======  =====================================================
+
+Because one code is read per crossing, an L1 accept never meets a BC0 or
+an ECR in the same crossing.
+
+The BCID runs from 0 to 3563 and advances by one each crossing, wrapping to
+0 after 3563. A BC0 sets the BCID of its own crossing to 0, wherever the
+count stood. The L1 ID is 12 bits, advances by one with every L1 accept
+that is decoded (including one that is later lost), and wraps to 0. An ECR
+sets it to 0.
+
+After ``rst_n`` rises, ``fcmd_sync`` and ``fcmd_code`` are ignored for the
+first 16 cycles after the top's reset synchronizer releases. The tester
+sends the first ``fcmd_sync`` at least 20 cycles after ``rst_n`` rises.
+The first accepted ``fcmd_sync`` starts the first crossing, which gets
+BCID 0 and latency-buffer row 0. Before it no crossing is counted and no
+command is decoded. A later ``fcmd_sync`` that is not four cycles after
+the previous one restarts the beat count at 0; the crossing that it cut
+short is written with what its lanes had received, and its data are not
+defined.
+
+Front-end words
+---------------
+
+Column *k* (0 to 15) of the sensor is served by partition *k* / 4, column
+*k* mod 4 of that partition. Its bus carries pixel 4b+i in bits 32i+31:32i
+during beat *b*. A pixel word is:
+
+======  ======  ===================================
+Bits    Field   Meaning
+======  ======  ===================================
+31      HIT     the pixel fired
+30:21   TOA     time of arrival code
+20:12   TOT     time over threshold code
+11:2    CAL     calibration code
+1:0     --      unused
+======  ======  ===================================
+
+A pixel word is an accepted hit when HIT is set, the pixel's mask bit is
+clear, ``TOA_LOW`` <= TOA <= ``TOA_HIGH`` and ``TOT_LOW`` <= TOT <=
+``TOT_HIGH`` for its column (bounds included).
+
+Events
+------
+
+Every L1 accept that is decoded while ``CONTROL.RUN`` is set gives exactly
+one event on ``ser_data``, except when the event-order queue is full: such
+an accept gives no event, increments ``LOST_ACCEPTS`` and sets the LOST
+flag in the header of the next accept's event. Events leave in L1 order. With ``CONTROL.RUN``
+clear, L1 accepts are ignored: they give no event and do not advance the
+L1 ID.
+
+An event is a header, zero or more hit words, and a trailer. Word bits
+39:38 give the kind.
+
+Header
+~~~~~~
+
+======  =========  ====================================================
+Bits    Field      Meaning
+======  =========  ====================================================
+39:38   KIND       2'b10
+37:26   L1ID       L1 ID of the accept
+25:14   BCID       BCID of the crossing read: the accept's crossing
+                   BCID minus the latency, modulo 3564
+13:6    --         zero
+5:0     FLAGS      see below
+======  =========  ====================================================
+
+Hit word
+~~~~~~~~
+
+======  =========  ====================================================
+Bits    Field      Meaning
+======  =========  ====================================================
+39:38   KIND       2'b01
+37:34   COLUMN     sensor column, 0 to 15
+33:30   ROW        pixel within the column, 0 to 15
+29      RECORDED   this hit is its column's recorded hit
+28:19   TOA        recorded hit only, else zero
+18:10   TOT        recorded hit only, else zero
+9:0     CAL        recorded hit only, else zero
+======  =========  ====================================================
+
+A column's recorded hit is its accepted hit with the lowest row. Hit words
+come in ascending order of 16 x COLUMN + ROW.
+
+Trailer
+~~~~~~~
+
+======  =========  ====================================================
+Bits    Field      Meaning
+======  =========  ====================================================
+39:38   KIND       2'b11
+37:29   HITS       accepted hits in the crossing read, 0 to 256
+28:22   OVERFLOW   sum over the 16 columns of their overflow counts
+21:14   --         zero
+13:8    FLAGS      as in the header
+7:0     CRC        CRC-8 of the header and the hit words of the event
+======  =========  ====================================================
+
+A column's overflow count is its number of accepted hits less one,
+saturating at 7, and 0 for a column without hits. The CRC uses the
+polynomial x^8 + x^2 + x + 1 (0x07), starts at 0x00, and takes the 40
+bits of each word most significant bit first, with no reflection and no
+final inversion.
+
+Flags
+~~~~~
+
+=====  ===========  ========================================================
+Bit    Name         Set when
+=====  ===========  ========================================================
+0      NOT_FILLED   the row was not written since the write pointer last
+                    restarted; the event has no hits, HITS and OVERFLOW
+                    are 0
+1      BUSY         no event slot was free at the accept; no hits, HITS
+                    and OVERFLOW are 0
+2      LOST         one or more accepts were lost between this accept
+                    and the previous accept that gave an event
+3      BCID_ERROR   some column's stored BCID differs from the header's
+4      TRUNCATED    HITS exceeds ``MAX_HITS``; the first ``MAX_HITS`` hits
+                    are kept
+5      FULL         the derandomizer had too little room; no hit word is
+                    kept
+=====  ===========  ========================================================
+
+An accept is NOT_FILLED when its latency is not less than the number of
+crossings started since the write pointer last restarted, counting its own
+crossing. The write pointer restarts at the first crossing after a core
+reset, after MBIST ends, and after a write of ``LATENCY``; that crossing is
+written to row 0.
+
+An event with a slot keeps min(HITS, ``MAX_HITS``) hit words, unless fewer
+than that number plus 33 words of the derandomizer are free when its
+header is written; it then keeps none and is marked FULL. Every hit that is
+not kept is added to ``DROPPED_HITS``. The 33 words are the event's own
+trailer and two words for each of the 16 queue entries, so that every
+queued accept always finds room for its header and trailer.
+
+Serializer interface
+~~~~~~~~~~~~~~~~~~~~
+
+A word is transferred at a rising edge at which ``ser_valid`` and
+``ser_ready`` are both high. ``ser_valid`` stays high with ``ser_data``
+unchanged until the transfer. After a transfer ``ser_valid`` is low for at
+least three cycles, so that at most one word leaves per crossing.
+``ser_data`` is zero while ``ser_valid`` is low.
+
+Throughput
+~~~~~~~~~~
+
+With ``ser_ready`` high at least once per crossing, the block sustains L1
+accepts at an average of 1 MHz with 32 accepted hits each and gives every
+event complete (no BUSY, LOST, TRUNCATED or FULL flag), provided that
+the accepts are at least ten crossings apart.
+
+APB
+---
+
+The APB is the AMBA 3 APB protocol without ``pprot`` and ``pstrb``. Every
+access has at least one wait state. ``apb_paddr[1:0]`` are ignored, and
+writes always write the whole word.
+
+========================  ==============================================
+Address                   Target
+========================  ==============================================
+0x000 to 0x7FC            top registers (``apb_paddr[11]`` = 0)
+0x800 + 0x200p + 4a       register *a* of partition *p* (0 to 3)
+========================  ==============================================
+
+An unmapped address reads 0 and ignores writes without an error.
+``apb_pslverr`` is raised only in the cases that the tables name and
+while the core is in reset.
+
+Top registers
+~~~~~~~~~~~~~
+
+=======  ======================  ====  ==========  =====================================
+Offset   Name                    Acc.  Reset       Content
+=======  ======================  ====  ==========  =====================================
+0x000    ``ID``                  RO    0x52444F01  identification
+0x004    ``CONTROL``             RW    0           bit 0 RUN: L1 accepts are decoded
+0x008    ``LATENCY``             RW    128         bits 7:0, 2 to 250 crossings
+0x00C    ``MAX_HITS``            RW    256         bits 8:0, 0 to 256
+0x010    ``STATUS``              RO    --          see below
+0x014    ``MBIST_START``         WO    --          bit 0: 1 starts MBIST; reads 0
+0x018    ``MBIST_FAIL``          RO    0           bits 15:0 latency buffers (4p+c),
+                                                   bits 19:16 derandomizer banks
+0x01C    ``LOST_ACCEPTS``        RW    0           counter
+0x020    ``DROPPED_HITS``        RW    0           counter
+0x024    ``ECC_CORRECTED``       RW    0           counter
+0x028    ``ECC_FAILED``          RW    0           counter
+0x02C    ``ECC_INJECT``          RW    0           see below
+0x030    ``BCID``                RO    0           bits 11:0, BCID of the current crossing
+0x034    ``L1ID``                RO    0           bits 11:0, L1 ID of the next accept
+0x038    ``OCCUPANCY``           RO    0           bits 10:0, words in the derandomizer
+0x03C    ``EVENTS_OUT``          RW    0           counter of trailers transferred
+0x040    ``UNKNOWN_COMMANDS``    RW    0           counter of reserved codes
+=======  ======================  ====  ==========  =====================================
+
+A counter is 16 bits, saturates at 0xFFFF, and is loaded with
+``apb_pwdata[15:0]`` by a write. A write of ``LATENCY`` outside 2 to 250,
+or of ``MAX_HITS`` above 256, is refused with ``apb_pslverr`` and leaves
+the register unchanged.
+
+``STATUS``: bit 0 every event slot is free, bit 1 the event-order queue is
+empty, bit 2 the derandomizer is empty, bit 3 the packer is idle, bit 4
+MBIST is running, bit 5 MBIST has finished since the last start (cleared
+by a start), bit 6 some macro failed the last MBIST, bit 7 the first
+crossing has started.
+
+``ECC_INJECT``: bits 5:0 bit index A (0 to 47), bit 6 enable A, bits 13:8
+bit index B, bit 14 enable B. The next word written to the derandomizer is
+stored with the enabled bits inverted, and both enables then clear. Bits
+39:0 of a stored entry are the word, bit 40 the end-of-event bit, bits
+47:41 the check bits. A single inverted bit is corrected on the way out
+and counted in ``ECC_CORRECTED``. Two inverted bits are counted in
+``ECC_FAILED`` and the word leaves as stored, without correction.
+
+MBIST is started by writing 1 to ``MBIST_START``. The start is accepted
+only while RUN is clear, ``STATUS`` bits 0 to 3 are all set, and MBIST is
+not running; otherwise it is refused with ``apb_pslverr`` and nothing
+changes. While MBIST runs, a write that would set RUN is refused with
+``apb_pslverr``. MBIST runs March C- on all twenty macros at once and
+takes about 3,000 cycles. When it ends, ``STATUS`` bit 5 is set, the
+derandomizer is empty and the write pointer restarts.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Column *c* is 0 to 3 within the partition, *r* is the pixel 0 to 15.
+
+============  =================  ====  ======  ================================
+Word *a*      Name               Acc.  Reset   Content
+============  =================  ====  ======  ================================
+0x00 + c      ``MASK``           RW    0       bit r: pixel r is masked
+0x04 + c      ``TOA_WINDOW``     RW    --      bits 9:0 TOA_LOW (0), bits 25:16
+                                               TOA_HIGH (1023)
+0x08 + c      ``TOT_WINDOW``     RW    --      bits 8:0 TOT_LOW (0), bits 24:16
+                                               TOT_HIGH (511)
+0x40 + 16c+r  ``HIT_COUNT``      RW    0       counter of accepted hits
+============  =================  ====  ======  ================================
+
+``HIT_COUNT`` counts the accepted hits of its pixel in every crossing,
+whether RUN is set or not, and is a counter as above.
+
+Where requests meet
+-------------------
+
+==============================================  ====================================
+Case                                            Outcome
+==============================================  ====================================
+Counter read in the crossing in which it        either value, before or after that
+increments or saturates                         crossing's increment
+Counter write in the crossing in which it       the written value; the crossing's
+increments                                      increment is lost
+Configuration write while a crossing is being   the crossing may use the old or the
+processed                                       new value for each pixel (order
+                                                free); later crossings use the new
+L1 accept in the crossing in which a            processed with the old latency, or
+``LATENCY`` write lands                         as NOT_FILLED (order free); later
+                                                accepts use the new latency
+L1 accept with BC0 or ECR                       cannot happen: one code a crossing
+MBIST start while MBIST runs                    ``apb_pslverr``, no change
+RUN set while MBIST runs                        ``apb_pslverr``, RUN stays clear
+Derandomizer write and drain read on one bank   the write goes first, the read waits
+                                                a cycle; not visible at the ports
+Accept that finds the queue full                no event, ``LOST_ACCEPTS`` + 1,
+                                                LOST in the next accept's header
+APB access while the core is in reset           completes with ``apb_pslverr``, no
+                                                effect, ``apb_prdata`` 0
+APB access whose setup cycle is within 8        completes normally or as during the
+``apb_pclk`` cycles after ``rst_n`` rises       reset (order free)
+APB access in the first cycle after             completes normally
+``apb_presetn`` rises
+Transfer in progress when ``rst_n`` falls       completes with ``apb_pslverr``;
+                                                whether a write took effect is free
+Transfer in progress when ``apb_presetn``       abandoned; a write may or may not be
+falls                                           performed (order free)
+==============================================  ====================================
+
+Resets
+------
+
+================  ==============  =============================================
+Reset             Minimum low     Effect
+================  ==============  =============================================
+``rst_n``         400 ns, both    every core register to its reset value: the
+                  clocks running  configuration, counters, event slots, queue,
+                                  packer and derandomizer pointers, the BCID,
+                                  L1 ID and fill count. Buffered data and
+                                  waiting events are lost. ``ser_valid`` is
+                                  low from the assertion. The APB side
+                                  answers every access with ``apb_pslverr``.
+``apb_presetn``   200 ns, both    the bridge's APB side. A transfer in
+                  clocks running  progress is abandoned. The core keeps
+                                  running with its configuration, and the
+                                  bridge's core side returns to idle.
+================  ==============  =============================================
+
+The minimum of ``rst_n`` covers the core synchronizers (two core cycles),
+the bridge's synchronizer of the core reset on the APB side (two APB
+cycles) and the handshake's return to idle (four APB cycles), with
+margin. The minimum of ``apb_presetn`` covers the bridge's APB flops and
+the core side's view of the request falling (two core cycles). Memory
+contents are not cleared by either reset, but nothing written before a
+core reset is read after it.
+
+While the core is in reset, ``fe_data`` and the fast commands are
+ignored and no port accepts a transfer: ``ser_valid`` is low and the APB
+answers with an error.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition except ``clk``,
+``rst_n``, ``test_mode`` and the scan ports. *C* is ``COLUMNS`` (4).
+
+================  ====  =======  ===============================================
+Port              Dir   Width    Function
+================  ====  =======  ===============================================
+``clk``           in    1        clock from the partition's phase gate
+``rst_n``         in    1        raw core reset, synchronized inside
+``fe_data``       in    128C     front-end buses, column 0 at the low bits
+``lb_beat``       in    2        beat of the word in the ``fe_data`` register
+``lb_wrow``       in    8        row written in this crossing
+``lb_bcid``       in    12       BCID of the crossing written in this crossing
+``lb_rd``         in    1        read request
+``lb_rrow``       in    8        row to read
+``lb_rdata``      out   64C      rows read, registered
+``cfg_sel``       in    1        register access, one cycle
+``cfg_write``     in    1        write
+``cfg_addr``      in    8        word address, bit 7 zero
+``cfg_wdata``     in    32       write data
+``cfg_rdata``     out   32       read data
+``mbist_start``   in    1        one-cycle MBIST start
+``mbist_done``    out   1        high from the end of a run until the next start
+``mbist_fail``    out   C        column c's macro failed
+``test_mode``     in    1        test mode
+``scan_en``       in    1        scan enable of the partition's phase
+``scan_in``       in    4        chain inputs
+``scan_out``      out   4        chain outputs
+================  ====  =======  ===============================================
+
+The partition registers each port at its edge. In the cycle in which its
+``lb_beat`` register holds *b*, its ``fe_data`` register holds beat *b* of
+a crossing. The row of that crossing is written to its latency buffer in
+the next crossing's beat 2, at the row and with the BCID that the
+partition registers together with ``lb_beat`` = 0 of that next crossing.
+A read request registered with ``lb_beat`` = 2 reads the macro in beat 3,
+and ``lb_rdata`` holds the row from the second edge after that read until
+the next read. A register read registered at edge *n* gives ``cfg_rdata``
+from edge *n* + 2 until the next read.
+

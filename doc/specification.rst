@@ -1,0 +1,248 @@
+Specification
+=============
+
+dormagen-rdo buffers the hits of a 16 x 16 pixel LGAD timing sensor for the
+trigger latency and reads out the crossings that an L1 accept selects. It
+is built in IHP SG13G2 from four identical hardened partitions
+(``rdo_partition``, instances ``u_partition0`` to ``u_partition3``) and a
+top level (``rdo_top``), and runs at 160 MHz, four core cycles to a
+40 MHz bunch crossing. Ports, registers and word formats are given in the
+chapter "Interface". The number of columns per partition is the parameter
+``COLUMNS`` of the package ``rdo_pkg`` (4; range 2 to 4).
+
+Data flow
+---------
+
+Each partition takes four 16-pixel columns. A column's front end sends its
+16 pixel words in four beats on a 128-bit bus. The column lane registers
+the bus at the partition edge, applies the pixel mask and the column's TOA
+and TOT windows, and builds one 64-bit row per crossing:
+
+=======  =====================================================
+Bits     Field
+=======  =====================================================
+63:48    accepted-hit flags, bit 48 + r for pixel r
+47:44    row of the recorded hit (the first accepted hit)
+43:34    TOA of the recorded hit
+33:25    TOT of the recorded hit
+24:15    CAL of the recorded hit
+14:12    overflow count: accepted hits less one, saturating at 7
+11:0     BCID of the crossing
+=======  =====================================================
+
+Fields 47:12 are zero in a row without hits. The lane also increments the
+16-bit saturating counter of each pixel for every accepted hit.
+
+The row is written into the column's 256 x 64 latency buffer at the row
+that the top's write pointer gives for the crossing. The write pointer
+advances once per crossing and wraps from 255 to 0. The top sends the row
+number and the crossing's BCID to every partition (``lb_wrow``,
+``lb_bcid``), so that each row carries the BCID that the top gave its
+crossing.
+
+On an L1 accept in crossing *n* with latency *L*, the top reads the row of
+crossing *n* - *L* from all sixteen buffers. It keeps a fill count of the
+crossings started since the write pointer last restarted, saturating at
+256. An accept with *L* not less than the fill count is not read and gives
+an event with the NOT_FILLED flag, so that no event carries data from
+before a reset, a MBIST run or a latency change. The 1,024 bits read are
+registered into one of four event slots. At capture each column's BCID is
+compared with the accept's expected BCID and the overflow counts are
+summed. A slot keeps, per column, the 16 flags and the 33-bit record
+(bits 47:15), and per event the hit count, the overflow sum and the BCID
+error.
+
+The hit scanner takes the oldest full slot. A 16-input find-first over the
+slot's column-occupancy flags selects each non-empty column in turn, and a
+pipelined multiplexer brings that column's flags and record to the
+scanner. A second 16-input find-first over the column's flags emits one
+hit per cycle and clears it. A two-entry queue between the two loops keeps
+one hit per cycle across column boundaries. Hits leave in ascending pixel
+index, which is the order of a 256-input find-first, but no loop is wider
+than 16 bits.
+
+The packer writes the header, one hit word per hit and the trailer with
+the CRC-8 into the derandomizer. L1 accepts enter a 16-entry event-order
+queue, whose entries hold the L1 ID, the expected BCID, the LOST flag and
+either a slot number, a busy mark or a not-filled mark. The packer takes
+the entries in order, so that every queued accept gives one header and one
+trailer in L1 order.
+
+The derandomizer is four 256 x 48 banks that hold one 1,024-word FIFO, with
+consecutive words in consecutive banks. An entry is the 40-bit word, an
+end-of-event bit and a 7-bit SEC-DED code over those 41 bits (an extended
+Hamming code). Words leave on ``ser_data`` over valid and ready, at most
+one per crossing. Hits that cannot be kept are counted and flagged.
+
+Configuration, status and all 256 pixel counters sit behind the 32-bit
+APB. The APB bridge is the only crossing between the APB and core clocks.
+It carries each access to a core register bus with a four-phase request
+and acknowledge handshake; the top's registers and the partitions'
+registers are all in the core domain.
+
+Pipeline and beat alignment
+---------------------------
+
+Cycle 0 is the cycle in which ``fcmd_sync`` and beat 0 are at the top's
+ports. The partition's ``fe_data`` register holds beat *b* after the edge
+that ends cycle *b*, and the top sends ``lb_beat`` one cycle ahead so that
+the partition's ``lb_beat`` register holds the same beat number.
+
+=======  ================================================  ===========
+Cycle    Step                                              Where
+=======  ================================================  ===========
+0        ``fcmd_code`` registered, beat counter to 0       top
+0 to 3   beats 0 to 3 registered at the partition edge     partition
+4, 5     mask, windows and record merged, row registered   partition
+6        row at the macro's interface registers            partition
+6.5      row written at the falling edge (next beat 2)     partition
+=======  ================================================  ===========
+
+The L1 accept path:
+
+=======  ================================================  ===========
+Cycle    Step                                              Where
+=======  ================================================  ===========
+0        ``fcmd_code`` registered, L1 accept decoded       top
+1        read row computed and launched to the partitions  top
+2        read row registered at the partition edge         partition
+3.5      macro read at the falling edge (beat 3)           partition
+5        ``A_DOUT`` registered at the macro                partition
+6        event slot registered: the hit matrix             top
+=======  ================================================  ===========
+
+The accept reaches the registered hit matrix in 6 cycles, within the
+budget of 8. Crossing *n* - 1 is written in beat 2 of crossing *n* and
+read in beat 3, so the pipeline allows latencies from 1 to 256 crossings;
+``LATENCY`` accepts 2 to 250.
+
+Memory access schedule
+----------------------
+
+=====================================  =====  ================  ==============================
+Macro                                  Count  Size (um)         Use
+=====================================  =====  ================  ==============================
+``RM_IHPSG13_1P_256x64_c2_bm_bist``    16     784.48 x 118.78   latency buffer, one a column
+``RM_IHPSG13_1P_256x48_c2_bm_bist``    4      596.48 x 118.78   derandomizer banks
+=====================================  =====  ================  ==============================
+
+The macros are single-port. Their clock-to-output time at the slow corner
+is 5.15 ns against the 6.25 ns period, and their address and data pins
+need up to 1.38 ns of hold. The wrappers ``rdo_sram_256x64`` and
+``rdo_sram_256x48`` therefore clock each macro on the falling edge of
+their level's clock through a kit inverter. The wrapper registers every
+request at the macro's pins at a rising edge, the macro acts at the
+following falling edge, and a read's data are captured by the wrapper's
+output register at the second rising edge after the request was
+registered, 9.375 ns after the macro's edge. Writes have half a period of
+setup and about 2.4 ns of hold margin at both corners with no delay cells.
+No macro is read in the cycle after one of its reads, and an assertion in
+each wrapper checks this rule in every simulation. A plain write leaves
+``A_DOUT`` unchanged, so a write may follow a read. The wrappers tie
+``A_DLY`` to 1 and ``A_BM`` and ``A_BIST_BM`` high.
+
+The latency buffer writes in beat 2 and reads in beat 3, so the two never
+meet. The derandomizer writes at most one bank a cycle in rotation, and
+the drain reads one word a crossing in a cycle when that bank is neither
+written nor was read in the previous cycle.
+
+MBIST
+-----
+
+MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+down r0) on every macro of a level in parallel, through the macros' BIST
+ports and on the functional clock. Each level has its own ``rdo_mbist``,
+started by the top's register. The controller raises ``A_BIST_EN`` one
+cycle after it has taken the macros from the functional logic and drops it
+one cycle before it gives them back, and it keeps the read rule above. A
+read that differs from the expected pattern sets the macro's fail flag.
+
+MBIST is started only while RUN is clear and the event slots, queue,
+packer and derandomizer are empty, and RUN cannot be set while it runs.
+When every level has finished, the derandomizer pointers are cleared and
+the write pointer restarts, so that no March pattern is ever read as data.
+
+Clocks, resets and modes
+------------------------
+
+==================================  ============================  ===========  ======================
+Clock (SDC)                         Source                        Period       Modes
+==================================  ============================  ===========  ======================
+``core_clk``                        port ``clk``                  6.25 ns      func, shift, capture
+``apb_clk``                         port ``apb_pclk``             50 ns        func, shift, capture
+``scan_clk_p0`` to ``scan_clk_p3``  outputs of the phase gates    25 ns        shift, capture
+==================================  ============================  ===========  ======================
+
+A two-bit phase counter on the core clock drives five integrated clock
+gates (``sg13g2_slgcp_1`` behind ``rdo_clock_gate``): one for the top's
+own registers and one for each partition's ``clk``. In operation every
+gate is enabled. With ``test_mode`` high, gate *p* passes only the core
+pulses of phase *p*, and the top's gate those of phase 0. A gate passes
+the high half of a core period, so a phase clock is high for 3.125 ns in
+every 25 ns, and phase *p* rises 6.25p ns after phase 0. In test mode the
+core-clock edge that samples ``fcmd_sync`` high sets the counter so that
+the next core pulse is phase 0, which lets the tester fix the phases
+without a reset. One clock tree serves every mode, with no clock
+multiplexer. At the partition level the clock on ``clk`` is ``core_clk``
+in func and ``scan_clk`` (25 ns, high 3.125 ns) in shift and capture.
+
+=========  ===============  =============  ========================================
+Mode       ``test_mode``    ``scan_en``    Use
+=========  ===============  =============  ========================================
+func       0                0              operation, and MBIST at 160 MHz
+shift      1                1              scan load and unload, each chain at its
+                                           phase
+capture    1                0              capture at 40 MHz on the phase clocks
+=========  ===============  =============  ========================================
+
+A path between two phases is timed with at least one core period of setup
+and of hold. ``scan_en`` changes once per pattern, 10 ns after phase 0. It
+is retimed in the top by four unscanned flops, one on each phase clock from
+phase 0 to phase 3, and each partition takes ``scan_en`` from the flop of
+its own phase (the top from phase 0), so each hop is a 6.25 ns path.
+
+``rst_n`` resets the core domain of both levels and ``apb_presetn`` the
+APB domain. Each level synchronizes the release of ``rst_n`` locally with
+``rdo_reset_sync``, which passes the raw reset in test mode. The top
+ignores the fast commands for 16 cycles after its own release, which is
+longer than the largest difference between the releases of the top and a
+partition (one cycle for the synchronizers plus the clock skew), so that
+no partition is still in reset when the first crossing is accepted. The
+minimum reset lengths and their effects are given in the chapter
+"Interface".
+
+Units
+-----
+
+===========================  =================================================  ========
+Module                       Function                                           Level
+===========================  =================================================  ========
+``rdo_column_lane``          input register, mask, windows, row, counters       partition
+``rdo_latency_buffer``       write and read schedule, macro wrapper             partition
+``rdo_partition_regs``       register bus, column configuration, counter read   partition
+``rdo_mbist``                March C- over the BIST ports                       both
+``rdo_fast_command``         beat framing, BCID, L1 ID, write pointer           top
+``rdo_trigger``              read row, fill count, slots, queue, lost accepts   top
+``rdo_event_buffer``         four slots, each loaded through a clock gate       top
+``rdo_hit_scanner``          two-loop find-first, one hit a cycle               top
+``rdo_event_packer``         header, hit and trailer words, CRC-8               top
+``rdo_derandomizer``         four banks, SEC-DED, drain                         top
+``rdo_apb_bridge``           APB crossing                                       top
+``rdo_top_regs``             registers, partition access, MBIST control         top
+``rdo_scan_clocks``          phase counter, phase gates, ``scan_en`` retiming   top
+===========================  =================================================  ========
+
+Clock gates, synchronizers and memories stand behind the wrappers
+``rdo_clock_gate``, ``rdo_sync``, ``rdo_reset_sync``, ``rdo_sram_256x64``
+and ``rdo_sram_256x48``.
+
+Scan
+----
+
+Scan uses ``sg13g2_sdfrbp``, swapped in after the floorplan and stitched by
+location after global placement. A partition has four chains of equal
+length, which sets the shift length of every phase. The top has six chains
+on phase 0, each no longer than a partition chain. No chain exceeds 1,000
+flops, and within each level the chain lengths differ by at most one flop.
+The phase counter, the phase gates' enables, the ``scan_en`` retiming
+flops, the synchronizers and the APB-domain registers are not scanned.
