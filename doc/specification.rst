@@ -246,3 +246,82 @@ on phase 0, each no longer than a partition chain. No chain exceeds 1,000
 flops, and within each level the chain lengths differ by at most one flop.
 The phase counter, the phase gates' enables, the ``scan_en`` retiming
 flops, the synchronizers and the APB-domain registers are not scanned.
+
+Floorplan
+---------
+
+The block is a 3.5:1 strip under the sensor matrix, 4,640 x 1,330 um
+(6.17 mm2, within the die plan's 7 mm2). The partitions abut the north
+edge, and the top's own rows fill the south strip with all other ports.
+
+=====================  ==========================  ==============================
+Object                 Place                       Reason
+=====================  ==========================  ==============================
+partition *p*          x = 30 + 1,150p um,         front-end bits enter straight
+                       y = 260 um, 1,130 x 1,060   from the north edge; 20 um
+                       um, R0                      channels between partitions
+top rows               y = 0 to 255 um             top cells at 66% with 15% for
+                                                   the tree and repair
+derandomizer banks     one row along the south     pins face north to the packer;
+                       edge, mirrored, 60 um gap   the gap holds the clock and
+                       at the centre               serializer ports
+=====================  ==========================  ==============================
+
+Each top ``fe_data`` port stands directly above its partition's pin, joined
+by a straight stub, and the channels between partitions hold no cells. In
+the south strip the slot bits of each partition lie under that partition,
+the scanner, packer and CRC at the centre, the APB bridge and registers at
+the west end and the test control at the east end.
+
+Inside a partition the lanes lie under their own columns' pins in the
+north part, so that no front-end bit crosses a macro (the macros block
+Metal1 to Metal4). The four latency buffers form a stack centred between
+two columns of rows about 170 um wide, above a band of rows about 50 um
+tall along the south edge that holds the pin registers and the clock
+entry. The stack is two back-to-back pairs, and each pair's pins face a
+shared 40 um channel that holds their interface registers and opens at
+both ends into the side columns. The stack's height is four macros of
+118.78 um and two channels, about 555 um, which leaves about 450 um of
+rows for the lanes above it.
+
+Utilization is 66% in both levels, because the periphery and not the
+logic sets the die's height. Partitions route on Metal1 to Metal5 with
+their grid on Metal5 and TopMetal1; the top adds TopMetal2. Macros, pins
+and rows are placed by script from instance and port names, and the die,
+rows and pins are derived from the figures above.
+
+Clock tree
+----------
+
+The clock port is at the centre of the south edge. An H-tree runs along
+the south strip to branch points under the channels between partitions 0
+and 1 and between partitions 2 and 3, and from there to the phase gates
+beside each partition's clock pin, which is at the centre of its south
+edge in the pin band below the macro stack. Every branch to a partition
+is 1,725 um long. The top's own registers hang on the top's phase gate and
+are balanced to the partitions' internal latency, taken from their timing
+views. The targets over both levels at the slow corner are 0.8 ns of skew
+and 5.1 ns of insertion delay, planned as about 2 ns for the top's trunk
+and 2.5 ns inside a partition. The kit's fanout limit of 8 binds the tree.
+
+Power grid
+----------
+
+Supply enters at six TopMetal2 taps per rail on the south edge. A
+partition has Metal1 rails, Metal5 straps across its macros (crossing
+their Metal4 supply pins) and its logic, and TopMetal1 straps from its
+south to its north edge, which are its supply pins. The top has a
+TopMetal1 and TopMetal2 mesh in the south strip, fed by the taps. Over each
+partition the top draws TopMetal2 straps north to south directly above
+the partition's TopMetal1 pins, joined to them along their length and to
+the strip's TopMetal1 just south of the partition, so that the current to
+the partitions flows in metal that the top's own analysis sees. Wide
+TopMetal2 lines keep 5 um apart where they run side by side for over
+50 um.
+
+The static IR-drop limit is 2% per rail at 1.25 times the heavier load,
+which is 1.6% at the load itself. It is shared as 0.4% inside a partition
+(from its TopMetal1 pins) and 1.2% in the top (from the taps to the
+partition pins), since the drops of the two levels add. The functional
+load is the sustained workload at peak occupancy; the shift load has
+every clock gate open and 50% toggle.

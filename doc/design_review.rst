@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in
+it and were given only the requirements and the plan. Each finding below
+was shown with a failing case. The plan carries every fix, and each row
+names the test or run that covers it. Rows P1 to P4 come from a second
+reading of the plan; rows L1 and up were found while the specification
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partitions received only the beat and the 8-bit row, so a BC0
+       at BCID 1000 left later events with wrong BCIDs and no flag; the
+       capture check compared the top's row with itself.
+     - high
+     - ``lb_bcid`` is registered into every partition with the write row
+       and stored in each row; each column's BCID is compared at capture.
+     - testbench run ``commands``: BC0 at an unexpected BCID, then L1
+       accepts within the latency; straddling events carry BCID_ERROR.
+   * - R2
+     - After a reset, an L1 accept at latency 250 in crossing 10 reads a
+       row never written; unknown data reach the event length and
+       ``ser_valid``.
+     - high
+     - Fill count of crossings since the write pointer restarted; such an
+       accept gives an empty NOT_FILLED event. Restart after reset, MBIST
+       and a ``LATENCY`` write.
+     - runs ``resets``, ``latency`` and ``mbist``: accepts in the first
+       crossings after each restart at latency 2 and 250; four-state
+       simulation of control outputs after reset.
+   * - R3
+     - Busy events had nowhere to wait: with ``ser_ready`` low, one busy
+       accept a microsecond accumulated without bound.
+     - high
+     - 16-entry event-order queue with a slot, busy or not-filled mark;
+       two derandomizer words reserved per queue entry; an accept that
+       finds the queue full is counted in ``LOST_ACCEPTS`` and flagged.
+     - run ``burst``: ``ser_ready`` low for 100 us at 1 MHz with an ECR
+       in the middle; every queued accept gives one event in order and
+       the lost count matches.
+   * - R4
+     - MBIST started with 300 words waiting rewrites the banks; March C-
+       ends on zeros, a valid codeword, so 300 zero words would leave
+       with no error.
+     - medium
+     - MBIST starts only with RUN clear and the slots, queue, packer and
+       derandomizer empty, else ``apb_pslverr``; the pointers clear and
+       the write pointer restarts at the end.
+     - run ``mbist``: refused starts with words pending and with RUN set;
+       a start after stopping passes and the next events are correct.
+   * - R5
+     - ``scan_en`` changes 10 ns after phase 0 and reaches partition 2
+       within the skew window of phase 2's edge at 12.5 ns.
+     - high
+     - Four unscanned retiming flops, one per phase clock; each partition
+       takes ``scan_en`` from the flop of its phase.
+     - timing in shift and capture at both corners; the scan shift
+       simulation of the final netlists across a change to capture.
+   * - R6
+     - ``A_DIN`` needs 1.03 ns of hold and ``A_ADDR`` 1.38 ns, against
+       about 0.89 ns from a register 0.5 ns late: every macro data pin
+       missed.
+     - high
+     - Macros clocked on the falling edge through a kit inverter in the
+       wrapper; reads captured at the second rising edge.
+     - setup and hold into every macro pin at both corners without delay
+       cells; hold-buffer share under 2% of cell area.
+   * - R7
+     - The banks take 118.78 um of a 205 um strip and leave 86 um under
+       partitions 1 and 2, where the slot bits and the scanner, packer and
+       derandomizer control need about 108% of the area at 66%.
+     - high
+     - South strip sized from the top's cell area at 66% with 15% for the
+       tree and repair (about 255 um; die 4,640 x 1,330 um); slot loads
+       through clock gates instead of 3,200 multiplexers.
+     - the top's trial placement at 66% with no global-route overflow.
+   * - R8
+     - A stack flush with one side opens each 40 um channel at one end,
+       where about 290 nets meet about 170 usable tracks.
+     - high
+     - The stack is centred between two columns of rows, so every channel
+       opens at both ends; a 50 um channel per macro is the fallback.
+     - global route of the partition at the first floorplan with no
+       overflow in the channels.
+   * - R9
+     - A stack reaching the south edge covered the centre of the
+       partition's south edge, making the H-tree branches 1,303 and
+       2,087 um instead of equal.
+     - medium
+     - A 50 um band of rows below the stack keeps the clock pin at the
+       centre of the south edge, so every branch is 1,725 um.
+     - the flat skew and insertion-delay script over both levels.
+   * - R10
+     - Six top chains on phase 0 would have to fall within one flop of
+       partition 0's chains, a window that unrelated logic sets.
+     - medium
+     - The top has as many chains as its flops need at no more than L
+       each, balanced within one flop inside the level.
+     - the floorplan and scan check in CI; the scan shift simulation.
+   * - P1
+     - Port delays had no stated clock reference. The tree takes about
+       4.5 ns, so ``fe_data`` launched from the ``clk`` pin edge is
+       sampled a beat late, and ``ser_data`` needs about 7.5 ns against
+       6.25 ns.
+     - high
+     - The ports are timed from the mean clock arrival at the port
+       registers, and the interface requires the outside registers to be
+       clocked with the block's insertion delay, which the integration
+       notes give per corner.
+     - sign-off timing of the port budgets; the integration notes.
+   * - P2
+     - The tester could not know which core edge is phase 0: ``rst_n``
+       passes unsynchronized in test mode, so the phase counter can start
+       on either of two edges and the chains load a wrong bit.
+     - high
+     - In test mode the edge that samples ``fcmd_sync`` high sets the
+       phase counter so that the next core pulse is phase 0.
+     - the scan shift simulation, which sets the phase with
+       ``fcmd_sync``.
+   * - P3
+     - RUN could be set while MBIST runs; an accept then reads March data
+       as a filled row, and the packer's event is lost when the pointers
+       clear, with no count.
+     - high
+     - A write that would set RUN while MBIST runs is refused with
+       ``apb_pslverr``.
+     - run ``mbist``: RUN write during MBIST.
+   * - P4
+     - The top and a partition can leave reset one edge apart, so the top
+       accepts a crossing whose beat 0 the partition drops, and the event
+       misses hits with no flag.
+     - medium
+     - The top ignores the fast commands for 16 cycles after its own
+       release, more than the largest difference between the releases.
+     - run ``resets``: first accepts after each reset; the reset
+       synchronizers' release difference is bounded by timing.
+   * - L1
+     - The plan's phase clocks are "high for one core period", but a
+       clock gate passes only the high half of a core period.
+     - low
+     - The phase clocks are specified as high for 3.125 ns in 25 ns, and
+       the SDC's generated clocks use those edges.
+     - sign-off timing in shift and capture (pulse width).
