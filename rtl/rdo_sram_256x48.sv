@@ -1,0 +1,92 @@
+module rdo_sram_256x48 (
+  input  logic          clk,
+  input  logic          men,
+  input  logic          wen,
+  input  logic          ren,
+  input  logic [7:0]    addr,
+  input  logic [47:0]   din,
+  input  logic          bist_en,
+  input  logic          bist_men,
+  input  logic          bist_wen,
+  input  logic          bist_ren,
+  input  logic [7:0]    bist_addr,
+  input  logic [47:0]   bist_din,
+  output logic [47:0]   dout
+);
+
+  logic        macro_clk;
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [7:0]  addr_q;
+  logic [47:0] din_q;
+  logic        bist_en_q;
+  logic        bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [7:0]  bist_addr_q;
+  logic [47:0] bist_din_q;
+  logic        read_q;
+  logic        read_pending;
+  logic [47:0] macro_dout;
+
+  // interface registers at the macro pins
+  always_ff @(posedge clk) begin
+    men_q <= men;
+    wen_q <= wen;
+    ren_q <= ren;
+    addr_q <= addr;
+    din_q <= din;
+    bist_en_q <= bist_en;
+    bist_men_q <= bist_men;
+    bist_wen_q <= bist_wen;
+    bist_ren_q <= bist_ren;
+    bist_addr_q <= bist_addr;
+    bist_din_q <= bist_din;
+    read_q <= bist_en ? bist_men & bist_ren : men & ren;
+  end
+
+  // the macro's access time exceeds half a period, so its data are taken
+  // at the second rising edge after the request
+  always_ff @(posedge clk) begin
+    read_pending <= read_q;
+    if (read_pending) begin
+      dout <= macro_dout;
+    end
+  end
+
+  // back-to-back reads
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      assert (!read_q)
+        else $error("rdo_sram_256x48: macro read in two consecutive cycles");
+    end
+  end
+
+  // falling-edge macro clock for hold at the macro pins
+  sg13g2_inv_2 u_clock_inverter (
+    .A(clk),
+    .Y(macro_clk)
+  );
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK(macro_clk),
+    .A_MEN(men_q),
+    .A_WEN(wen_q),
+    .A_REN(ren_q),
+    .A_ADDR(addr_q),
+    .A_DIN(din_q),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM({48{1'b1}}),
+    .A_BIST_CLK(macro_clk),
+    .A_BIST_EN(bist_en_q),
+    .A_BIST_MEN(bist_men_q),
+    .A_BIST_WEN(bist_wen_q),
+    .A_BIST_REN(bist_ren_q),
+    .A_BIST_ADDR(bist_addr_q),
+    .A_BIST_DIN(bist_din_q),
+    .A_BIST_BM({48{1'b1}})
+  );
+
+endmodule
