@@ -25,7 +25,8 @@ Port               Dir   Width    Function
 ``ser_valid``      out   1        ``ser_data`` holds a word
 ``ser_ready``      in    1        the serializer takes the word
 ``apb_pclk``       in    1        APB clock, 20 MHz, asynchronous to ``clk``
-``apb_presetn``    in    1        APB reset, active low, asynchronous assertion
+``apb_presetn``    in    1        APB reset, active low, asynchronous assertion,
+                                   release synchronous to ``apb_pclk``
 ``apb_psel``       in    1        APB select
 ``apb_penable``    in    1        APB enable
 ``apb_pwrite``     in    1        APB write

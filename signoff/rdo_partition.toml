@@ -1,0 +1,91 @@
+include = "signoff/rdo_partition.limits.toml"
+design = "designs/rdo_partition.json"
+
+[files]
+synth = "build/rdo_partition/synth/rdo_partition.v"
+def = "build/rdo_partition/6_final.def"
+gds = "build/rdo_partition/views/rdo_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdo_partition.sdc"]
+vars = { FREE_TEST_PINS = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdo_partition.sdc"]
+vars = { FREE_TEST_PINS = "0" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rdo_partition.sdc"]
+vars = { FREE_TEST_PINS = "0" }
+
+# boundary budgets
+# the top's registers get 60% of the core period up to an input pin and from
+# an output pin, in the test modes one core period lies between phase 0 and
+# the nearest other phase, and the scan ports leave 60% of the 25 ns phase
+# period to the top
+[[timing.port]]
+name = "fe_data*"
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["lb_*", "cfg_*", "mbist_*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["lb_*", "cfg_*", "mbist_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 22.5]
+output_ns = [0.0, 22.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the top's derandomizer banks, for the testbench that runs the partition in
+# place
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset is released through the partition's own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizer passes rst_n raw to every flop, and the tester holds it still while it shifts and captures"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, while the RTL ties the scan outputs low"
