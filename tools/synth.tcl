@@ -27,7 +27,15 @@ foreach module $unscanned {
   set_keep_hierarchy "[string range $module 0 end-1]?"
 }
 
-read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_SOURCES)
+# hardened blocks stay instances and are timed by their Liberty views
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+
+read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$boxes {*}$::env(SYNTH_SOURCES)
 link_design
 
 set list_file [open $out_dir/unscanned.txt w]

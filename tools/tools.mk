@@ -13,15 +13,17 @@ SDC_HELPER_DIR := /opt/signoff
 
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*
 
-# $(call synthesize,LEVEL): netlist of one level into $(BUILD_ROOT)/LEVEL/synth
+# $(call synthesize,LEVEL): netlist of one level into $(BUILD_ROOT)/LEVEL/synth;
+# hardened blocks (BLOCKS_LEVEL) are black boxes with their slow views
 define synthesize
 	@mkdir -p $(BUILD_ROOT)/$(1)/synth
 	rm -f $(BUILD_ROOT)/$(1)/synth/$(1).v
 	SYNTH_TOP=$(1) \
 	SYNTH_OUT=$(BUILD_ROOT)/$(1)/synth \
 	SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBS="$(SYNTH_STDCELL_LIB) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
-	SYNTH_LEFS="$(SYNTH_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	SYNTH_LIBS="$(SYNTH_STDCELL_LIB) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(BLOCK_LIBS_$(1))" \
+	SYNTH_LEFS="$(SYNTH_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(BLOCK_LEFS_$(1))" \
+	SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_INCLUDE=$(RTL_DIR) \
 	SYNTH_SOURCES="$(RTL_FILES)" \
@@ -65,4 +67,11 @@ define pnr_def
 	ODB_FILE=$(call PNR_RESULTS,$(1))/$(2).odb DEF_FILE=$(BUILD_ROOT)/$(1)/$(2).def \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl \
 	  > $(BUILD_ROOT)/$(1)/logs/def_$(2).log 2>&1
+endef
+
+# $(call pnr_script,LEVEL,SCRIPT,LOG): one session of the router on a script
+# of the project; the caller passes the script's variables in the environment
+define pnr_script
+	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(2) > $(BUILD_ROOT)/$(1)/logs/$(3).log 2>&1 \
+	  || (tail -20 $(BUILD_ROOT)/$(1)/logs/$(3).log; exit 1)
 endef
