@@ -103,7 +103,141 @@ picture-partition: $(PART_BUILD)/3_place.def
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS_$(PART)),$(PLATFORM_DIR)/lef/$(m).lef)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
 
-# the top waits for its RTL and the partition's abstract
-.PHONY: synth-top floorplan-top place-top grt-top route-top
-synth-top floorplan-top place-top grt-top route-top:
-	@echo "$@: the top level is not implemented yet"
+# views of the hardened partition for the top: abstract, layout and one
+# timing model a corner, each written in a session of its own
+VIEW_CORNERS := slow fast typ
+VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(MACROS_$(PART)),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(MACROS_$(PART)),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(MACROS_$(PART)),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+PART_VIEWS := $(PART_BUILD)/views
+
+.PHONY: finish-partition views-partition
+finish-partition: $(PART_BUILD)/6_final.def
+views-partition: $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).gds \
+	$(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
+
+$(PART_BUILD)/stamps/finish.sha: $(PART_BUILD)/5_route.def FORCE
+	$(call stamp,$@,$(PART_RESULTS)/5_route.odb $(PART_SETTINGS))
+
+$(PART_BUILD)/6_final.def: $(PART_BUILD)/stamps/finish.sha
+	rm -f $@
+	$(call pnr_steps,$(PART),do-finish do-gds)
+	$(call pnr_def,$(PART),6_final)
+
+$(PART_BUILD)/stamps/views.sha: $(PART_BUILD)/6_final.def FORCE
+	$(call stamp,$@,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(SDC_$(PART)) \
+	  $(FLOW_COMMON)/views.tcl)
+
+$(PART_VIEWS)/$(PART).gds: $(PART_BUILD)/stamps/views.sha
+	@mkdir -p $(dir $@)
+	cp $(PART_RESULTS)/6_final.gds $@
+
+$(PART_VIEWS)/$(PART).lef: $(PART_BUILD)/stamps/views.sha
+	@mkdir -p $(dir $@)
+	VIEW_KIND=lef VIEW_DB=$(PART_RESULTS)/6_final.odb VIEW_FILE=$@ \
+	  $(call pnr_script,$(PART),$(FLOW_COMMON)/views.tcl,view_lef)
+
+$(PART_VIEWS)/$(PART)_%.lib: $(PART_BUILD)/stamps/views.sha
+	@mkdir -p $(dir $@)
+	VIEW_KIND=lib VIEW_DB=$(PART_RESULTS)/6_final.odb VIEW_SPEF=$(PART_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SDC_$(PART)) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_FILE=$@ \
+	  SIGNOFF_MODE=func FREE_TEST_PINS=1 \
+	  $(call pnr_script,$(PART),$(FLOW_COMMON)/views.tcl,view_$*)
+	@grep -E "^worst slack" $(PART_BUILD)/logs/view_$*.log
+
+TOP := rdo_top
+TOP_BUILD := $(BUILD_ROOT)/$(TOP)
+TOP_FLOW := $(CURDIR)/flow/$(TOP)
+TOP_SETTINGS := $(CURDIR)/tools/tools.mk $(TOP_FLOW)/config.mk
+TOP_RESULTS := $(call PNR_RESULTS,$(TOP))
+
+# the partitions are black boxes with their own views
+BLOCKS_$(TOP) := $(PART)
+BLOCK_LIBS_$(TOP) := $(PART_VIEWS)/$(PART)_slow.lib
+BLOCK_LEFS_$(TOP) := $(PART_VIEWS)/$(PART).lef
+PART_VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).gds \
+	$(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top check-top picture-top
+synth-top: $(TOP_BUILD)/synth/$(TOP).v
+
+$(TOP_BUILD)/stamps/synth.sha: $(PART_VIEW_FILES) FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SDC_$(TOP)) tools/synth.tcl tools/tools.mk $(PART_VIEW_FILES))
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/stamps/synth.sha
+	@mkdir -p $(TOP_BUILD)/logs
+	$(call synthesize,$(TOP))
+
+# No chain of the top may be longer than a partition chain, which sets the
+# shift length of every phase.
+PART_CHAIN_LENGTH = $(shell sed -n 's/^scan stitch: .* chains of \([0-9]*\).*/\1/p' \
+	$(PART_BUILD)/logs/ihp-sg13g2/$(PART)/base/3_3_place_gp.log 2>/dev/null)
+TOP_CHAIN_LIMIT = $(PART_CHAIN_LENGTH)
+
+floorplan-top: $(TOP_BUILD)/2_floorplan.def
+place-top: $(TOP_BUILD)/3_place.def
+cts-top: $(TOP_BUILD)/4_cts.def
+grt-top: $(TOP_BUILD)/5_1_grt.def
+route-top: $(TOP_BUILD)/5_route.def
+
+$(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$@,$< $(TOP_BUILD)/synth/unscanned.txt $(SDC_$(TOP)) $(TOP_SETTINGS) $(PART_VIEW_FILES) \
+	  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl \
+	  $(TOP_FLOW)/pdn_partitions.tcl $(TOP_FLOW)/scan_swap.tcl $(FLOW_COMMON)/scan_swap.tcl \
+	  $(FLOW_COMMON)/tracks.tcl $(TOP_FLOW)/routing.tcl)
+
+$(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/stamps/floorplan.sha
+	rm -f $@
+	$(call pnr_import,$(TOP))
+	$(call pnr_steps,$(TOP),do-floorplan)
+	$(call pnr_def,$(TOP),2_floorplan)
+
+$(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/2_floorplan.def FORCE
+	@test -n "$(TOP_CHAIN_LIMIT)" || (echo "no chain length in the partition's placement log"; exit 1)
+	@echo "$(TOP_CHAIN_LIMIT)" > $(TOP_BUILD)/stamps/chain_limit.txt
+	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_BUILD)/stamps/chain_limit.txt \
+	  $(TOP_FLOW)/scan_stitch.tcl $(FLOW_COMMON)/scan_stitch.tcl)
+
+$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha
+	rm -f $@
+	$(call pnr_steps,$(TOP),SCAN_MAX_LENGTH=$(TOP_CHAIN_LIMIT) do-place)
+	$(call pnr_def,$(TOP),3_place)
+
+$(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/3_place.def FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl)
+
+$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts.sha
+	rm -f $@
+	$(call pnr_steps,$(TOP),do-cts)
+	$(call pnr_def,$(TOP),4_cts)
+
+# a global route that overflows leaves its database as a DEF for inspection
+$(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_cts.def FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS))
+
+$(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/stamps/grt.sha
+	rm -f $@ $(TOP_BUILD)/5_1_grt-failed.def
+	$(call pnr_steps,$(TOP),do-5_1_grt) || ($(call pnr_def,$(TOP),5_1_grt-failed); exit 1)
+	$(call pnr_def,$(TOP),5_1_grt)
+
+$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.def FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS))
+
+$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/stamps/route.sha
+	rm -f $@
+	$(call pnr_steps,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call pnr_def,$(TOP),5_route)
+
+TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_VIEWS)/$(PART).lef
+
+check-top: $(TOP_BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
+	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+picture-top: $(TOP_BUILD)/3_place.def
+	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed partition and its flow settings to the floorplan and scan targets."""
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -17,6 +17,16 @@ NORTH_BUSES = ("fe_data",)
 CLOCK_OFFSET_UM = 0.5
 EDGE_UM = 1.0
 CHANNEL_TOLERANCE_UM = 0.5
+
+# targets of the top level
+TOP_LEVEL_SUPPLY_LAYER = "TopMetal2"
+PLACEMENT_TOLERANCE_UM = 0.001
+STUB_TOLERANCE_UM = 0.005
+BANK_GAP_TOLERANCE_UM = 1.0
+WIDE_LAYER = "TopMetal2"
+WIDE_LINE_UM = 5.0
+WIDE_SPACING_UM = 5.0
+WIDE_RUN_UM = 50.0
 
 # DEF orientation: which edge of the macro lies where once placed
 ORIENT_EDGES = {
@@ -113,7 +123,16 @@ def def_statements(lines, section):
 def read_def(path):
     with open(path) as text:
         lines = text.read().splitlines()
-    design = {"units": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {
+        "units": 1000,
+        "die": None,
+        "rows": [],
+        "components": {},
+        "pins": {},
+        "nets": {},
+        "special_layers": set(),
+        "special_rects": [],
+    }
     for line in lines:
         words = line.split()
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -121,6 +140,17 @@ def read_def(path):
         elif words[:1] == ["DIEAREA"]:
             numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
             design["die"] = tuple(number / design["units"] for number in numbers[:4])
+        elif words[:1] == ["ROW"]:
+            units = design["units"]
+            design["rows"].append(
+                {
+                    "site": words[2],
+                    "x": int(words[3]) / units,
+                    "y": int(words[4]) / units,
+                    "count": int(words[7]),
+                    "step": int(words[11]) / units,
+                }
+            )
         elif words[:1] == ["COMPONENTS"]:
             break
     units = design["units"]
@@ -135,7 +165,7 @@ def read_def(path):
         design["components"][words[0]] = component
 
     for words in def_statements(lines, "PINS"):
-        pin = {"net": None, "direction": None, "use": "SIGNAL", "layers": [], "location": None}
+        pin = {"net": None, "direction": None, "use": "SIGNAL", "layers": [], "location": None, "locations": []}
         for index, word in enumerate(words):
             if word == "NET":
                 pin["net"] = words[index + 1]
@@ -145,8 +175,10 @@ def read_def(path):
                 pin["use"] = words[index + 1]
             elif word == "LAYER":
                 pin["layers"].append(words[index + 1])
-            elif word in ("PLACED", "FIXED", "COVER") and pin["location"] is None:
-                pin["location"] = (int(words[index + 2]) / units, int(words[index + 3]) / units)
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["locations"].append((int(words[index + 2]) / units, int(words[index + 3]) / units))
+                if pin["location"] is None:
+                    pin["location"] = pin["locations"][0]
         design["pins"][words[0]] = pin
 
     for words in def_statements(lines, "NETS"):
@@ -167,7 +199,44 @@ def read_def(path):
         for index, word in enumerate(words):
             if word in ("ROUTED", "FIXED", "NEW", "COVER", "SHIELD") and index + 1 < len(words):
                 design["special_layers"].add(words[index + 1])
+        design["special_rects"].extend(special_rects(words, units))
     return design
+
+
+def special_rects(words, units):
+    """Rectangles of the straight wires of one special net; vias are left out."""
+    net = words[0]
+    rects = []
+    layer = None
+    width = 0.0
+    previous = None
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "NEW", "COVER", "SHIELD"):
+            layer = words[index + 1]
+            width = int(words[index + 2]) / units if re.fullmatch(r"\d+", words[index + 2]) else 0.0
+            previous = None
+            index += 2
+        elif word == "RECT" and index + 9 < len(words):
+            numbers = [int(words[index + offset]) / units for offset in (3, 4, 7, 8)]
+            rects.append((net, words[index + 1], *numbers))
+            index += 9
+        elif word == "(" and layer is not None:
+            end = words.index(")", index)
+            values = words[index + 1 : end]
+            x = previous[0] if values[0] == "*" else int(values[0]) / units
+            y = previous[1] if values[1] == "*" else int(values[1]) / units
+            if previous is not None and width > 0:
+                half = width / 2
+                if x == previous[0]:
+                    rects.append((net, layer, x - half, min(y, previous[1]), x + half, max(y, previous[1])))
+                else:
+                    rects.append((net, layer, min(x, previous[0]), y - half, max(x, previous[0]), y + half))
+            previous = (x, y)
+            index = end
+        index += 1
+    return rects
 
 
 def bus_index(name, bus):
@@ -337,7 +406,7 @@ def check_pins(report, design):
         )
 
 
-def check_layers(report, design, layers, config):
+def check_layers(report, design, layers, config, supply_layer=TOP_SUPPLY_LAYER):
     order = {layer: index for index, layer in enumerate(layers)}
     top = config.get("MAX_ROUTING_LAYER", "")
     report.check(
@@ -356,25 +425,30 @@ def check_layers(report, design, layers, config):
         not high,
         f"signal pins and wires on {TOP_ROUTING_LAYER} or below" if not high else "above: " + ", ".join(sorted(high)),
     )
-    supply_high = {layer for layer in design["special_layers"] if order.get(layer, 0) > order[TOP_SUPPLY_LAYER]}
+    supply_high = {layer for layer in design["special_layers"] if order.get(layer, 0) > order[supply_layer]}
     supply_pins = {
         layer for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]
     }
     report.check(
         "supply layers",
-        not supply_high and supply_pins == {TOP_SUPPLY_LAYER},
-        f"supply pins on {', '.join(sorted(supply_pins)) or 'nothing'}, grid up to {TOP_SUPPLY_LAYER}"
+        not supply_high and supply_pins == {supply_layer},
+        f"supply pins on {', '.join(sorted(supply_pins)) or 'nothing'}, grid up to {supply_layer}"
         if not supply_high
-        else "grid above " + TOP_SUPPLY_LAYER + ": " + ", ".join(sorted(supply_high)),
+        else "grid above " + supply_layer + ": " + ", ".join(sorted(supply_high)),
     )
 
 
-def check_chains(report, design, macros, config):
-    chains = int(config["SCAN_CHAINS"])
+def check_chains(report, design, macros, config, max_chain=None):
     first_bit = int(config.get("SCAN_FIRST_BIT", "0"))
     scan_in = config["SCAN_IN_PORT"]
     scan_out = config["SCAN_OUT_PORT"]
+    if "SCAN_CHAINS" in config:
+        chains = int(config["SCAN_CHAINS"])
+    else:
+        chains = sum(1 for name in design["pins"] if (bus_index(name, scan_in) or 0) >= first_bit)
     limit = min(int(config["SCAN_MAX_LENGTH"]), MAX_CHAIN_LENGTH)
+    if max_chain is not None:
+        limit = min(limit, max_chain)
 
     def signal_pins(master, direction):
         macro = macros[master]
@@ -472,12 +546,267 @@ def check_chains(report, design, macros, config):
     )
 
 
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        with open(path) as text:
+            content = text.read()
+        for name, body in re.findall(r"^\s*SITE\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", content, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sites[name] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
+
+def strip_box(design, sites):
+    """Bounding box of the rows, which lie in the south strip alone."""
+    boxes = []
+    for row in design["rows"]:
+        height = sites[row["site"]][1]
+        boxes.append((row["x"], row["y"], row["x"] + row["count"] * row["step"], row["y"] + height))
+    return (
+        min(box[0] for box in boxes),
+        min(box[1] for box in boxes),
+        max(box[2] for box in boxes),
+        max(box[3] for box in boxes),
+    )
+
+
+def blocks_of(design, macros, master):
+    placed = [(name, component) for name, component in design["components"].items() if component["master"] == master]
+    return sorted(placed, key=lambda item: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item[0])])
+
+
+def check_top_utilization(report, design, macros, config, strip):
+    x1, y1, x2, y2 = strip
+    cell_area = 0.0
+    bank_area = 0.0
+    outside = []
+    for name, component in design["components"].items():
+        macro = macros.get(component["master"])
+        if macro is None or component["location"] is None:
+            continue
+        width, height = macro["size"]
+        if component["master"] == config["DERANDOMIZER_MACRO"]:
+            bank_area += width * height
+        elif macro["class"].startswith("CORE"):
+            cell_area += width * height
+            bx1, by1, bx2, by2 = placed_box(component, macro)
+            if bx1 < x1 - PLACEMENT_TOLERANCE_UM or by1 < y1 - PLACEMENT_TOLERANCE_UM or \
+                    bx2 > x2 + PLACEMENT_TOLERANCE_UM or by2 > y2 + PLACEMENT_TOLERANCE_UM:
+                outside.append(name)
+    # the strip is sized from the top's cells, so they are judged against the rows beside the banks
+    strip_area = (x2 - x1) * (y2 - y1)
+    utilization = cell_area / (strip_area - bank_area)
+    report.check(
+        "utilization",
+        abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+        f"cells fill {utilization:.1%} of the strip beside the banks ({cell_area:.0f} um2, rows up to "
+        f"y = {y2:.2f} um), target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE:.0%}; "
+        f"{(cell_area + bank_area) / strip_area:.1%} with the banks",
+    )
+    report.check(
+        "cells in the strip",
+        not outside,
+        "no cell above the strip or in a channel" if not outside else f"{len(outside)} outside, such as {outside[0]}",
+    )
+
+
+def check_partitions(report, design, macros, config):
+    master = config["PARTITION_MACRO"]
+    partitions = blocks_of(design, macros, master)
+    x0 = float(config["PARTITION_X"])
+    pitch = float(config["PARTITION_PITCH"])
+    y0 = float(config["PARTITION_Y"])
+    faults = []
+    if len(partitions) != 4:
+        faults.append(f"{len(partitions)} partitions")
+    for index, (name, component) in enumerate(partitions):
+        want = (x0 + index * pitch, y0)
+        if component["location"] is None:
+            faults.append(f"{name} unplaced")
+            continue
+        x, y = component["location"]
+        if abs(x - want[0]) > PLACEMENT_TOLERANCE_UM or abs(y - want[1]) > PLACEMENT_TOLERANCE_UM:
+            faults.append(f"{name} at ({x}, {y}), wanted ({want[0]}, {want[1]})")
+        if component["orient"] != "N" or component["status"] != "FIXED":
+            faults.append(f"{name} {component['status']} {component['orient']}, wanted FIXED N")
+    width, height = macros[master]["size"]
+    top_margin = design["die"][3] - (y0 + height)
+    channel = pitch - width
+    report.check(
+        "partitions",
+        not faults,
+        f"{len(partitions)} fixed in R0 at x = {x0:g} + {pitch:g}p um, y = {y0:g} um, "
+        f"{channel:g} um channels, {top_margin:g} um below the north edge"
+        if not faults
+        else "; ".join(faults),
+    )
+
+
+def check_banks(report, design, macros, config, strip):
+    master = config["DERANDOMIZER_MACRO"]
+    macro = macros[master]
+    banks = sorted(blocks_of(design, macros, master), key=lambda item: item[1]["location"] or (0, 0))
+    gap = float(config["BANK_GAP"])
+    halo_x, halo_y = (float(value) for value in config["MACRO_PLACE_HALO"].split())
+    faults = []
+    if len(banks) != 4:
+        faults.append(f"{len(banks)} banks")
+    for name, component in banks:
+        if component["status"] != "FIXED":
+            faults.append(f"{name} not fixed")
+        edges = {ORIENT_EDGES.get(component["orient"], {}).get(edge, "?") for edge in pin_edge(macro)}
+        if edges != {"N"}:
+            faults.append(f"{name} ({component['orient']}) has pins on the {''.join(sorted(edges))} edge")
+        if abs(component["location"][1] - strip[1]) > PLACEMENT_TOLERANCE_UM:
+            faults.append(f"{name} at y = {component['location'][1]}, not on the strip's south edge")
+    if len(banks) == 4 and not faults:
+        boxes = [placed_box(component, macro) for _, component in banks]
+        centre = (design["die"][0] + design["die"][2]) / 2
+        middle = boxes[2][0] - boxes[1][2]
+        offset = (boxes[1][2] + boxes[2][0]) / 2 - centre
+        if middle < gap - BANK_GAP_TOLERANCE_UM or abs(offset) > BANK_GAP_TOLERANCE_UM:
+            faults.append(f"centre gap {middle:.2f} um, {offset:+.2f} um from the centre")
+        for left, right in zip(boxes, boxes[1:]):
+            if right[0] < left[2]:
+                faults.append("banks overlap")
+    report.check(
+        "bank orientation",
+        not faults,
+        f"{len(banks)} banks in one row on the south edge, pins north, {gap:g} um gap at the centre"
+        if not faults
+        else "; ".join(faults),
+    )
+
+    intruders = []
+    boxes = {name: placed_box(component, macro) for name, component in banks}
+    for name, component in design["components"].items():
+        cell = macros.get(component["master"])
+        if cell is None or not cell["class"].startswith("CORE") or component["location"] is None:
+            continue
+        x1, y1, x2, y2 = placed_box(component, cell)
+        for bank, (mx1, my1, mx2, my2) in boxes.items():
+            if x1 < mx2 + halo_x and x2 > mx1 - halo_x and y1 < my2 + halo_y and y2 > my1 - halo_y:
+                intruders.append(f"{name} near {bank}")
+    report.check(
+        "macro keep-out",
+        not intruders,
+        f"no cell within {halo_x} x {halo_y} um of a bank"
+        if not intruders
+        else f"{len(intruders)} cells inside the halo, such as {intruders[0]}",
+    )
+
+
+def check_top_pins(report, design, macros, config):
+    check_pins(report, design)
+
+    master = config["PARTITION_MACRO"]
+    bank_master = macros[config["DERANDOMIZER_MACRO"]]
+    partitions = dict(blocks_of(design, macros, master))
+    pin_centres = {}
+    for pin_name, pin in macros[master]["pins"].items():
+        if pin["rects"]:
+            _, x1, _, x2, _ = pin["rects"][0]
+            pin_centres[pin_name] = (x1 + x2) / 2
+    stubs = 0
+    bent = []
+    for net_name, net in design["nets"].items():
+        ports = [pin for instance, pin in net["connections"] if instance == "PIN" and bus_index(pin, "fe_data") is not None]
+        blocks = [(instance, pin) for instance, pin in net["connections"] if instance in partitions]
+        if not ports:
+            continue
+        if len(ports) != 1 or len(blocks) != 1:
+            bent.append(f"{net_name} joins {len(ports)} ports and {len(blocks)} partition pins")
+            continue
+        instance, block_pin = blocks[0]
+        want = partitions[instance]["location"][0] + pin_centres[block_pin]
+        x = design["pins"][ports[0]]["location"][0]
+        stubs += 1
+        if abs(x - want) > STUB_TOLERANCE_UM:
+            bent.append(f"{ports[0]} at x = {x:.3f}, {instance}/{block_pin} at {want:.3f}")
+    report.check(
+        "front-end stubs",
+        stubs > 0 and not bent,
+        f"{stubs} front-end ports straight above their partition pins" if not bent else f"{len(bent)} off, such as {bent[0]}",
+    )
+
+    banks = [placed_box(component, bank_master) for _, component in blocks_of(design, macros, config["DERANDOMIZER_MACRO"])]
+    banks.sort()
+    west = banks[0][0]
+    east = banks[-1][2]
+    gap = (banks[1][2], banks[2][0]) if len(banks) == 4 else (west, east)
+    groups = (
+        ("south-west", r"apb_", lambda x: x < west),
+        ("centre gap", r"(ser_|fcmd_|rst_n$|clk$)", lambda x: gap[0] < x < gap[1]),
+        ("south-east", r"(test_mode$|scan_)", lambda x: x > east),
+    )
+    wrong = []
+    for name, pin in design["pins"].items():
+        for place, pattern, inside in groups:
+            if re.match(pattern, name) and (pin["location"] is None or not inside(pin["location"][0])):
+                wrong.append(f"{name} not at the {place}")
+    report.check(
+        "south pin groups",
+        not wrong,
+        "APB south-west, clock, serializer, fast commands and reset between the banks, test south-east"
+        if not wrong
+        else f"{len(wrong)} misplaced, such as {wrong[0]}",
+    )
+
+
+def check_supply_taps(report, design, config):
+    taps = int(config["SUPPLY_TAPS"])
+    counts = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            on_edge = [location for location in pin["locations"] if location[1] - design["die"][1] < 20.0]
+            counts[name] = len(on_edge)
+    report.check(
+        "supply taps",
+        len(counts) == 2 and all(count == taps for count in counts.values()),
+        ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) + f" taps on the south edge, {taps} wanted",
+    )
+
+
+def check_wide_spacing(report, design):
+    rects = [rect for rect in design["special_rects"] if rect[1] == WIDE_LAYER]
+    faults = []
+    for index, first in enumerate(rects):
+        net_a, _, ax1, ay1, ax2, ay2 = first
+        for net_b, _, bx1, by1, bx2, by2 in rects[index + 1 :]:
+            if max(min(ax2 - ax1, ay2 - ay1), min(bx2 - bx1, by2 - by1)) <= WIDE_LINE_UM:
+                continue
+            x_gap = max(bx1 - ax2, ax1 - bx2)
+            y_gap = max(by1 - ay2, ay1 - by2)
+            if x_gap < 0 and y_gap < 0:
+                if net_a != net_b:
+                    faults.append(f"{net_a} and {net_b} overlap at ({ax1:.2f}, {ay1:.2f})")
+                continue
+            x_run = min(ax2, bx2) - max(ax1, bx1)
+            y_run = min(ay2, by2) - max(ay1, by1)
+            if (x_gap >= 0 and y_run > WIDE_RUN_UM and x_gap < WIDE_SPACING_UM) or \
+                    (y_gap >= 0 and x_run > WIDE_RUN_UM and y_gap < WIDE_SPACING_UM):
+                if net_a != net_b or max(x_gap, y_gap) > 0:
+                    faults.append(f"{net_a} and {net_b} {max(x_gap, y_gap):.2f} um apart at ({ax1:.2f}, {ay1:.2f})")
+    report.check(
+        "wide TopMetal2 spacing",
+        bool(rects) and not faults,
+        f"{len(rects)} {WIDE_LAYER} wires, lines over {WIDE_LINE_UM:g} um wide at least {WIDE_SPACING_UM:g} um apart "
+        f"where they run side by side for over {WIDE_RUN_UM:g} um"
+        if not faults
+        else f"{len(faults)} too close, such as {faults[0]}",
+    )
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--no-chains", action="store_true", help="before stitching: chains are not judged")
+    parser.add_argument("--top", action="store_true", help="the top level: partitions, banks and the south strip")
+    parser.add_argument("--max-chain", type=int, help="longest chain allowed, the partition's chain length")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -486,14 +815,24 @@ def main():
     unknown = sorted({c["master"] for c in design["components"].values()} - set(macros))
     report = Report()
     report.check("views", not unknown, "every master has a LEF" if not unknown else "no LEF: " + ", ".join(unknown))
-    check_utilization(report, design, macros, config)
-    check_macros(report, design, macros, config)
-    check_pins(report, design)
-    check_layers(report, design, layers, config)
+    if args.top:
+        strip = strip_box(design, read_sites(args.lef))
+        check_top_utilization(report, design, macros, config, strip)
+        check_partitions(report, design, macros, config)
+        check_banks(report, design, macros, config, strip)
+        check_top_pins(report, design, macros, config)
+        check_layers(report, design, layers, config, TOP_LEVEL_SUPPLY_LAYER)
+        check_supply_taps(report, design, config)
+        check_wide_spacing(report, design)
+    else:
+        check_utilization(report, design, macros, config)
+        check_macros(report, design, macros, config)
+        check_pins(report, design)
+        check_layers(report, design, layers, config)
     if args.no_chains:
         print("SKIP scan chains: not stitched before placement")
     else:
-        check_chains(report, design, macros, config)
+        check_chains(report, design, macros, config, args.max_chain)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 

@@ -4,20 +4,29 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# each line names a module instance or a single flop
 set unscanned {}
 set list_file [open $::env(SCAN_UNSCANNED_LIST)]
 foreach line [split [read $list_file] "\n"] {
   if {[string trim $line] ne ""} {
-    lappend unscanned "[string trim $line]."
+    lappend unscanned [string trim $line]
   }
 }
 close $list_file
 
-set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
-set enable_net [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-  set enable_net [odb::dbNet_create $block $::env(SCAN_ENABLE_PORT)]
-  $enable_port connect $enable_net
+# the enable is the port, or a net that a level retimes from it
+if {[info exists ::env(SCAN_ENABLE_NET)] && $::env(SCAN_ENABLE_NET) ne ""} {
+  set enable_net [$block findNet $::env(SCAN_ENABLE_NET)]
+  if {$enable_net eq "NULL"} {
+    error "scan enable net $::env(SCAN_ENABLE_NET) not found"
+  }
+} else {
+  set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
+  set enable_net [$enable_port getNet]
+  if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $::env(SCAN_ENABLE_PORT)]
+    $enable_port connect $enable_net
+  }
 }
 
 set scan_masters [dict create]
@@ -39,7 +48,7 @@ foreach inst $candidates {
   set plain_name [string map {\\ ""} $name]
   set excluded 0
   foreach prefix $unscanned {
-    if {[string first $prefix $plain_name] == 0} {
+    if {$plain_name eq $prefix || [string first "$prefix." $plain_name] == 0} {
       set excluded 1
       break
     }

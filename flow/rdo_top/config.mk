@@ -1,0 +1,96 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rdo_top
+export DESIGN_NICKNAME = rdo_top
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/rdo_top
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+SYNTH_DIR := $(PROJECT_DIR)/build/rdo_top/synth
+PARTITION_VIEWS := $(PROJECT_DIR)/build/rdo_partition/views
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/rdo_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rdo_top.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SIGNOFF_MODE ?= func
+export FREE_TEST_PINS = 1
+
+# derandomizer banks and the hardened partition, whose timing views are
+# written one corner a session
+export DERANDOMIZER_MACRO = RM_IHPSG13_1P_256x48_c2_bm_bist
+export PARTITION_MACRO = rdo_partition
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(DERANDOMIZER_MACRO).lef $(PARTITION_VIEWS)/rdo_partition.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(DERANDOMIZER_MACRO).gds $(PARTITION_VIEWS)/rdo_partition.gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(DERANDOMIZER_MACRO)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/rdo_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(DERANDOMIZER_MACRO)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/rdo_partition_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(DERANDOMIZER_MACRO)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/rdo_partition_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# floorplan: the top's own rows fill the south strip (y up to 255 um), and
+# the partitions stand above it at y = 260 um, 10 um below the north edge.
+# The core takes the partitions in too, but keeps rows in the strip alone.
+export DIE_AREA = 0 0 4640 1330
+export CORE_AREA = 4.8 3.78 4635.36 1323.0
+export STRIP_TOP = 255.0
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PARTITION_X = 30.0
+export PARTITION_PITCH = 1150.0
+export PARTITION_Y = 260.0
+export BANK_GAP = 60.0
+export MACRO_PLACE_HALO = 5.0 4.0
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+
+# pins after the macros, since the front-end pins follow the partitions
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export PIN_LAYER = Metal2
+export CENTRE_PIN_PITCH = 0.96
+export PIN_EDGE_MARGIN = 10.0
+export DONT_BUFFER_PORTS = 1
+
+# power grid: the strip's mesh by the grid generator, then the straps over
+# the partitions and the supply taps
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_partitions.tcl
+export MESH_WIDTH = 10.0
+export MESH_PITCH = 80.0
+export MESH_OFFSET = 26.22
+export MESH_STRAPS = 6
+
+# The mesh's straps lie at y = 30 to 230 um, so the partition straps end 6 um
+# above the last one. Partition straps are wider than 5 um and stand 20 um
+# apart, more than the 5 um that the kit wants between wide TopMetal2 lines.
+export PARTITION_STRAP_WIDTH = 10.0
+export PARTITION_STRAP_BOTTOM = 241.0
+export SUPPLY_TAPS = 6
+export SUPPLY_TAP_SIZE = 10.0 15.0
+
+# scan: the top's chains follow the partitions' 16 on the scan ports, and
+# every chain is held to the partition's chain length
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export SCAN_UNSCANNED_LIST = $(SYNTH_DIR)/unscanned.txt
+export SCAN_UNSCANNED_CLOCKS = apb_pclk
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_FIRST_BIT = 16
+export SCAN_MAX_LENGTH ?= 1000
+export SCAN_BAND_HEIGHT = 30.24
+
+# placement
+export PLACE_DENSITY = 0.70
+
+# clock tree and repair, as in the partition
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
