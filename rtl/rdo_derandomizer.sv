@@ -210,6 +210,7 @@ module rdo_derandomizer
 
   rdo_sram_256x48 u_bank0 (
     .clk(clk),
+    .rst_n(rst_n),
     .men(bank_men[0]),
     .wen(bank_write[0]),
     .ren(bank_read[0]),
@@ -226,6 +227,7 @@ module rdo_derandomizer
 
   rdo_sram_256x48 u_bank1 (
     .clk(clk),
+    .rst_n(rst_n),
     .men(bank_men[1]),
     .wen(bank_write[1]),
     .ren(bank_read[1]),
@@ -242,6 +244,7 @@ module rdo_derandomizer
 
   rdo_sram_256x48 u_bank2 (
     .clk(clk),
+    .rst_n(rst_n),
     .men(bank_men[2]),
     .wen(bank_write[2]),
     .ren(bank_read[2]),
@@ -258,6 +261,7 @@ module rdo_derandomizer
 
   rdo_sram_256x48 u_bank3 (
     .clk(clk),
+    .rst_n(rst_n),
     .men(bank_men[3]),
     .wen(bank_write[3]),
     .ren(bank_read[3]),

@@ -2,6 +2,7 @@ module rdo_latency_buffer
   import rdo_pkg::*;
 (
   input  logic          clk,
+  input  logic          rst_n,
 
   // schedule
   input  logic [1:0]    beat,
@@ -32,6 +33,7 @@ module rdo_latency_buffer
 
   rdo_sram_256x64 u_sram (
     .clk,
+    .rst_n,
     .men(write_access || read_access),
     .wen(write_access),
     .ren(read_access),

@@ -138,6 +138,7 @@ module rdo_partition
 
     rdo_latency_buffer u_buffer (
       .clk,
+      .rst_n(rst_n_sync),
       .beat,
       .write_row(wrow_q),
       .row,

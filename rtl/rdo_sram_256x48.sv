@@ -1,5 +1,6 @@
 module rdo_sram_256x48 (
   input  logic          clk,
+  input  logic          rst_n,
   input  logic          men,
   input  logic          wen,
   input  logic          ren,
@@ -43,13 +44,22 @@ module rdo_sram_256x48 (
     bist_ren_q <= bist_ren;
     bist_addr_q <= bist_addr;
     bist_din_q <= bist_din;
-    read_q <= bist_en ? bist_men & bist_ren : men & ren;
+  end
+
+  // read tracking
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      read_q <= bist_en ? bist_men & bist_ren : men & ren;
+      read_pending <= read_q;
+    end
   end
 
   // the macro's access time exceeds half a period, so its data are taken
   // at the second rising edge after the request
   always_ff @(posedge clk) begin
-    read_pending <= read_q;
     if (read_pending) begin
       dout <= macro_dout;
     end
