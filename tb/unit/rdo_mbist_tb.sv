@@ -54,6 +54,7 @@ module rdo_mbist_tb;
   for (genvar i = 0; i < COUNT; i++) begin : g_bank
     rdo_sram_256x48 u_sram (
       .clk,
+      .rst_n,
       .men,
       .wen,
       .ren,
