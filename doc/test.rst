@@ -1,0 +1,49 @@
+Test
+====
+
+Scan
+----
+
+Every flop of the core domain is replaced by ``sg13g2_sdfrbp_1`` after the
+floorplan and stitched into chains by location after global placement.
+The RTL declares the scan ports, ties the outputs low and leaves the inputs
+unread, so that the chains are the flow's alone. A partition has four
+chains of equal length, one for each of its ``scan_in`` bits. The top's
+chains are on phase 0 with partition 0, and each is no longer than a
+partition's chain, so that one shift length serves every phase.
+
+The enable of a partition's scan flops is the partition's ``scan_en``
+pin, which the top drives from the retiming flop of that partition's
+phase. The top's own scan flops take the phase-0 retiming flop's output,
+never the ``scan_en`` port.
+
+The tester fixes the phases with ``fcmd_sync``. With ``test_mode`` high,
+the core-clock edge that samples ``fcmd_sync`` high is followed by the
+phase-0 pulse, and the phases then follow every core period in the order
+0, 1, 2, 3. A pattern is shifted with ``scan_en`` high and captured with
+``scan_en`` low, and ``scan_en`` changes 10 ns after a phase-0 edge.
+
+Flops that are not scanned
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ============================================
+Flops                                  Reason
+=====================================  ============================================
+``rdo_scan_clocks``: phase counter     it makes the phase clocks that shift the
+                                       chains
+``rdo_scan_clocks``: ``scan_en``       they retime the enable of the chains
+retiming flops
+``rdo_reset_sync`` and ``rdo_sync``    synchronizers; a chain must not end on the
+instances                              first stage of one
+``rdo_apb_bridge``: APB-side flops     on the APB clock, which has no phase clock
+=====================================  ============================================
+
+MBIST
+-----
+
+Each level has an ``rdo_mbist`` controller that runs March C- over its
+macros' BIST ports on the functional clock: the four latency buffers of a
+partition, and the four derandomizer banks in the top. All five run at
+once from one write of ``MBIST_START`` and take about 3,000 cycles. The
+start rules and the results are given in the chapter "Interface"
+(registers ``MBIST_START``, ``MBIST_FAIL`` and ``STATUS``).
