@@ -67,7 +67,7 @@ module rdo_sram_256x48 (
 
   // back-to-back reads
   always_ff @(posedge clk) begin
-    if (read_pending) begin
+    if (rst_n && read_pending) begin
       assert (!read_q)
         else $error("rdo_sram_256x48: macro read in two consecutive cycles");
     end

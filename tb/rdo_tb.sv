@@ -324,7 +324,6 @@ module rdo_tb;
   bit last_ready = 1'b0;
   logic [39:0] last_data = '0;
   longint last_transfer = -100;
-  longint transfers = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -344,7 +343,6 @@ module rdo_tb;
           fail($sformatf("ser_valid high %0d cycles after a transfer", cycle - last_transfer));
         if (ser_valid === 1'b1 && ser_ready) begin
           last_transfer = cycle;
-          transfers++;
           model.receive(ser_data, cycle);
         end
         last_valid = ser_valid === 1'b1;

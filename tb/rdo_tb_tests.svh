@@ -9,8 +9,9 @@ task automatic run_workload();
   int extra = 0;
   real start_ns;
   real end_ns;
+  real trigger_ns;
   bit reading = 1'b1;
-  deadline_ns = 600_000.0;
+  deadline_ns = 650_000.0;
 
   power_on();
   start_crossings();
@@ -60,7 +61,10 @@ task automatic run_workload();
   $display("FIGURE workload_end_ns %0d", longint'(end_ns));
 
   drain();
-  $display("FIGURE l1_sustained_khz %0d", model.events_complete * 1000 / ACCEPTS);
+
+  // complete events per microsecond of trigger time, in kHz
+  trigger_ns = 4.0 * period_ns * GAP_MEAN * ACCEPTS;
+  $display("FIGURE l1_sustained_khz %0d", longint'(model.events_complete * 1.0e6 / trigger_ns));
   if (model.events_complete != ACCEPTS)
     fail($sformatf("%0d of %0d workload events complete", model.events_complete, ACCEPTS));
   hit_mode = HITS_NONE;
@@ -136,7 +140,7 @@ task automatic run_resets();
   logic [31:0] data;
   int length;
   real asserted_ns;
-  deadline_ns = 900_000.0;
+  deadline_ns = 400_000.0;
 
   step("a fcmd_sync inside the hold-off is ignored, and no hit before the first crossing counts");
   idle_noise = 1'b1;
@@ -409,7 +413,7 @@ endtask
 
 task automatic run_latency();
   int values[] = '{40, 7, 200, 2, 128, 33};
-  deadline_ns = 600_000.0;
+  deadline_ns = 100_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_RANDOM;
@@ -462,7 +466,7 @@ task automatic run_latency();
 endtask
 
 task automatic run_burst();
-  deadline_ns = 900_000.0;
+  deadline_ns = 650_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_WORKLOAD;
@@ -521,7 +525,7 @@ task automatic run_sizes();
   longint number;
   int sizes[] = '{0, 1, 32, 33, 256};
   int limits[] = '{32, 0, 255, 256, 100, 1};
-  deadline_ns = 600_000.0;
+  deadline_ns = 200_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_NONE;
@@ -583,7 +587,7 @@ task automatic run_stalls();
   logic [31:0] occupancy;
   logic [31:0] status;
   longint base;
-  deadline_ns = 900_000.0;
+  deadline_ns = 300_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_WORKLOAD;
@@ -638,7 +642,7 @@ task automatic run_commands();
   longint origin;
   int offsets[] = '{1, 2, 15, 28, 29, 30, 31, 45};
   int reserved[] = '{4, 5, 6, 7, 7, 4};
-  deadline_ns = 600_000.0;
+  deadline_ns = 100_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_RANDOM;
@@ -729,7 +733,7 @@ endtask
 
 task automatic run_mbist();
   logic [31:0] data;
-  deadline_ns = 600_000.0;
+  deadline_ns = 200_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_RANDOM;
@@ -796,7 +800,7 @@ task automatic run_ecc();
                   'h4C66, 'h4940, 'h6740};
   int saturating[] = '{'h0053, 'h4A41, 'h4B42};
   logic [31:0] data;
-  deadline_ns = 400_000.0;
+  deadline_ns = 120_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_RANDOM;
@@ -855,7 +859,7 @@ task automatic run_pixels();
   pixel_words_t pattern;
   longint number;
   int saturated[$];
-  deadline_ns = 600_000.0;
+  deadline_ns = 450_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_RANDOM;

@@ -35,6 +35,33 @@ module rdo_clock_gate_tb;
     end
   end
 
+  // a register on the gated clock takes the value that a register on the
+  // core clock held before the shared edge
+  logic launch;
+  logic capture;
+
+  always @(posedge clk) begin
+    launch <= !launch;
+  end
+
+  always @(posedge gclk) begin
+    capture <= launch;
+  end
+
+  bit gclk_pulsed;
+
+  always @(posedge gclk) begin
+    gclk_pulsed <= 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (gclk_pulsed && capture !== !launch) begin
+      errors++;
+      $display("ERROR %0t: gated register took the new value", $time);
+    end
+    gclk_pulsed <= 1'b0;
+  end
+
   // enable changed just after a rising edge, in the high phase, as the
   // phase counter does
   task automatic count_pulses(input logic gate, input logic test, input int expected);
@@ -55,6 +82,8 @@ module rdo_clock_gate_tb;
   initial begin
     errors = 0;
     pulses = 0;
+    launch = 1'b0;
+    gclk_pulsed = 1'b0;
     enable = 1'b0;
     test_enable = 1'b0;
     repeat (2) @(posedge clk);
