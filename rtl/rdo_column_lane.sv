@@ -114,7 +114,13 @@ module rdo_column_lane
       record <= stage_word;
       hits <= {1'b0, stage_count};
     end else begin
-      flags[4*stage_beat +: 4] <= stage_accept;
+      // keep the selects constant, because yosys writes a variable one as a
+      // part-select with a negative base that verilator evaluates wrongly
+      for (int b = 1; b < 4; b++) begin
+        if (stage_beat == 2'(b)) begin
+          flags[4*b +: 4] <= stage_accept;
+        end
+      end
       if (hits == 4'd0) begin
         first_row <= stage_accept == 4'd0 ? 4'd0 : {stage_beat, stage_index};
         record <= stage_word;
