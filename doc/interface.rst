@@ -129,7 +129,10 @@ Events
 ------
 
 Every L1 accept that is decoded while ``CONTROL.RUN`` is set gives exactly
-one event on ``ser_data``, except when the event-order queue is full: such
+one event on ``ser_data``, except when the event-order queue is full. The
+queue holds 16 entries, and an accept's entry stays in it until its
+event's trailer is written to the derandomizer, so the event being packed
+counts as one of the 16. An accept that finds 16 entries is lost: such
 an accept gives no event, increments ``LOST_ACCEPTS`` and sets the LOST
 flag in the header of the next accept's event. Events leave in L1 order. With ``CONTROL.RUN``
 clear, L1 accepts are ignored: they give no event and do not advance the
@@ -220,8 +223,10 @@ An event with a slot keeps min(HITS, ``MAX_HITS``) hit words, unless fewer
 than that number plus 33 words of the derandomizer are free when its
 header is written; it then keeps none and is marked FULL. Every hit that is
 not kept is added to ``DROPPED_HITS``. The 33 words are the event's own
-trailer and two words for each of the 16 queue entries, so that every
-queued accept always finds room for its header and trailer.
+trailer and two words for each of the 16 queue entries, so that queued
+accepts find room for their headers and trailers. A header or trailer
+that finds the derandomizer full waits for the drain and is never
+dropped.
 
 Serializer interface
 ~~~~~~~~~~~~~~~~~~~~
@@ -307,8 +312,9 @@ MBIST is started by writing 1 to ``MBIST_START``. The start is accepted
 only while RUN is clear, ``STATUS`` bits 0 to 3 are all set, and MBIST is
 not running; otherwise it is refused with ``apb_pslverr`` and nothing
 changes. While MBIST runs, a write that would set RUN is refused with
-``apb_pslverr``. MBIST runs March C- on all twenty macros at once and
-takes about 3,000 cycles. When it ends, ``STATUS`` bit 5 is set, the
+``apb_pslverr``. MBIST runs March C- on all twenty macros at once. Each
+controller takes 2,822 core cycles from the start, and ``STATUS`` bit 5
+is set within 16 cycles after the last of them has finished. When it ends, ``STATUS`` bit 5 is set, the
 derandomizer is empty and the write pointer restarts.
 
 Partition registers
