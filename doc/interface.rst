@@ -37,12 +37,12 @@ Port               Dir   Width    Function
 ``apb_pslverr``    out   1        APB error
 ``test_mode``      in    1        low in operation, high in shift and capture
 ``scan_en``        in    1        scan shift enable, retimed inside
-``scan_in``        in    22       scan chain inputs
-``scan_out``       out   22       scan chain outputs
+``scan_in``        in    25       scan chain inputs
+``scan_out``       out   25       scan chain outputs
 =================  ====  =======  ==================================================
 
 ``scan_in[4p+i]`` and ``scan_out[4p+i]`` belong to chain *i* of partition
-*p*; bits 16 to 21 belong to the top's six chains. In operation
+*p*; bits 16 to 24 belong to the top's nine chains. In operation
 ``test_mode`` and ``scan_en`` are low and ``scan_out`` is not defined.
 
 Port timing

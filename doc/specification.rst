@@ -241,7 +241,7 @@ Scan
 
 Scan uses ``sg13g2_sdfrbp``, swapped in after the floorplan and stitched by
 location after global placement. A partition has four chains of equal
-length, which sets the shift length of every phase. The top has six chains
+length, which sets the shift length of every phase. The top has nine chains
 on phase 0, each no longer than a partition chain. No chain exceeds 1,000
 flops, and within each level the chain lengths differ by at most one flop.
 The phase counter, the phase gates' enables, the ``scan_en`` retiming

@@ -4,7 +4,7 @@ package rdo_pkg;
   localparam int COLUMNS = 4;
   localparam int PARTITIONS = 4;
   localparam int SENSOR_COLUMNS = 16;
-  localparam int TOP_CHAINS = 6;
+  localparam int TOP_CHAINS = 9;
   localparam int SCAN_CHAINS = 4 * PARTITIONS + TOP_CHAINS;
 
   // crossing framing
