@@ -55,8 +55,8 @@ module rdo_tb;
   logic apb_pslverr;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [21:0] scan_in = '0;
-  logic [21:0] scan_out;
+  logic [rdo_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [rdo_pkg::SCAN_CHAINS-1:0] scan_out;
 
   rdo_top dut (
     .clk(clk),
