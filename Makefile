@@ -241,3 +241,5 @@ check-top: $(TOP_BUILD)/3_place.def
 picture-top: $(TOP_BUILD)/3_place.def
 	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+include ci.mk
