@@ -78,3 +78,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, while the RTL ties the top's scan outputs low"
+
+# activity for power: the sustained workload, from its first accept to
+# its last event
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,133 @@
+CI_DIR = $(BUILD_ROOT)/ci
+SIGNOFF_DIR = $(BUILD_ROOT)/signoff
+PENDING := signoff/pending
+comma := ,
+
+include tools/eqcheck.mk
+
+# mutants join the function run once no bench row is pending
+CI_MUTANTS := $(if $(shell grep -hs '^[^#[:space:]]*:bench' tb/pending signoff/pending),,$(comma)mutants)
+
+# newest database of the saved stages, the last stage that a flow reached
+LAYOUT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+last_database = $(firstword $(shell ls -t $(foreach stage,$(LAYOUT_STAGES),$(call PNR_RESULTS,$(1))/$(stage).odb) 2>/dev/null))
+
+# $(call run_step,NAME,COMMAND): one step with a log of its own, recorded as
+# pass or fail with its time in $(STEP_RECORD)
+define run_step
+	@mkdir -p $(STEP_LOGS); start=$$(date +%s); \
+	if ( $(2) ) > $(STEP_LOGS)/$(1).log 2>&1 < /dev/null; then result=pass; \
+	else result=fail; tail -n 20 $(STEP_LOGS)/$(1).log; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$result $$seconds" >> $(STEP_RECORD); \
+	printf '%-30s %-8s %6s s\n' $(1) $$result $$seconds
+endef
+
+# $(call signoff_step,NAME,ARGUMENTS): the verdicts PASS, OPEN and PARTIAL pass
+define signoff_step
+$(call run_step,$(1),signoff run $(2) -j $(THREADS) && tail -n 1 $(STEP_LOGS)/$(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)')
+endef
+
+# $(call flow_step,LEVEL,STAGE,TARGET,NEEDED): a stage of the flow. Once a
+# stage of the level, or of a level that it needs, has failed, the later ones
+# are skipped, since make would only start the failed stage again. A failure
+# is waived by a row LEVEL.flow-STAGE in signoff/pending.
+define flow_step
+	@mkdir -p $(STEP_LOGS); start=$$(date +%s); name=$(1).flow-$(2); \
+	if [ -n "$$(ls $(foreach level,$(1) $(4),$(STEP_LOGS)/$(level).stopped) 2>/dev/null)" ]; then result=skipped; \
+	elif $(MAKE) --no-print-directory $(3) > $(STEP_LOGS)/$$name.log 2>&1 < /dev/null; then result=pass; \
+	else \
+	  result=fail; touch $(STEP_LOGS)/$(1).stopped; tail -n 20 $(STEP_LOGS)/$$name.log; \
+	  row=$$(grep -v '^[[:space:]]*#' $(PENDING) | while read -r key reason; do \
+	    case $$name in $$key) echo "$$key $$reason"; break;; esac; done); \
+	  if [ -n "$$row" ]; then result=waived; echo "waived: $$row"; fi; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$name $$result $$seconds" >> $(STEP_RECORD); \
+	printf '%-30s %-8s %6s s\n' $$name $$result $$seconds
+endef
+
+define step_summary
+	@passed=$$(grep -cE '^[^ ]+ (pass|waived) ' $(STEP_RECORD)); \
+	failed=$$(grep -cvE '^[^ ]+ (pass|waived) ' $(STEP_RECORD)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+define step_start
+	@rm -rf $(STEP_LOGS) $(STEP_RECORD)
+	@mkdir -p $(STEP_LOGS)
+endef
+
+# power grid connection of the last database, for the flow gate
+.PHONY: grid-check-partition grid-check-top
+grid-check-partition grid-check-top: grid-check-%:
+	@rm -f $(BUILD_ROOT)/$(LEVEL_$*)/logs/grid_check.log
+	GRID_DB=$(call last_database,$(LEVEL_$*)) \
+	  $(call pnr_script,$(LEVEL_$*),$(CURDIR)/scripts/grid_check.tcl,grid_check)
+
+LEVEL_partition := $(PART)
+LEVEL_top := $(TOP)
+
+.PHONY: ci
+ci: STEP_LOGS = $(CI_DIR)/logs
+ci: STEP_RECORD = $(CI_DIR)/steps.txt
+ci:
+	$(step_start)
+	$(call run_step,lock,signoff lock)
+
+	$(call signoff_step,$(TOP).function,signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(CI_MUTANTS) \
+	  -D partition_views=$(PART_VIEWS) --out $(CI_DIR)/top_function)
+	$(call signoff_step,$(PART).function,signoff/$(PART).toml --only lock$(comma)design$(comma)bench \
+	  --out $(CI_DIR)/partition_function)
+
+	$(call flow_step,$(PART),synth,synth-partition)
+	$(call flow_step,$(PART),floorplan,floorplan-partition)
+	$(call flow_step,$(PART),place,place-partition)
+	$(call flow_step,$(PART),grt,grt-partition)
+	$(call flow_step,$(PART),route,route-partition)
+	$(call flow_step,$(PART),views,views-partition)
+	$(call flow_step,$(TOP),synth,synth-top,$(PART))
+	$(call flow_step,$(TOP),floorplan,floorplan-top,$(PART))
+	$(call flow_step,$(TOP),place,place-top,$(PART))
+	$(call flow_step,$(TOP),cts,cts-top,$(PART))
+	$(call flow_step,$(TOP),grt,grt-top,$(PART))
+
+	$(call run_step,$(PART).flow-gate,$(MAKE) --no-print-directory grid-check-partition; \
+	  $(PYTHON) scripts/flow_gate.py --level $(PART) --work $(PART_BUILD) --pending $(PENDING))
+	$(call run_step,$(TOP).flow-gate,$(MAKE) --no-print-directory grid-check-top; \
+	  $(PYTHON) scripts/flow_gate.py --level $(TOP) --work $(TOP_BUILD) --pending $(PENDING))
+
+	$(call signoff_step,$(PART).early,signoff/$(PART).toml --early $(PART_BUILD)/3_place.def \
+	  --out $(CI_DIR)/$(PART)_early)
+	$(call signoff_step,$(TOP).early,signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def \
+	  -D partition_views=$(PART_VIEWS) --out $(CI_DIR)/$(TOP)_early)
+
+	$(call run_step,$(PART).equivalence,$(MAKE) --no-print-directory equivalence-partition)
+	$(call run_step,$(TOP).equivalence,$(MAKE) --no-print-directory equivalence-top)
+
+	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory -o $(PART_BUILD)/3_place.def check-partition)
+	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/3_place.def check-top)
+
+	$(step_summary)
+
+# Every level is built to GDS and signed off in a whole run, one level at a
+# time, since one run takes most of the machine's memory. Targets that are
+# not written yet stand here as failing steps.
+.PHONY: signoff
+signoff: STEP_LOGS = $(SIGNOFF_DIR)/logs
+signoff: STEP_RECORD = $(SIGNOFF_DIR)/steps.txt
+signoff:
+	$(step_start)
+	$(call run_step,$(PART).build,$(MAKE) --no-print-directory views-partition)
+	$(call signoff_step,$(PART).signoff,signoff/$(PART).toml --out $(SIGNOFF_DIR)/$(PART))
+	$(call run_step,$(TOP).build,$(MAKE) --no-print-directory finish-top)
+	$(call signoff_step,$(TOP).signoff,signoff/$(TOP).toml -D partition_views=$(PART_VIEWS) \
+	  --out $(SIGNOFF_DIR)/$(TOP))
+	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory check-partition)
+	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory check-top)
+	$(call run_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
+	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
+	$(call run_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call run_step,clock-slew,$(MAKE) --no-print-directory clock-slew)
+	$(step_summary)
