@@ -199,6 +199,7 @@ $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/2_floorplan.def FORCE
 	@test -n "$(TOP_CHAIN_LIMIT)" || (echo "no chain length in the partition's placement log"; exit 1)
 	@echo "$(TOP_CHAIN_LIMIT)" > $(TOP_BUILD)/stamps/chain_limit.txt
 	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_BUILD)/stamps/chain_limit.txt \
+	  $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl \
 	  $(TOP_FLOW)/scan_stitch.tcl $(FLOW_COMMON)/scan_stitch.tcl)
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha

@@ -648,7 +648,7 @@ def check_banks(report, design, macros, config, strip):
     master = config["DERANDOMIZER_MACRO"]
     macro = macros[master]
     banks = sorted(blocks_of(design, macros, master), key=lambda item: item[1]["location"] or (0, 0))
-    gap = float(config["BANK_GAP"])
+    spacing = float(config["BANK_SPACING"])
     halo_x, halo_y = (float(value) for value in config["MACRO_PLACE_HALO"].split())
     faults = []
     if len(banks) != 4:
@@ -663,18 +663,19 @@ def check_banks(report, design, macros, config, strip):
             faults.append(f"{name} at y = {component['location'][1]}, not on the strip's south edge")
     if len(banks) == 4 and not faults:
         boxes = [placed_box(component, macro) for _, component in banks]
-        centre = (design["die"][0] + design["die"][2]) / 2
-        middle = boxes[2][0] - boxes[1][2]
-        offset = (boxes[1][2] + boxes[2][0]) / 2 - centre
-        if middle < gap - BANK_GAP_TOLERANCE_UM or abs(offset) > BANK_GAP_TOLERANCE_UM:
-            faults.append(f"centre gap {middle:.2f} um, {offset:+.2f} um from the centre")
+        core = strip
+        inner = (boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2])
+        if any(abs(space - spacing) > BANK_GAP_TOLERANCE_UM for space in inner):
+            faults.append(f"spacing inside the pairs {inner[0]:.2f} and {inner[1]:.2f} um")
+        if boxes[0][0] - core[0] > halo_x + BANK_GAP_TOLERANCE_UM or core[2] - boxes[3][2] > halo_x + BANK_GAP_TOLERANCE_UM:
+            faults.append("pairs not at the ends of the strip")
         for left, right in zip(boxes, boxes[1:]):
             if right[0] < left[2]:
                 faults.append("banks overlap")
     report.check(
         "bank orientation",
         not faults,
-        f"{len(banks)} banks in one row on the south edge, pins north, {gap:g} um gap at the centre"
+        f"{len(banks)} banks in two pairs at the ends of the strip, pins north, {spacing:g} um inside each pair"
         if not faults
         else "; ".join(faults),
     )
@@ -733,13 +734,14 @@ def check_top_pins(report, design, macros, config):
 
     banks = [placed_box(component, bank_master) for _, component in blocks_of(design, macros, config["DERANDOMIZER_MACRO"])]
     banks.sort()
-    west = banks[0][0]
-    east = banks[-1][2]
-    gap = (banks[1][2], banks[2][0]) if len(banks) == 4 else (west, east)
+    centre = (design["die"][0] + design["die"][2]) / 2
+    span = float(config["SOUTH_GROUP_SPAN"])
+    west = banks[1][2] if len(banks) == 4 else design["die"][0]
+    east = banks[2][0] if len(banks) == 4 else design["die"][2]
     groups = (
-        ("south-west", r"apb_", lambda x: x < west),
-        ("centre gap", r"(ser_|fcmd_|rst_n$|clk$)", lambda x: gap[0] < x < gap[1]),
-        ("south-east", r"(test_mode$|scan_)", lambda x: x > east),
+        ("west of the centre", r"apb_", lambda x: west < x < centre - span / 2),
+        ("centre", r"(ser_|fcmd_|rst_n$|clk$)", lambda x: abs(x - centre) <= span / 2),
+        ("east of the centre", r"(test_mode$|scan_)", lambda x: centre + span / 2 < x < east),
     )
     wrong = []
     for name, pin in design["pins"].items():
@@ -749,7 +751,7 @@ def check_top_pins(report, design, macros, config):
     report.check(
         "south pin groups",
         not wrong,
-        "APB south-west, clock, serializer, fast commands and reset between the banks, test south-east"
+        "APB between the west pair and the centre, clock, serializer, fast commands and reset at the centre, test between the centre and the east pair"
         if not wrong
         else f"{len(wrong)} misplaced, such as {wrong[0]}",
     )

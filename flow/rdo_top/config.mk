@@ -42,7 +42,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PARTITION_X = 30.0
 export PARTITION_PITCH = 1150.0
 export PARTITION_Y = 260.0
-export BANK_GAP = 60.0
+export BANK_SPACING = 40.0
 export MACRO_PLACE_HALO = 5.0 4.0
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 
@@ -51,6 +51,7 @@ export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export PIN_LAYER = Metal2
 export CENTRE_PIN_PITCH = 0.96
 export PIN_EDGE_MARGIN = 10.0
+export SOUTH_GROUP_SPAN = 600.0
 export DONT_BUFFER_PORTS = 1
 
 # power grid: the strip's mesh by the grid generator, then the straps over
@@ -69,6 +70,7 @@ export PARTITION_STRAP_WIDTH = 10.0
 export PARTITION_STRAP_BOTTOM = 241.0
 export SUPPLY_TAPS = 6
 export SUPPLY_TAP_SIZE = 10.0 15.0
+export RAIL_VIA_STRAPS = 4
 
 # scan: the top's chains follow the partitions' 16 on the scan ports, and
 # every chain is held to the partition's chain length
@@ -84,8 +86,11 @@ export SCAN_FIRST_BIT = 16
 export SCAN_MAX_LENGTH ?= 1000
 export SCAN_BAND_HEIGHT = 30.24
 
-# placement
+# placement: fences over the bank pairs steer global placement alone
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/release_regions.tcl
+export PARTITION_READ_PINS = lb_rdata*
 
 # clock tree and repair, as in the partition
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4

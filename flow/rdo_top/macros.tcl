@@ -1,7 +1,8 @@
 # The partitions stand in a row above the south strip, each under its own
-# sensor columns. The derandomizer banks form one row along the south edge,
-# mirrored so that their pins (south edge in R0) face north to the packer,
-# with a gap at the centre for the clock and serializer ports.
+# sensor columns. The derandomizer banks stand in pairs at the two ends of
+# the strip, mirrored so that their pins (south edge in R0) face north. A
+# bank leaves only the rows above it to east-west wiring, which is densest
+# at the centre of the strip, so the banks take the ends.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site 0.48
@@ -28,24 +29,25 @@ foreach name $partitions {
 }
 
 # derandomizer banks, each on the site grid
+# The gap of BANK_SPACING inside a pair, kept free of rows, gives the wires
+# above the pair a way down to the Metal5 tracks over the inner bank.
 set banks [instances_of $block $::env(DERANDOMIZER_MACRO)]
 if {[llength $banks] != 4} {
   error "expected 4 derandomizer banks, found [llength $banks]"
 }
 set master [[$block findInst [lindex $banks 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
-set die [$block getDieArea]
-set centre [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
-set half_gap [expr {$::env(BANK_GAP) / 2.0}]
 set core [$block getCoreArea]
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
 set y [expr {double([$core yMin]) / $dbu}]
+set halo_x [lindex $::env(MACRO_PLACE_HALO) 0]
+set spacing $::env(BANK_SPACING)
 
-set west_edge [expr {floor(($centre - $half_gap) / $site) * $site}]
-set east_edge [expr {ceil(($centre + $half_gap) / $site) * $site}]
-set x1 [expr {floor(($west_edge - $width) / $site) * $site}]
-set x0 [expr {floor(($x1 - $width) / $site) * $site}]
-set x2 $east_edge
-set x3 [expr {ceil(($x2 + $width) / $site) * $site}]
+set x0 [expr {ceil(($core_west + $halo_x) / $site) * $site}]
+set x1 [expr {ceil(($x0 + $width + $spacing) / $site) * $site}]
+set x3 [expr {floor(($core_east - $halo_x - $width) / $site) * $site}]
+set x2 [expr {floor(($x3 - $width - $spacing) / $site) * $site}]
 foreach name $banks x [list $x0 $x1 $x2 $x3] {
   place_macro -macro_name $name -location [list $x $y] -orientation MX -exact
 }

@@ -148,6 +148,44 @@ foreach net_name {VDD VSS} share {0.5 1.5} {
   }
 }
 
+# rail vias
+# The grid generator stacks vias from every Metal1 rail up to each strip
+# strap of its net, 60 um apart, and every stack takes Metal3 and Metal5
+# tracks from the east-west wiring. Only the stacks under every
+# RAIL_VIA_STRAPS-th strap of a net are kept. At the strip's estimated
+# 75 mW a rail drops about 1 mV between stacks 240 um apart.
+set removed 0
+foreach net_name {VDD VSS} {
+  set stacks [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      set box [$sbox getBox]
+      if {[$box dy] >= [microns 1.0] || [$via getTopLayer] eq $top_metal2} {
+        continue
+      }
+      dict lappend stacks [expr {([$box xMin] + [$box xMax]) / 2}] $sbox
+    }
+  }
+  set index 0
+  foreach x [lsort -integer [dict keys $stacks]] {
+    if {$index % $::env(RAIL_VIA_STRAPS) != 0} {
+      foreach sbox [dict get $stacks $x] {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+    incr index
+  }
+}
+puts "rail vias: $removed vias under skipped straps removed"
+
 # every partition pin and tap must now be part of its net's grid
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning

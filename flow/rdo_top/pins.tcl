@@ -1,8 +1,8 @@
 # Every front-end bit enters on the north edge straight above the pin of
 # its partition, so that a short stub joins them. All other ports are on
 # the south edge: the clock at its centre with the serializer, fast command
-# and reset ports beside it in the gap between the derandomizer banks, the
-# APB at the west end and the test ports at the east end.
+# and reset ports beside it, the APB in the western half and the test ports
+# in the eastern half, each next to the banks at that end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -105,21 +105,28 @@ foreach name $east {
   incr index
 }
 
-# south edge, ends, beyond the derandomizer banks
-set bank_west $die_width
-set bank_east 0.0
+# south edge, inside the bank pairs
+# The banks cover the ends of the south edge, so the APB ports start just
+# east of the western pair and the test ports end just west of the eastern
+# pair, each group over SOUTH_GROUP_SPAN.
+set west_pair 0.0
+set east_pair $die_width
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(DERANDOMIZER_MACRO)} {
     set box [$inst getBBox]
-    set bank_west [expr {min($bank_west, double([$box xMin]) / $dbu)}]
-    set bank_east [expr {max($bank_east, double([$box xMax]) / $dbu)}]
+    if {[$box xMax] < [$die xMax] / 2} {
+      set west_pair [expr {max($west_pair, double([$box xMax]) / $dbu)}]
+    } else {
+      set east_pair [expr {min($east_pair, double([$box xMin]) / $dbu)}]
+    }
   }
 }
 set margin $::env(PIN_EDGE_MARGIN)
+set span $::env(SOUTH_GROUP_SPAN)
 set apb [lsearch -all -inline -regexp $ports {^apb_}]
 set test [lsearch -all -inline -regexp $ports {^(test_mode|scan_)}]
-place_span $apb $margin [expr {$bank_west - $margin}] $layer_name $track
-place_span $test [expr {$bank_east + $margin}] [expr {$die_width - $margin}] $layer_name $track
+place_span $apb [expr {$west_pair + $margin}] [expr {$west_pair + $margin + $span}] $layer_name $track
+place_span $test [expr {$east_pair - $margin - $span}] [expr {$east_pair - $margin}] $layer_name $track
 
 set placed [expr {$front_end + 1 + [llength $west] + [llength $east] + [llength $apb] + [llength $test]}]
 set total [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(VDD|VSS)$}]]
