@@ -150,3 +150,15 @@ was written.
      - The phase clocks are specified as high for 3.125 ns in 25 ns, and
        the SDC's generated clocks use those edges.
      - sign-off timing in shift and capture (pulse width).
+   * - L2
+     - With the banks in one row in the middle of the strip, global route
+       of the top overflowed by 70,008 tracks (337% worst above bank 1);
+       over the banks only Metal5 runs east to west, under the slot,
+       packer and derandomizer wiring.
+     - high
+     - Banks in pairs at the ends of the strip, 40 um apart in each pair,
+       read logic of the end partitions fenced under them at placement.
+       The change was put to the same review as the plan (row L3).
+     - the top's global and detailed route: 46 tracks over at 117% worst
+       with free raw tracks, and no router violation (run record "Top,
+       congestion in the south strip").

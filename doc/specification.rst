@@ -262,16 +262,28 @@ partition *p*          x = 30 + 1,150p um,         front-end bits enter straight
                        um, R0                      channels between partitions
 top rows               y = 0 to 255 um             top cells at 66% with 15% for
                                                    the tree and repair
-derandomizer banks     one row along the south     pins face north to the packer;
-                       edge, mirrored, 60 um gap   the gap holds the clock and
-                       at the centre               serializer ports
+derandomizer banks     two pairs along the south   pins face north; the middle of
+                       edge at the ends of the     the strip keeps all five
+                       strip, mirrored, 40 um      routing layers for the wiring
+                       apart in each pair          along it
 =====================  ==========================  ==============================
 
 Each top ``fe_data`` port stands directly above its partition's pin, joined
 by a straight stub, and the channels between partitions hold no cells. In
 the south strip the slot bits of each partition lie under that partition,
-the scanner, packer and CRC at the centre, the APB bridge and registers at
-the west end and the test control at the east end.
+the scanner, packer and CRC at the centre, the APB bridge and registers
+west of the centre and the test control east of it. The clock,
+serializer, fast-command and reset ports stand at the centre of the
+south edge, the APB ports between the west bank pair and the centre, and
+the test ports between the centre and the east pair.
+
+The banks block Metal1 to Metal4, so over a bank only Metal5 runs east to
+west. In the middle of the strip they would leave the slot, packer and
+derandomizer wiring along the strip two horizontal layers over 2.4 mm,
+which overflowed at global route (run record "Top, congestion in the
+south strip"). At the ends they sit under the light APB and test logic,
+and the 40 um space inside each pair, which holds no rows, lets wires
+reach Metal5 over the inner bank.
 
 Inside a partition the lanes lie under their own columns' pins in the
 north part, so that no front-end bit crosses a macro (the macros block
