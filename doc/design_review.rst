@@ -158,7 +158,36 @@ was written.
      - high
      - Banks in pairs at the ends of the strip, 40 um apart in each pair,
        read logic of the end partitions fenced under them at placement.
-       The change was put to the same review as the plan (row L3).
+       The change was put to the same review as the plan (rows L3 to L5).
      - the top's global and detailed route: 46 tracks over at 117% worst
        with free raw tracks, and no router violation (run record "Top,
        congestion in the south strip").
+   * - L3
+     - Review of L2. The plan gave the top's grid no way to the banks'
+       Metal4 supply pins, which run parallel to TopMetal1; straps there
+       take Metal5 tracks over the banks that the routing argument
+       counts on.
+     - medium
+     - The top draws Metal5 straps across each bank, joined to TopMetal1,
+       and the specification counts them against the Metal5 over a bank.
+     - the grid check of the top's floorplan (every bank supply pin
+       connected) and its global route.
+   * - L4
+     - Review of L2. The rows above each end pair must hold the end
+       partition's slot bits and the bank interface registers, so they
+       cannot also take the APB and test logic, as the text had said.
+     - low
+     - The text is corrected; the APB and test logic stand between the
+       pairs.
+     - the utilization and slot placement figures of the top's placement.
+   * - L5
+     - Review of L2. The macros' slow clock-to-output is up to 5.57 ns, not
+       5.15 ns, and ``A_DOUT`` may drive at most 64 fF, so a read
+       register away from the bank breaks the load limit once data travel
+       2 mm.
+     - low
+     - The specification quotes 5.57 ns and keeps the read register at the
+       macro's pins, inside the wrapper.
+     - sign-off electrical checks (capacitance) and the two-cycle read
+       paths at the slow corner.
+

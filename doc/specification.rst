@@ -127,14 +127,16 @@ Macro                                  Count  Size (um)         Use
 =====================================  =====  ================  ==============================
 
 The macros are single-port. Their clock-to-output time at the slow corner
-is 5.15 ns against the 6.25 ns period, and their address and data pins
+is up to 5.57 ns against the 6.25 ns period, and their address and data pins
 need up to 1.38 ns of hold. The wrappers ``rdo_sram_256x64`` and
 ``rdo_sram_256x48`` therefore clock each macro on the falling edge of
 their level's clock through a kit inverter. The wrapper registers every
 request at the macro's pins at a rising edge, the macro acts at the
 following falling edge, and a read's data are captured by the wrapper's
 output register at the second rising edge after the request was
-registered, 9.375 ns after the macro's edge. Writes have half a period of
+registered, 9.375 ns after the macro's edge. That register stands at the
+macro's pins, since ``A_DOUT`` drives at most 64 fF (about 370 um of
+wire). Writes have half a period of
 setup and about 2.4 ns of hold margin at both corners with no delay cells.
 No macro is read in the cycle after one of its reads, and an assertion in
 each wrapper checks this rule in every simulation. A plain write leaves
@@ -278,12 +280,14 @@ south edge, the APB ports between the west bank pair and the centre, and
 the test ports between the centre and the east pair.
 
 The banks block Metal1 to Metal4, so over a bank only Metal5 runs east to
-west. In the middle of the strip they would leave the slot, packer and
-derandomizer wiring along the strip two horizontal layers over 2.4 mm,
-which overflowed at global route (run record "Top, congestion in the
-south strip"). At the ends they sit under the light APB and test logic,
-and the 40 um space inside each pair, which holds no rows, lets wires
-reach Metal5 over the inner bank.
+west, and part of its tracks carry the Metal5 supply straps that join
+the banks' Metal4 supply pins to the grid. In the middle of the strip the
+banks would leave the slot, packer and derandomizer wiring along the
+strip two horizontal layers over 2.4 mm, which overflowed at global
+route (run record "Top, congestion in the south strip"). At the ends the
+rows above each pair hold the slot bits of the end partition and the
+bank interface registers, and the 40 um space inside each pair, which
+holds no rows, lets wires reach Metal5 over the inner bank.
 
 Inside a partition the lanes lie under their own columns' pins in the
 north part, so that no front-end bit crosses a macro (the macros block
