@@ -516,13 +516,14 @@ package rdo_model_pkg;
       return 0;
     endfunction
 
+    // an entry stays in the queue until its trailer is written, which is before the trailer leaves
     function int queue_bound(int position, bit upper);
       rdo_accept accept = accepts[position];
       int count = 0;
       for (int j = 0; j < position; j++) begin
         if (!accepted_entry(accepts[j])) continue;
         if (upper) begin
-          if (accepts[j].header_cycle >= accept.cycle) count++;
+          if (accepts[j].trailer_cycle >= accept.cycle) count++;
         end else begin
           if (surely_waiting(j, accept.cycle + 16)) count++;
         end

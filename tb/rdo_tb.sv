@@ -150,6 +150,7 @@ module rdo_tb;
   bit idle_noise = 1'b0;
   int beat = 3;
   int cut_beats = 0;
+  int cut_count = 1;
   logic [2:0] commands[$];
   pixel_words_t words;
   pixel_words_t patterns[$];
@@ -239,13 +240,18 @@ module rdo_tb;
     if (!engine_on) begin
       beat = 3;
       cut_beats = 0;
+      cut_count = 1;
       fcmd_sync <= stray_sync;
       fcmd_code <= stray_sync ? CMD_L1A : 3'(random32());
       fe_data <= idle_noise ? noise_bus() : '0;
     end else begin
       cut = cut_beats > 0 && beat == cut_beats - 1;
       beat = cut ? 0 : (beat + 1) % 4;
-      if (cut) cut_beats = 0;
+      if (cut) cut_count--;
+      if (cut && cut_count == 0) begin
+        cut_beats = 0;
+        cut_count = 1;
+      end
       if (beat == 0) begin
         code = CMD_IDLE;
         if (commands.size() > 0) code = commands.pop_front();

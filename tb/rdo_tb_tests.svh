@@ -465,7 +465,21 @@ task automatic run_latency();
   check_counters();
 endtask
 
+// accepts in consecutive cycles, each in a crossing cut to one beat
+task automatic send_consecutive(int count);
+  wait_crossings(1);
+  cut_beats = 1;
+  cut_count = count;
+  repeat (count) commands.push_back(CMD_L1A);
+  while (commands.size() > 0) @(crossing_started);
+endtask
+
 task automatic run_burst();
+  logic [31:0] status;
+  longint first_crossing;
+  bit waiting = 1'b0;
+  int queued = 0;
+  int lost = 0;
   deadline_ns = 650_000.0;
   power_on();
   start_crossings();
@@ -508,6 +522,56 @@ task automatic run_burst();
   send(CMD_L1A);
   drain();
   expect_register(REG_LOST_ACCEPTS, 32'hFFFF);
+  check_counters();
+
+  step("exactly 16 entries wait: the event being packed and the 15 behind it");
+  write_register(REG_MAX_HITS, 32'd0);
+  write_register(REG_LOST_ACCEPTS, 32'h0);
+  ready_mode = READY_LOW;
+
+  // two-word events until the packer waits for room
+  repeat (500) begin
+    commands.push_back(CMD_L1A);
+    wait_crossings(2);
+  end
+  for (int i = 0; i < 40 && !waiting; i++) begin
+    send(CMD_L1A);
+    wait_crossings(8);
+    read_register(REG_STATUS, status);
+    waiting = !status[STATUS_PACKER_IDLE] && !status[STATUS_QUEUE_EMPTY] && !status[STATUS_DERAND_EMPTY];
+  end
+  if (!waiting) fail("the packer never waited for room in the derandomizer");
+
+  // every slot is held by now, so the consecutive accepts read no row. The
+  // second and third meet the accept before them in the queue's push stage.
+  first_crossing = model.crossing;
+  repeat (13) begin
+    send(CMD_L1A);
+    wait_crossings(1);
+  end
+  send_consecutive(3);
+  repeat (4) begin
+    wait_crossings(1);
+    send(CMD_L1A);
+  end
+  wait_crossings(8);
+  drain(60_000);
+
+  // the stuck event and 15 more, in order
+  foreach (model.accepts[k]) begin
+    if (model.accepts[k].crossing <= first_crossing) continue;
+    if (model.accepts[k].lost != (queued == 15))
+      fail($sformatf("accept L1ID %0d %s with %0d entries ahead of it in the queue", model.accepts[k].l1id,
+                     model.accepts[k].lost ? "lost" : "queued", queued + 1));
+    if (!model.accepts[k].lost) queued++;
+    else lost++;
+  end
+  $display("%0d accepts queued behind the waiting event, %0d lost", queued, lost);
+  if (queued != 15 || lost != 5) fail("the queue holds other than 16 entries");
+  expect_register(REG_LOST_ACCEPTS, 32'd5);
+  write_register(REG_MAX_HITS, 32'd256);
+  send(CMD_L1A);
+  drain();
   check_counters();
 
   step("L1 ID wraps after 4096 accepts");
@@ -639,10 +703,12 @@ endtask
 
 task automatic run_commands();
   logic [31:0] data;
+  pixel_words_t pattern;
+  longint number;
   longint origin;
   int offsets[] = '{1, 2, 15, 28, 29, 30, 31, 45};
   int reserved[] = '{4, 5, 6, 7, 7, 4};
-  deadline_ns = 100_000.0;
+  deadline_ns = 150_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_RANDOM;
@@ -713,26 +779,72 @@ task automatic run_commands();
     end
     drain();
   end
+
+  step("a crossing cut after three beats between crossings with hits, and hits in its beat 2");
+  hit_mode = HITS_PATTERN;
+  for (int i = 0; i < 3; i++) begin
+    pattern_hits(pattern, 48);
+
+    // the cut crossing never sends its beat 3
+    if (i == 1) begin
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        if (pixel % 16 >= 12) pattern[pixel] = '0;
+        if (pixel % 16 == 9) pattern[pixel] = random_pixel(pixel / 16, 0);
+      end
+    end
+    patterns.push_back(pattern);
+  end
+  while (patterns.size() > 1) @(crossing_started);
+  cut_beats = 3;
+  number = model.crossing;
+  while (patterns.size() > 0) @(crossing_started);
+  hit_mode = HITS_RANDOM;
+  for (longint n = number - 1; n <= number + 1; n++) trigger_crossing(n);
+  drain();
+  quiet = 1'b1;
+  wait_crossings(3);
+  check_hit_counts(4);
+  quiet = 1'b0;
   read_register(REG_BCID, data);
   read_register(REG_L1ID, data);
   check_counters();
 endtask
 
-task automatic poll_mbist(int limit = 20000);
+// run time of each controller, and the delay of STATUS bit 5 after the last
+localparam int MBIST_CYCLES = 2822;
+localparam int MBIST_DONE_CYCLES = 16;
+
+task automatic start_mbist(output longint first, output longint last);
+  first = cycle;
+  write_register(REG_MBIST_START, 32'h1);
+  last = cycle;
+endtask
+
+// the start lands somewhere in its write and each read samples STATUS
+// somewhere in its own transfer, so the bounds take the far ends of both
+task automatic poll_mbist(longint start_first, longint start_last);
   logic [31:0] data;
-  longint start = cycle;
-  while (model.mbist_running) begin
+  longint read_first;
+  forever begin
+    read_first = cycle;
     read_register(REG_STATUS, data);
-    if (cycle - start > limit) begin
-      fail("MBIST did not finish");
+    if (data[STATUS_MBIST_DONE]) begin
+      if (cycle < start_first + MBIST_CYCLES)
+        fail($sformatf("MBIST finished within %0d cycles of its start", cycle - start_first));
+      $display("MBIST finished within %0d to %0d cycles", read_first - start_last, cycle - start_first);
+      return;
+    end
+    if (read_first > start_last + MBIST_CYCLES + MBIST_DONE_CYCLES) begin
+      fail($sformatf("MBIST still running %0d cycles after its start", read_first - start_last));
       return;
     end
   end
-  $display("MBIST finished within %0d cycles", cycle - start);
 endtask
 
 task automatic run_mbist();
   logic [31:0] data;
+  longint start_first;
+  longint start_last;
   deadline_ns = 200_000.0;
   power_on();
   start_crossings();
@@ -759,13 +871,13 @@ task automatic run_mbist();
   drain();
 
   step("a run, with the requests that it must refuse");
-  write_register(REG_MBIST_START, 32'h1);
+  start_mbist(start_first, start_last);
   read_register(REG_STATUS, data);
   write_register(REG_MBIST_START, 32'h1);
   write_register(REG_CONTROL, 32'h1);
   expect_register(REG_CONTROL, 32'h0);
   expect_register(REG_MBIST_START, 32'h0);
-  poll_mbist();
+  poll_mbist(start_first, start_last);
   expect_register(REG_MBIST_FAIL, 32'h0);
   expect_register(REG_STATUS, 32'h20, 32'h70);
 
@@ -781,9 +893,9 @@ task automatic run_mbist();
   set_run(1'b0);
   write_register(REG_LATENCY, 32'd250);
   wait_crossings(260);
-  write_register(REG_MBIST_START, 32'h1);
+  start_mbist(start_first, start_last);
   expect_register(REG_STATUS, 32'h10, 32'h30);
-  poll_mbist();
+  poll_mbist(start_first, start_last);
   expect_register(REG_MBIST_FAIL, 32'h0);
   set_run(1'b1);
   for (int i = 0; i < 24; i++) begin
