@@ -100,9 +100,10 @@ sends the first ``fcmd_sync`` at least 20 cycles after ``rst_n`` rises.
 The first accepted ``fcmd_sync`` starts the first crossing, which gets
 BCID 0 and latency-buffer row 0. Before it no crossing is counted and no
 command is decoded. A later ``fcmd_sync`` that is not four cycles after
-the previous one restarts the beat count at 0; the crossing that it cut
-short is written with what its lanes had received, and its data are not
-defined.
+the previous one restarts the beat count at 0. The crossing that it cut
+short, and the crossing that it starts, are written with what their
+lanes received, and their data are not defined; so are the hits of an
+event whose L1 accept comes in a crossing shorter than four cycles.
 
 Front-end words
 ---------------
@@ -284,7 +285,8 @@ Offset   Name                    Acc.  Reset       Content
 0x02C    ``ECC_INJECT``          RW    0           see below
 0x030    ``BCID``                RO    0           bits 11:0, BCID of the current crossing
 0x034    ``L1ID``                RO    0           bits 11:0, L1 ID of the next accept
-0x038    ``OCCUPANCY``           RO    0           bits 10:0, words in the derandomizer
+0x038    ``OCCUPANCY``           RO    0           bits 10:0, words written and not yet
+                                                   transferred, at most 1,027
 0x03C    ``EVENTS_OUT``          RW    0           counter of trailers transferred
 0x040    ``UNKNOWN_COMMANDS``    RW    0           counter of reserved codes
 =======  ======================  ====  ==========  =====================================
