@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a flow run that decided something; its record is the file
+named in the last column. Slack is at the slow corner from the flow's own
+timing (5% derates, 0.2 ns setup uncertainty); the overflow is the global
+router's count against its derated capacity. The area is the cells' and
+macros' placed area.
+
+=========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
+Run        Level, commit           Stage       WNS (ns)   TNS (ns)   Hold      Overflow    DRC    Area (um2)    Record
+=========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
+P1         partition, before       global      --         --         --        GRT-0116,   --     --            partition-01-shared-channel
+           a1fb6b2                 route                                       140% worst
+P2         partition, before       detailed    +0.30      0          +0.10     none        0      625,174       partition-02-channel-per-macro
+           a1fb6b2                 route
+T1         top, ffd9267            global      -0.55      -163.5     --        40,996      --     --            top-01-trial-placement
+                                   route                   (placed)
+T2         top, 9-chain netlist    detailed    -0.25      -0.41      +0.14     46          0      --            top-02-south-strip-congestion
+           before the commit of    route       (routed)
+           the bank move
+P3         partition, 64476f4      detailed    +0.37      0          +0.10     63          0      717,574       this table
+                                   route       (-0.17
+                                               placed)
+T3         top, 64476f4            detailed    +0.35      0          +0.05     17          0      5,712,670     this table
+                                   route       (-0.06                                             (with the
+                                               placed)                                            partitions)
+=========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
+
+Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
+figure after global routing, with the placed figure below it. No whole
+sign-off run has been made at either level yet.
