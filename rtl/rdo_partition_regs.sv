@@ -37,6 +37,9 @@ module rdo_partition_regs
   logic        write_strobe;
   logic        read_pending;
   logic [7:0]  read_addr;
+  logic [31:0] config_select;
+  logic [31:0] config_word;
+  logic [16*COLUMNS-1:0] column_word;
   logic [31:0] read_word;
 
   // port registers
@@ -87,32 +90,48 @@ module rdo_partition_regs
 
   assign counter_value = wdata_q[15:0];
 
-  // reads take a second cycle for the counter multiplexer
+  // reads: the first cycle picks a word in each column beside its
+  // counters and the configuration word, the second picks among them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_addr <= '0;
+      config_word <= '0;
+      column_word <= '0;
     end else begin
       read_pending <= sel_q && !write_q;
       read_addr <= addr_q;
+      config_word <= config_select;
+      for (int c = 0; c < COLUMNS; c++) begin
+        column_word[16*c +: 16] <= counters[16*(16*c + int'(addr_q[3:0])) +: 16];
+      end
     end
   end
 
   always_comb begin
-    read_word = '0;
+    config_select = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (read_addr == MASK_BASE + 8'(c)) begin
-        read_word = {16'd0, mask[16*c +: 16]};
+      if (addr_q == MASK_BASE + 8'(c)) begin
+        config_select = {16'd0, mask[16*c +: 16]};
       end
-      if (read_addr == TOA_WINDOW_BASE + 8'(c)) begin
-        read_word = {6'd0, toa_high[10*c +: 10], 6'd0, toa_low[10*c +: 10]};
+      if (addr_q == TOA_WINDOW_BASE + 8'(c)) begin
+        config_select = {6'd0, toa_high[10*c +: 10], 6'd0, toa_low[10*c +: 10]};
       end
-      if (read_addr == TOT_WINDOW_BASE + 8'(c)) begin
-        read_word = {7'd0, tot_high[9*c +: 9], 7'd0, tot_low[9*c +: 9]};
+      if (addr_q == TOT_WINDOW_BASE + 8'(c)) begin
+        config_select = {7'd0, tot_high[9*c +: 9], 7'd0, tot_low[9*c +: 9]};
       end
     end
-    if (read_addr[7:6] == 2'b01 && int'(read_addr[5:4]) < COLUMNS) begin
-      read_word = {16'd0, counters[16*read_addr[5:0] +: 16]};
+  end
+
+  always_comb begin
+    read_word = config_word;
+    if (read_addr[7:6] == 2'b01) begin
+      read_word = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (int'(read_addr[5:4]) == c) begin
+          read_word = {16'd0, column_word[16*c +: 16]};
+        end
+      end
     end
   end
 
