@@ -72,6 +72,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the partition's own testbench, which drives its ports directly
+[[extra_bench]]
+top = "rdo_partition_tb"
+files = ["tb/unit/rdo_partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -89,3 +95,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, while the RTL ties the scan outputs low"
+
+# the two spare bits of each pixel word and the register bus's upper data
+# bits reach no register, so synthesis leaves their inputs unread
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+  "fe_data[0]", "fe_data[1]", "fe_data[32]", "fe_data[33]", "fe_data[64]", "fe_data[65]", "fe_data[96]", "fe_data[97]",
+  "fe_data[128]", "fe_data[129]", "fe_data[160]", "fe_data[161]", "fe_data[192]", "fe_data[193]", "fe_data[224]", "fe_data[225]",
+  "fe_data[256]", "fe_data[257]", "fe_data[288]", "fe_data[289]", "fe_data[320]", "fe_data[321]", "fe_data[352]", "fe_data[353]",
+  "fe_data[384]", "fe_data[385]", "fe_data[416]", "fe_data[417]", "fe_data[448]", "fe_data[449]", "fe_data[480]", "fe_data[481]"]
+reason = "bits 1:0 of every pixel word are unused by the front-end format, and no partition register has data bits above 25"

@@ -5,6 +5,8 @@ module rdo_partition_tb;
 
   localparam int PIXELS = 16;
   localparam int WATCHDOG_CYCLES = 30000;
+  localparam int MBIST_CYCLES = 2822;
+  localparam int RESET_CYCLES = 70;
 
   logic                     clk;
   logic                     rst_n;
@@ -52,6 +54,7 @@ module rdo_partition_tb;
 
   // crossing stream
   bit          stream_on;
+  bit          stream_idle;
   int          write_pointer;
   int          bcid_counter;
   int          crossings;
@@ -85,7 +88,9 @@ module rdo_partition_tb;
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       errors++;
-      $display("ERROR %0t: %s", $time, what);
+      if (errors <= 20) begin
+        $display("ERROR %0t: %s", $time, what);
+      end
     end
   endtask
 
@@ -137,6 +142,8 @@ module rdo_partition_tb;
     int          read_row;
     bit          read_outstanding;
     int          read_outstanding_row;
+    logic [63:0] read_expected [COLUMNS];
+    bit          read_known;
     logic [64*COLUMNS-1:0] held_rdata;
     int          beats;
     bit          previous_cut;
@@ -151,8 +158,17 @@ module rdo_partition_tb;
     words = pixel_word;
     read_now = 1'b0;
     read_row = 0;
-    wait (stream_on);
     forever begin
+      // after a pause the stream starts over, as after a core reset
+      if (!stream_on) begin
+        stream_idle = 1'b1;
+        wait (stream_on);
+        stream_idle = 1'b0;
+        previous_valid = 1'b0;
+        previous_cut = 1'b0;
+        read_outstanding = 1'b0;
+        beats = 4;
+      end
       for (int b = 0; b < beats; b++) begin
         @(negedge clk);
         if (b == 0) begin
@@ -168,12 +184,11 @@ module rdo_partition_tb;
         if (!bist_window && crossings > 0 && (b == 1 || (b == 2 && !read_outstanding))) begin
           check(lb_rdata === held_rdata, $sformatf("lb_rdata changed in beat %0d", b));
         end
-        if (read_outstanding && b == 2 && !bist_window && memory_known[read_outstanding_row]) begin
+        if (read_outstanding && b == 2 && !bist_window && read_known) begin
           for (int c = 0; c < COLUMNS; c++) begin
-            check(lb_rdata[64*c +: 64] === memory_model[c][read_outstanding_row],
+            check(lb_rdata[64*c +: 64] === read_expected[c],
                   $sformatf("row %0d column %0d read 0x%016h, expected 0x%016h",
-                            read_outstanding_row, c, lb_rdata[64*c +: 64],
-                            memory_model[c][read_outstanding_row]));
+                            read_outstanding_row, c, lb_rdata[64*c +: 64], read_expected[c]));
           end
           reads_checked++;
         end
@@ -191,8 +206,8 @@ module rdo_partition_tb;
             fe_data[128*c + 32*i +: 32] = words[c][4*b + i];
           end
         end
-        if (b == 1 && previous_valid) begin
-          if (bist_window || previous_cut) begin
+        if (b == 1) begin
+          if (!previous_valid || bist_window || previous_cut) begin
             memory_known[previous_row] = 1'b0;
           end else begin
             for (int c = 0; c < COLUMNS; c++) begin
@@ -202,9 +217,14 @@ module rdo_partition_tb;
           end
         end
       end
+      // the read has landed, and the next crossing may write the same row
       if (read_now) begin
         read_outstanding = 1'b1;
         read_outstanding_row = read_row;
+        read_known = memory_known[read_row];
+        for (int c = 0; c < COLUMNS; c++) begin
+          read_expected[c] = memory_model[c][read_row];
+        end
       end
       for (int c = 0; c < COLUMNS; c++) begin
         for (int r = 0; r < 4 * beats; r++) begin
@@ -322,11 +342,73 @@ module rdo_partition_tb;
     reg_read(8'h40 + 8'd41, result);
   endtask
 
-  int          mbist_cycles;
+  // mbist_done rises exactly MBIST_CYCLES edges after the edge that
+  // registers mbist_start, and stays low from the edge after it
+  task automatic run_mbist();
+    @(negedge clk);
+    mbist_start = 1'b1;
+    @(negedge clk);
+    mbist_start = 1'b0;
+    for (int k = 1; k <= MBIST_CYCLES; k++) begin
+      @(negedge clk);
+      if (k < MBIST_CYCLES) begin
+        check(mbist_done === 1'b0, $sformatf("mbist_done high %0d cycles after the start", k));
+      end else begin
+        check(mbist_done === 1'b1, $sformatf("mbist_done low %0d cycles after the start", k));
+      end
+      check(mbist_fail === '0, $sformatf("mbist_fail 0x%0h %0d cycles after the start", mbist_fail, k));
+    end
+  endtask
+
+  // core reset with the stream paused, then a rest at beat 0 in which
+  // lb_wrow names rows that must keep their contents
+  task automatic core_reset(input int first_row, input int second_row);
+    stream_on = 1'b0;
+    wait (stream_idle);
+    @(negedge clk);
+    rst_n = 1'b0;
+    lb_beat = 2'd0;
+    lb_rd = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      lb_wrow = 8'(k < 6 ? first_row : second_row);
+      lb_bcid = 12'($urandom);
+      lb_rrow = 8'($urandom);
+      for (int w = 0; w < 4 * COLUMNS; w++) begin
+        fe_data[32*w +: 32] = $urandom | 32'h8000_0000;
+      end
+      @(negedge clk);
+    end
+
+    // model back to reset values
+    for (int c = 0; c < COLUMNS; c++) begin
+      mask_model[c] = '0;
+      toa_low_model[c] = 10'd0;
+      toa_high_model[c] = 10'd1023;
+      tot_low_model[c] = 9'd0;
+      tot_high_model[c] = 9'd511;
+      for (int r = 0; r < PIXELS; r++) begin
+        count_model[c][r] = 0;
+      end
+    end
+    last_cfg_rdata = '0;
+    check(cfg_rdata === '0, "cfg_rdata after the core reset");
+    check(mbist_done === 1'b0 && mbist_fail === '0, "MBIST outputs after the core reset");
+    write_pointer = 0;
+    bcid_counter = 0;
+  endtask
+
   int          restart_row;
+  int          kept_row;
+  int          other_row;
   logic [31:0] data;
+  int          seed;
 
   initial begin
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     errors = 0;
     reads_checked = 0;
     cycles = 0;
@@ -489,24 +571,38 @@ module rdo_partition_tb;
     check(!memory_known[(restart_row + 255) % 256], "the cut crossing was not marked");
     check_counters();
 
+    // rows written before a core reset read back unchanged after it: row 0,
+    // which the reset addresses, and two rows named during the rest
+    kept_row = (write_pointer + 200) % 256;
+    other_row = (kept_row + 7) % 256;
+    check(memory_known[0] && memory_known[kept_row] && memory_known[other_row],
+          "rows for the core reset not written");
+    core_reset(kept_row, other_row);
+    random_pixels(40);
+    read_next = 1'b1;
+    read_next_row = 0;
+    stream_on = 1'b1;
+    read_row(kept_row);
+    read_row(other_row);
+    random_pixels(40);
+    repeat (3) next_crossing();
+    read_row(1);
+    reg_expect(8'h01, 32'h0);
+    reg_expect(8'h06, 32'h03FF_0000);
+    reg_expect(8'h0B, 32'h01FF_0000);
+    check_counters();
+
     // MBIST while crossings go on; their writes are held off the macros
     bist_window = 1'b1;
     random_pixels(50);
-    @(negedge clk);
-    mbist_start = 1'b1;
-    @(negedge clk);
-    mbist_start = 1'b0;
-    mbist_cycles = 1;
-    repeat (4) @(negedge clk);
-    read_next = 1'b1;
-    read_next_row = 3;
-    while (mbist_done !== 1'b1 && mbist_cycles < 4000) begin
-      @(negedge clk);
-      mbist_cycles++;
-    end
-    check(mbist_done === 1'b1, "MBIST did not finish");
-    check(mbist_fail === '0, $sformatf("MBIST failed: 0x%0h", mbist_fail));
-    $display("MBIST took %0d cycles", mbist_cycles);
+    fork
+      run_mbist();
+      begin
+        repeat (6) @(negedge clk);
+        read_next = 1'b1;
+        read_next_row = 3;
+      end
+    join
     quiet_pixels();
     next_crossing();
     next_crossing();
@@ -534,20 +630,11 @@ module rdo_partition_tb;
 
     // a second run clears done while it runs
     bist_window = 1'b1;
-    @(negedge clk);
-    mbist_start = 1'b1;
-    @(negedge clk);
-    mbist_start = 1'b0;
-    repeat (4) @(negedge clk);
-    check(mbist_done === 1'b0, "mbist_done still high after a start");
-    mbist_cycles = 0;
-    while (mbist_done !== 1'b1 && mbist_cycles < 4000) begin
-      @(negedge clk);
-      mbist_cycles++;
-    end
-    check(mbist_done === 1'b1 && mbist_fail === '0, "second MBIST run");
+    run_mbist();
+    repeat (8) @(negedge clk);
+    check(mbist_done === 1'b1 && mbist_fail === '0, "mbist_done or mbist_fail after the second run");
 
-    check(reads_checked == 19, $sformatf("%0d reads checked", reads_checked));
+    check(reads_checked == 23, $sformatf("%0d reads checked", reads_checked));
     $display("FIGURE cycles %0d", cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
