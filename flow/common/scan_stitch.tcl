@@ -130,8 +130,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $load disconnect
     $load connect $net
   } else {
+    # a port with no buffer gets one beside it, so that no port meets a flop
     $out_port disconnect
-    $out_port connect $net
+    set port_net [odb::dbNet_create $block "$::env(SCAN_OUT_PORT)_port${bit}"]
+    $out_port connect $port_net
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer${bit}"]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $port_net
+      }
+    }
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 
   # constant drivers left without loads go
