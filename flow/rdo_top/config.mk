@@ -82,6 +82,7 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+export SCAN_PORT_BUFFER = sg13g2_buf_2
 export SCAN_FIRST_BIT = 16
 export SCAN_MAX_LENGTH ?= 1000
 export SCAN_BAND_HEIGHT = 30.24
