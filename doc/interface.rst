@@ -292,9 +292,10 @@ Offset   Name                    Acc.  Reset       Content
 =======  ======================  ====  ==========  =====================================
 
 A counter is 16 bits, saturates at 0xFFFF, and is loaded with
-``apb_pwdata[15:0]`` by a write. A write of ``LATENCY`` outside 2 to 250,
-or of ``MAX_HITS`` above 256, is refused with ``apb_pslverr`` and leaves
-the register unchanged.
+``apb_pwdata[15:0]`` by a write. Data bits above a register's fields are
+ignored. A write whose ``LATENCY`` field (bits 7:0) is outside 2 to 250,
+or whose ``MAX_HITS`` field (bits 8:0) is above 256, is refused with
+``apb_pslverr`` and leaves the register unchanged.
 
 ``STATUS``: bit 0 every event slot is free, bit 1 the event-order queue is
 empty, bit 2 the derandomizer is empty, bit 3 the packer is idle, bit 4
