@@ -244,3 +244,4 @@ picture-top: $(TOP_BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 include ci.mk
+include scan.mk
