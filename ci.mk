@@ -3,7 +3,7 @@ SIGNOFF_DIR = $(BUILD_ROOT)/signoff
 PENDING := signoff/pending
 comma := ,
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # mutants join the function run once no bench row is pending
 CI_MUTANTS := $(if $(shell grep -hs '^[^#[:space:]]*:bench' tb/pending signoff/pending),,$(comma)mutants)

@@ -7,7 +7,7 @@ EQCHECK_CLOCKS_$(PART) := clk
 EQCHECK_CLOCKS_$(TOP) := clk apb_pclk
 
 # $(call equivalence,LEVEL,DATABASE): the RTL against the netlist of a layout
-# database, in $(BUILD_ROOT)/ci/LEVEL_eqcheck
+# database, in $(BUILD_ROOT)/ci/LEVEL_equivalence
 define equivalence
 	@test -n "$(2)" || (echo "no layout database of $(1)"; exit 1)
 	EQ_EXE=$(EQCHECK_EXE) EQ_REF_EXE=$(SYNTH_EXE) EQ_PNR_EXE=$(PNR_EXE) \
@@ -17,7 +17,7 @@ define equivalence
 	EQ_SYNTH_NETLIST=$(BUILD_ROOT)/$(1)/synth/$(1).v EQ_STAGES=$(BUILD_ROOT)/$(1)/synth/stages \
 	EQ_FIRST_DB=$(call PNR_RESULTS,$(1))/1_synth.odb EQ_LAST_DB=$(2) \
 	EQ_CLOCKS="$(EQCHECK_CLOCKS_$(1))" EQ_SCAN_ENABLE=scan_en EQ_SCAN_OUT=scan_out \
-	  bash $(CURDIR)/tools/eqcheck.sh $(1) $(BUILD_ROOT)/ci/$(1)_eqcheck
+	  bash $(CURDIR)/tools/equivalence.sh $(1) $(BUILD_ROOT)/ci/$(1)_equivalence
 endef
 
 .PHONY: equivalence-partition equivalence-top

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# eqcheck.sh LEVEL FOLDER, with the inputs in the environment (tools/eqcheck.mk)
+# equivalence.sh LEVEL FOLDER, with the inputs in the environment (tools/equivalence.mk)
 set -euo pipefail
 level=$1
 mkdir -p "$2"
@@ -26,7 +26,7 @@ cp "$EQ_SYNTH_NETLIST" "$work/in/synth.v"
 cp -r "$EQ_STAGES" "$work/in/stages"
 write_copy() {
   EQ_DB=$1 EQ_NETLIST=$work/in/$2 EQ_FUNCTION=$3 "$EQ_PNR_EXE" -exit -no_init -threads "$EQ_THREADS" \
-    "$tools/eqcheck_netlist.tcl" > "$work/copy_${2%.v}.log" 2>&1
+    "$tools/equivalence_netlist.tcl" > "$work/copy_${2%.v}.log" 2>&1
 }
 write_copy "$EQ_FIRST_DB" first.v 0
 write_copy "$EQ_FIRST_DB" first_function.v 1
