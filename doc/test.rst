@@ -47,3 +47,25 @@ partition, and the four derandomizer banks in the top. All five run at
 once from one write of ``MBIST_START`` and take about 3,000 cycles. The
 start rules and the results are given in the chapter "Interface"
 (registers ``MBIST_START``, ``MBIST_FAIL`` and ``STATUS``).
+
+Scan shift and four-state simulations
+-------------------------------------
+
+``make scan-shift`` simulates the routed netlists of the top and the four
+partitions in test mode at the staggered phases. It traces every chain
+from ``scan_in`` to ``scan_out`` in the netlist and holds its length to the
+stitch report and to 1,000 flops, shifts a walking-one load and two random
+loads through all 25 chains, captures twice with ``scan_en`` changing
+10 ns after a phase-0 edge, and compares every ``scan_out`` bit and every
+flop's state with a shift model. It does not time the paths, which the
+shift and capture modes of the timing analysis do, and it grades no
+faults. ``make scan-shift-bad`` runs it on two broken copies of the
+netlists (two chain flops swapped, and a top flop on the raw ``scan_en``)
+and passes when both are rejected.
+
+``make four-state`` simulates the top's RTL from an unknown state through
+both resets at their minimum lengths, crossings with hits and every fast
+command, and APB accesses, and fails where ``ser_valid``, ``apb_pready``
+or ``apb_pslverr`` is unknown after reset has acted, or ``ser_data`` or
+``apb_prdata`` is unknown while it is valid. ``make four-state-bad`` runs
+it on an RTL copy with one reset removed and passes when that copy fails.
