@@ -200,7 +200,7 @@ $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/2_floorplan.def FORCE
 	@echo "$(TOP_CHAIN_LIMIT)" > $(TOP_BUILD)/stamps/chain_limit.txt
 	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_BUILD)/stamps/chain_limit.txt \
 	  $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl \
-	  $(TOP_FLOW)/scan_stitch.tcl $(FLOW_COMMON)/scan_stitch.tcl)
+	  $(TOP_FLOW)/scan_stitch.tcl)
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha
 	rm -f $@
@@ -238,6 +238,11 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 check-top: $(TOP_BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
 	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+# hold repair buffers of the routed top, at most 2% of cell area
+.PHONY: hold-buffers
+hold-buffers: $(TOP_BUILD)/5_route.def
+	$(PYTHON) scripts/hold_buffers.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 
 picture-top: $(TOP_BUILD)/3_place.def
 	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
