@@ -161,7 +161,7 @@ BLOCK_LEFS_$(TOP) := $(PART_VIEWS)/$(PART).lef
 PART_VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).gds \
 	$(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top check-top picture-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top check-top picture-top
 synth-top: $(TOP_BUILD)/synth/$(TOP).v
 
 $(TOP_BUILD)/stamps/synth.sha: $(PART_VIEW_FILES) FORCE
@@ -182,6 +182,7 @@ place-top: $(TOP_BUILD)/3_place.def
 cts-top: $(TOP_BUILD)/4_cts.def
 grt-top: $(TOP_BUILD)/5_1_grt.def
 route-top: $(TOP_BUILD)/5_route.def
+finish-top: $(TOP_BUILD)/6_final.def
 
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$@,$< $(TOP_BUILD)/synth/unscanned.txt $(SDC_$(TOP)) $(TOP_SETTINGS) $(PART_VIEW_FILES) \
@@ -231,6 +232,14 @@ $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/stamps/route.sha
 	rm -f $@
 	$(call pnr_steps,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call pnr_def,$(TOP),5_route)
+
+$(TOP_BUILD)/stamps/finish.sha: $(TOP_BUILD)/5_route.def FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(PART_VIEW_FILES))
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/stamps/finish.sha
+	rm -f $@
+	$(call pnr_steps,$(TOP),do-finish do-gds)
+	$(call pnr_def,$(TOP),6_final)
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_VIEWS)/$(PART).lef
