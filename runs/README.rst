@@ -25,8 +25,15 @@ P3         partition, 64476f4      detailed    +0.37      0          +0.10     6
 T3         top, 64476f4            detailed    +0.35      0          +0.05     17          0      5,712,670     this table
                                    route       (-0.06                                             (with the
                                                placed)                                            partitions)
+P4         partition, 09a4d43      sign-off    +0.508     0          +0.084    --          0      355,900       partition-03-first-signoff
+                                   (PASS)                                                         (cells)
+T4         top, 1eaa0ae            detailed    +0.101     0          +0.047    100         0      --            top-03-hold-buffers
+                                   route       (routed)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
-figure after global routing, with the placed figure below it. No whole
-sign-off run has been made at either level yet.
+figure after global routing, with the placed figure below it. Row P4 is
+the partition's whole sign-off run at every mode and corner (worst
+setup and hold over them), which gave SIGNOFF PASS; its figures are
+recorded in ``runs/signoff.csv``. Row T4's slack is the flow's own
+extraction of the routed layout.

@@ -85,3 +85,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the APB address is a byte address of whole words
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a whole 32-bit word, so the two low bits of the byte address select nothing and are ignored as the interface states"
