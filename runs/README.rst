@@ -29,6 +29,8 @@ P4         partition, 09a4d43      sign-off    +0.508     0          +0.084    -
                                    (PASS)                                                         (cells)
 T4         top, 1eaa0ae            detailed    +0.101     0          +0.047    100         0      --            top-03-hold-buffers
                                    route       (routed)
+S1         top, 1eaa0ae layout     sign-off    -0.678     -7.086     met       --          --     --            top-04-first-signoff
+           with P4's partitions    (FAIL)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's

@@ -17,39 +17,41 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Not signed off. The figures below come from commit 64476f4 unless a row
-names another run; the runs are listed in `runs/README.rst`.
+The partition is signed off: its whole `signoff run` gave SIGNOFF PASS
+at commit 09a4d43 (run P4 in `runs/README.rst`). The block is not
+signed off: the top's first whole run left the items below open. Figures
+name their run; the runs are listed in `runs/README.rst`.
 
-Closed: the specification, the reference model, the RTL of every unit
-at full size, the self-checking testbench (12 runs, all passing in
-sign-off's bench check, coverage passing at both levels, mutants passing
-at the top), constraints for the three modes, and both levels placed and
-routed at full size with no router violation. CI (`make ci`) passes.
+Closed: the specification, the reference model, the RTL of every unit at
+full size, the self-checking testbench (12 runs; coverage and mutants
+pass at both levels), constraints for the three modes, both levels
+routed with no router violation, the partition's whole sign-off, the
+scan shift simulation through all 25 chains and the four-state reset
+simulation. CI (`make ci`) passes.
 
-Open: no whole sign-off run has been made at either level, so timing in
-every mode at both corners, IR drop, DRC, LVS and the other layout
-checks are not yet judged. The partition's mutants catch 24 of 30
-against 26. The top's hold buffers are far over 2% of cell area. The
-H-tree and the balancing of the top's registers to the partitions, the
-scan shift simulation, the flat timing, IR and clock scripts, and the
-hand-off views are not written yet. Every open item stands in
-`signoff/pending`.
+Open, each with its figure in `signoff/pending`: the top's setup at the
+slow corner (-0.678 ns on the BCID compare across the strip), slew,
+capacitance and port buffers, one antenna net, the top's VDD drop
+(1.638% against its 1.2% share), and DRC of the top's GDS, which the
+first run had not finished. The planned H-tree and the skew and
+insertion delay over both levels, the flat timing and shift-load IR
+scripts and the hand-off views are not written yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (P4) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | specification |
+| Partition timing, every mode, both corners | closed | setup +0.508 ns, hold +0.084 ns | P4 |
+| Top timing, every mode, both corners | closed | setup -0.678 ns (func, slow); hold met | S1 |
 | Partition placed, slow corner | WNS >= -0.31 ns | -0.17 ns | P3 |
 | Top placed, slow corner | WNS >= -0.31 ns | -0.06 ns | T3 |
-| Partition after routing (flow) | no DRC, no overflow | 0 DRC, 63 tracks over derated capacity | P3 |
-| Top after routing (flow) | no DRC, no overflow | 0 DRC, 17 tracks over derated capacity | T3 |
-| Top routed setup, slow corner (extracted) | >= 0 | -0.25 ns on 3 endpoints | T2 |
-| Timing in every mode at both corners (sign-off) | closed | not run | |
-| Core skew / insertion delay | 0.8 / 5.1 ns | not run | |
-| Hold buffers | under 2% of cell area | 5.2% at the top | T2 |
-| Static IR drop, both loads | 2% at 1.25 x | not run | |
-| Scan chains | at most 1,000, balanced per phase | partition 4 x 772, top 9 x 693 | P3, T3 |
-| Scan shift and MBIST on the final netlist | pass | MBIST passes in RTL simulation; scan shift not run | |
+| Core skew / insertion delay, both levels | 0.8 / 5.1 ns | partition alone 0.140 / 1.095 ns; top not measured | P4 |
+| Hold buffers | under 2% of cell area | top 1.73% | T4 |
+| Static IR drop, functional load | 2% at 1.25 x (0.4% partition, 1.2% top) | partition 0.046%, top 1.638% | P4, S1 |
+| Static IR drop, shift load | 2% at 1.25 x | not measured | |
+| Scan chains | at most 1,000, balanced per phase | partition 4 x 795, top 9 x 692 or 693 | P4, T4 |
+| Scan shift through every chain | pass | pass on the routed netlists | `make scan-shift` on the layouts of P4 and T4 |
+| MBIST on every macro | pass | pass in the bench on RTL and netlists | P4 |
 
 ## Use
 
@@ -59,8 +61,10 @@ synthesis, place-and-route, simulation and equivalence tools named in
 is the project's sign-off.
 
     make ci            # the test command: what CI runs
-    make flow          # partition through routing, top as far as it goes
+    make route-top     # both levels through detailed routing
     make signoff       # every level to GDS, then the whole sign-off
+    make scan-shift    # scan shift simulation of the routed netlists
+    make four-state    # four-state reset simulation
 
 `make ci` runs the sign-off checks of the RTL and the testbench, the flow
 at full size at both levels, the early sign-off on each level's placed
