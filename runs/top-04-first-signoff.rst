@@ -10,8 +10,10 @@ derates.
 
 Most checks passed at the first run: lock, design, bench, coverage,
 mutants (26 of 30 and 18 of 20), gate simulation, equivalence and the
-RTL check, crossings, placement, macros, grid, routing, LVS, clocks,
-the constraint checks and power. These items failed:
+RTL check, crossings, placement, macros, grid, routing, DRC (0
+violations) and LVS of the merged GDS, clocks, the constraint checks,
+power (170.0 mW with the partitions) and the levels check against the
+partition's passing run. The run took 39.5 minutes. These items failed:
 
 ========================  ================================================
 Item                      Report line
@@ -65,4 +67,21 @@ south strip"). The strip's mesh at the two ends needs more TopMetal
 straps.
 
 The apb_paddr bits are ignored by the interface and are now listed as
-allowed. Not judged yet at the time of writing: DRC of the top's GDS.
+allowed.
+
+=============================  ==================
+Figure                         Value
+=============================  ==================
+setup slack, worst             -0.678 ns
+hold slack, worst (fast)       +0.016 ns
+clock skew / insertion, top    0.345 / 2.353 ns
+registers
+port skew                      0.135 ns
+static IR drop, VDD            1.638%
+power, workload                170.0 mW
+DRC violations                 0
+=============================  ==================
+
+The top's skew and insertion count its own registers only; the sum over
+both levels is the job of the flat timing script, which is not written
+yet.

@@ -32,8 +32,8 @@ simulation. CI (`make ci`) passes.
 Open, each with its figure in `signoff/pending`: the top's setup at the
 slow corner (-0.678 ns on the BCID compare across the strip), slew,
 capacitance and port buffers, one antenna net, the top's VDD drop
-(1.638% against its 1.2% share), and DRC of the top's GDS, which the
-first run had not finished. The planned H-tree and the skew and
+(1.638% against its 1.2% share). DRC and LVS of the merged GDS pass. The
+planned H-tree and the skew and
 insertion delay over both levels, the flat timing and shift-load IR
 scripts and the hand-off views are not written yet.
 
@@ -45,7 +45,7 @@ scripts and the hand-off views are not written yet.
 | Top timing, every mode, both corners | closed | setup -0.678 ns (func, slow); hold met | S1 |
 | Partition placed, slow corner | WNS >= -0.31 ns | -0.17 ns | P3 |
 | Top placed, slow corner | WNS >= -0.31 ns | -0.06 ns | T3 |
-| Core skew / insertion delay, both levels | 0.8 / 5.1 ns | partition alone 0.140 / 1.095 ns; top not measured | P4 |
+| Core skew / insertion delay, both levels | 0.8 / 5.1 ns | partition alone 0.140 / 1.095 ns; top's registers alone 0.345 / 2.353 ns; over both levels not measured | P4, S1 |
 | Hold buffers | under 2% of cell area | top 1.73% | T4 |
 | Static IR drop, functional load | 2% at 1.25 x (0.4% partition, 1.2% top) | partition 0.046%, top 1.638% | P4, S1 |
 | Static IR drop, shift load | 2% at 1.25 x | not measured | |
