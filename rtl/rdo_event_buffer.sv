@@ -44,6 +44,7 @@ module rdo_event_buffer
   logic [SUMMARY_STAGES-1:0]  summary_valid;
   logic [1:0]                 summary_slot [SUMMARY_STAGES];
   logic [SENSOR_COLUMNS-1:0]  column_mismatch;
+  logic [11:0]                bcid_copy [PARTITIONS];
   logic [2:0]                 column_overflow [SENSOR_COLUMNS];
   logic [15:0]                summary_occupied;
   logic [3:0]                 half_count [2*SENSOR_COLUMNS];
@@ -104,6 +105,19 @@ module rdo_event_buffer
     assign slot_records[s] = records;
   end
 
+  // expected bcid, one copy beside each partition's slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bcid_copy[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bcid_copy[p] <= capture_bcid;
+      end
+    end
+  end
+
   // summary at capture: bcid check, overflow fields and half-column counts,
   // taken from lb_rdata itself so that no slot multiplexer sits in the way
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +139,7 @@ module rdo_event_buffer
         summary_slot[i] <= summary_slot[i-1];
       end
       for (int k = 0; k < SENSOR_COLUMNS; k++) begin
-        column_mismatch[k] <= row[k].bcid != capture_bcid;
+        column_mismatch[k] <= row[k].bcid != bcid_copy[k / 4];
         column_overflow[k] <= row[k].overflow;
         half_count[2*k] <= count_eight(row[k].flags[7:0]);
         half_count[2*k+1] <= count_eight(row[k].flags[15:8]);

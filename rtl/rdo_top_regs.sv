@@ -101,6 +101,10 @@ module rdo_top_regs
 
   logic [3:0]  settle;
   logic        done_all;
+  logic [PARTITIONS-1:0] done_partition_q;
+  logic [COLUMNS*PARTITIONS-1:0] fail_partition_q;
+  logic        done_top_q;
+  logic [3:0]  fail_top_q;
   logic        mbist_finish;
   logic        mbist_complete;
   logic [FAIL_BITS-1:0] fail_status;
@@ -196,17 +200,32 @@ module rdo_top_regs
     end
   end
 
-  // memory test
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_fail
-    assign fail_status[4*p +: 4] = 4'(mbist_fail_partition[COLUMNS*p +: COLUMNS]);
+  // memory test results, registered once on their way across the strip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_partition_q <= '0;
+      fail_partition_q <= '0;
+      done_top_q <= 1'b0;
+      fail_top_q <= '0;
+    end else begin
+      done_partition_q <= mbist_done_partition;
+      fail_partition_q <= mbist_fail_partition;
+      done_top_q <= mbist_done_top;
+      fail_top_q <= mbist_fail_top;
+    end
   end
 
-  assign fail_status[4*PARTITIONS +: 4] = mbist_fail_top;
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_fail
+    assign fail_status[4*p +: 4] = 4'(fail_partition_q[COLUMNS*p +: COLUMNS]);
+  end
+
+  assign fail_status[4*PARTITIONS +: 4] = fail_top_q;
 
   assign mbist_finish = mbist_running && done_all;
 
   // the controllers still show done from the previous run for a few cycles
-  // after the start, so done is ignored for the first 8 cycles
+  // after the start, and one more through the input register, so done is
+  // ignored for the first 9 cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start <= 1'b0;
@@ -219,7 +238,7 @@ module rdo_top_regs
     end else begin
       mbist_start <= 1'b0;
       mbist_end <= 1'b0;
-      done_all <= settle == 4'd0 && &mbist_done_partition && mbist_done_top;
+      done_all <= settle == 4'd0 && &done_partition_q && done_top_q;
       if (settle != 4'd0) begin
         settle <= settle - 4'd1;
       end
@@ -227,7 +246,7 @@ module rdo_top_regs
         mbist_start <= 1'b1;
         mbist_running <= 1'b1;
         mbist_complete <= 1'b0;
-        settle <= 4'd8;
+        settle <= 4'd9;
         done_all <= 1'b0;
       end else if (mbist_finish) begin
         mbist_running <= 1'b0;

@@ -237,7 +237,9 @@ module rdo_trigger
   assign entry_lost = head.lost;
   assign queue_empty = (queue_count == '0) & ~push_valid;
 
-  // the slot takes lb_rdata five edges after lb_rd is registered
+  // the slot takes lb_rdata five edges after lb_rd is registered. The
+  // expected bcid leaves a cycle ahead of capture, so that the event buffer
+  // can hold a copy beside each partition's slots before it compares.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
@@ -258,7 +260,7 @@ module rdo_trigger
       end
       capture <= read_delay[CAPTURE_DELAY-1];
       capture_slot <= slot_delay[CAPTURE_DELAY-1];
-      capture_bcid <= bcid_delay[CAPTURE_DELAY-1];
+      capture_bcid <= bcid_delay[CAPTURE_DELAY-2];
     end
   end
 

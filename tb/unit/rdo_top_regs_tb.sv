@@ -557,8 +557,8 @@ module rdo_top_regs_tb;
     write_register(MBIST_START, 1);
     expect_register(STATUS, 32'hDF);
     clear_pulses();
-    repeat (10) @(negedge clk);
-    check(end_pulses == 1 && end_edge - start_edge == 10, "end after the settle time");
+    repeat (11) @(negedge clk);
+    check(end_pulses == 1 && end_edge - start_edge == 11, $sformatf("end after the settle time, %0d edges", end_edge - start_edge));
     expect_register(STATUS, 32'hAF);
     expect_register(MBIST_FAIL, 0);
 
