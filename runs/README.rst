@@ -31,6 +31,8 @@ T4         top, 1eaa0ae            detailed    +0.101     0          +0.047    1
                                    route       (routed)
 S1         top, 1eaa0ae layout     sign-off    -0.678     -7.086     met       --          --     --            top-04-first-signoff
            with P4's partitions    (FAIL)
+S2         top, BCID copies and    sign-off    -0.798     -16.4      met       --          --     --            top-05-bcid-copies
+           MBIST input registers   (--only)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's

@@ -30,10 +30,13 @@ scan shift simulation through all 25 chains and the four-state reset
 simulation. CI (`make ci`) passes.
 
 Open, each with its figure in `signoff/pending`: the top's setup at the
-slow corner (-0.678 ns on the BCID compare across the strip), slew,
-capacitance and port buffers, one antenna net, the top's VDD drop
-(1.638% against its 1.2% share). DRC and LVS of the merged GDS pass. The
-planned H-tree and the skew and
+slow corner (-0.798 ns on its MBIST compare, run S2, after the BCID
+compare of run S1 was fixed), capacitance and port buffers, three
+antenna nets, the top's VDD drop (1.638% against its 1.2% share, run
+S1). DRC and LVS of the merged GDS pass (S1). The flow estimates Metal5
+at half the extracted capacitance, so its own timing does not see the
+long nets that sign-off fails; that is the next step. The planned
+H-tree and the skew and
 insertion delay over both levels, the flat timing and shift-load IR
 scripts and the hand-off views are not written yet.
 
@@ -42,7 +45,7 @@ scripts and the hand-off views are not written yet.
 | L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (P4) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | specification |
 | Partition timing, every mode, both corners | closed | setup +0.508 ns, hold +0.084 ns | P4 |
-| Top timing, every mode, both corners | closed | setup -0.678 ns (func, slow); hold met | S1 |
+| Top timing, every mode, both corners | closed | setup -0.798 ns (func, slow); hold met | S2 |
 | Partition placed, slow corner | WNS >= -0.31 ns | -0.17 ns | P3 |
 | Top placed, slow corner | WNS >= -0.31 ns | -0.06 ns | T3 |
 | Core skew / insertion delay, both levels | 0.8 / 5.1 ns | partition alone 0.140 / 1.095 ns; top's registers alone 0.345 / 2.353 ns; over both levels not measured | P4, S1 |
