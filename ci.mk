@@ -93,6 +93,7 @@ ci:
 	$(call flow_step,$(TOP),cts,cts-top,$(PART))
 	$(call flow_step,$(TOP),grt,grt-top,$(PART))
 	$(call flow_step,$(TOP),route,route-top,$(PART))
+	$(call flow_step,$(TOP),finish,finish-top,$(PART))
 
 	$(call run_step,$(PART).flow-gate,$(MAKE) --no-print-directory grid-check-partition; \
 	  $(PYTHON) scripts/flow_gate.py --level $(PART) --work $(PART_BUILD) --pending $(PENDING))
