@@ -316,8 +316,10 @@ only while RUN is clear, ``STATUS`` bits 0 to 3 are all set, and MBIST is
 not running; otherwise it is refused with ``apb_pslverr`` and nothing
 changes. While MBIST runs, a write that would set RUN is refused with
 ``apb_pslverr``. MBIST runs March C- on all twenty macros at once. Each
-controller takes 2,822 core cycles from the start, and ``STATUS`` bit 5
-is set within 16 cycles after the last of them has finished. When it ends, ``STATUS`` bit 5 is set, the
+partition's controller takes 2,822 core cycles from the start, and the
+top's takes 2,823, since each of its compares is registered beside its
+macro. ``STATUS`` bit 5 is set within 16 cycles after the last of them
+has finished. When it ends, ``STATUS`` bit 5 is set, the
 derandomizer is empty and the write pointer restarts.
 
 Partition registers

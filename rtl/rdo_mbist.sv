@@ -1,6 +1,7 @@
 module rdo_mbist #(
   parameter int WIDTH = 64,
-  parameter int COUNT = 4
+  parameter int COUNT = 4,
+  parameter bit COMPARE_STAGE = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -37,7 +38,10 @@ module rdo_mbist #(
   logic             read_op;
   logic [2:0]       check;
   logic [2:0]       expect_one;
+  logic [COUNT-1:0] expect_macro;
   logic [COUNT-1:0] mismatch;
+  logic [COUNT-1:0] compare;
+  logic             compare_pending;
 
   // march c-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0.
   // elements 1 to 4 read and then write each address. element 5 leaves an
@@ -95,7 +99,7 @@ module rdo_mbist #(
           end
         end
         DRAIN: begin
-          if (check == 3'd0) begin
+          if (check == 3'd0 && !compare_pending) begin
             phase <= LEAVE;
           end
         end
@@ -119,8 +123,29 @@ module rdo_mbist #(
     end
   end
 
+  // Where the macros lie far apart, each macro gets its own copy of the
+  // expected value and a compare register beside it, and the result joins
+  // the fail flags a cycle later.
+  if (COMPARE_STAGE) begin : g_compare_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expect_macro <= '0;
+        compare <= '0;
+        compare_pending <= 1'b0;
+      end else begin
+        expect_macro <= {COUNT{expect_one[1]}};
+        compare <= check[2] ? mismatch : '0;
+        compare_pending <= check[2];
+      end
+    end
+  end else begin : g_compare_direct
+    assign expect_macro = {COUNT{expect_one[2]}};
+    assign compare = check[2] ? mismatch : '0;
+    assign compare_pending = 1'b0;
+  end
+
   for (genvar i = 0; i < COUNT; i++) begin : g_compare
-    assign mismatch[i] = |(bist_dout[i*WIDTH +: WIDTH] ^ {WIDTH{expect_one[2]}});
+    assign mismatch[i] = |(bist_dout[i*WIDTH +: WIDTH] ^ {WIDTH{expect_macro[i]}});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,8 +153,8 @@ module rdo_mbist #(
       fail <= '0;
     end else if (phase == IDLE && start) begin
       fail <= '0;
-    end else if (check[2]) begin
-      fail <= fail | mismatch;
+    end else begin
+      fail <= fail | compare;
     end
   end
 

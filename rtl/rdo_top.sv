@@ -350,7 +350,8 @@ module rdo_top
 
   rdo_mbist #(
     .WIDTH(48),
-    .COUNT(4)
+    .COUNT(4),
+    .COMPARE_STAGE(1'b1)
   ) u_mbist (
     .clk(clk_top),
     .rst_n(top_rst_n),

@@ -810,8 +810,9 @@ task automatic run_commands();
   check_counters();
 endtask
 
-// run time of each controller, and the delay of STATUS bit 5 after the last
-localparam int MBIST_CYCLES = 2822;
+// run time of the last controller, the top's, and the delay of STATUS bit 5
+// after it
+localparam int MBIST_CYCLES = 2823;
 localparam int MBIST_DONE_CYCLES = 16;
 
 task automatic start_mbist(output longint first, output longint last);

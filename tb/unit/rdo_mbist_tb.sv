@@ -4,6 +4,7 @@ module rdo_mbist_tb;
 
   localparam int WIDTH = 48;
   localparam int COUNT = 4;
+  localparam bit COMPARE_STAGE = 1'b1;
   localparam int WATCHDOG_CYCLES = 12000;
 
   logic                   clk;
@@ -34,7 +35,8 @@ module rdo_mbist_tb;
   // a bit of one bank can be flipped on its way back to the controller
   rdo_mbist #(
     .WIDTH(WIDTH),
-    .COUNT(COUNT)
+    .COUNT(COUNT),
+    .COMPARE_STAGE(COMPARE_STAGE)
   ) dut (
     .clk,
     .rst_n,
@@ -195,7 +197,7 @@ module rdo_mbist_tb;
     // a clean run
     run('0, length);
     $display("MBIST took %0d cycles", length);
-    check(length == 2822, "run length");
+    check(length == 2822 + COMPARE_STAGE, "run length");
 
     // march c- ends on zeros
     functional_read(8'd17, data);
