@@ -151,7 +151,7 @@ $(PART_VIEWS)/$(PART)_%.lib: $(PART_BUILD)/stamps/views.sha
 TOP := rdo_top
 TOP_BUILD := $(BUILD_ROOT)/$(TOP)
 TOP_FLOW := $(CURDIR)/flow/$(TOP)
-TOP_SETTINGS := $(CURDIR)/tools/tools.mk $(TOP_FLOW)/config.mk
+TOP_SETTINGS := $(CURDIR)/tools/tools.mk $(TOP_FLOW)/config.mk $(FLOW_COMMON)/rc.tcl
 TOP_RESULTS := $(call PNR_RESULTS,$(TOP))
 
 # the partitions are black boxes with their own views
@@ -209,7 +209,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha
 	$(call pnr_def,$(TOP),3_place)
 
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/3_place.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl $(TOP_FLOW)/cts_balance.tcl)
 
 $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts.sha
 	rm -f $@
@@ -218,7 +218,7 @@ $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts.sha
 
 # a global route that overflows leaves its database as a DEF for inspection
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_cts.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS))
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_FLOW)/diodes.tcl)
 
 $(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/stamps/grt.sha
 	rm -f $@ $(TOP_BUILD)/5_1_grt-failed.def

@@ -74,7 +74,11 @@ if {$free_test_pins} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# timing views are written with TIMING_VIEW set, since a driver on clk would
+# be counted into every arc of the view
+if {!([info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW) eq "1")} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 # port budgets count from the mean clock arrival at the port registers

@@ -34,6 +34,7 @@ export DIE_AREA = 0 0 4640 1330
 export CORE_AREA = 4.8 3.78 4635.36 1323.0
 export STRIP_TOP = 255.0
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/rc.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -52,7 +53,11 @@ export PIN_LAYER = Metal2
 export CENTRE_PIN_PITCH = 0.96
 export PIN_EDGE_MARGIN = 10.0
 export SOUTH_GROUP_SPAN = 600.0
-export DONT_BUFFER_PORTS = 1
+
+# every port but the front-end stubs, which are kept as they are, gets a
+# buffer; the flags ask for all ports, the constrained ones included
+export DONT_BUFFER_PORTS = 0
+export BUFFER_PORTS_ARGS = -inputs -outputs
 
 # power grid: the strip's mesh by the grid generator, then the straps over
 # the partitions and the supply taps
@@ -96,7 +101,19 @@ export PARTITION_READ_PINS = lb_rdata*
 # clock tree and repair, as in the partition
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_balance.tcl
+export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# The partitions' registers lie 0.15 to 0.2 ns behind the top's mean
+# arrival at the fast corner, and three clock buffers (about 0.06 ns each
+# there, 0.1 ns at the slow corner) after the top's phase gate take it up.
+export TOP_TREE_GATE = u_scan_clocks.u_gate_top.u_cell
+export TOP_TREE_DELAY_CELL = sg13g2_buf_8
+export TOP_TREE_DELAY_STAGES = 3
+
+# diodes at the partitions' inputs before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl
+export PARTITION_DIODE = sg13g2_antennanp
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
