@@ -99,18 +99,21 @@ export PRE_RESIZE_TCL = $(LEVEL_DIR)/release_regions.tcl
 export PARTITION_READ_PINS = lb_rdata*
 
 # clock tree and repair, as in the partition
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_balance.tcl
 export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 
-# The partitions' registers lie 0.15 to 0.2 ns behind the top's mean
-# arrival at the fast corner, and three clock buffers (about 0.06 ns each
-# there, 0.1 ns at the slow corner) after the top's phase gate take it up.
+# The tree is held to 0.15 ns of skew, so that the top's mean arrival lies
+# near its latest, where the partitions' registers are. A clock buffer
+# ahead of every top register (about 0.05 ns at the fast corner) takes up
+# the rest of the front-end hold window.
 export TOP_TREE_GATE = u_scan_clocks.u_gate_top.u_cell
 export TOP_TREE_DELAY_CELL = sg13g2_buf_8
-export TOP_TREE_DELAY_STAGES = 3
+export TOP_TREE_DELAY_STAGES ?= 1
+export TOP_TREE_FLOPS = sg13g2_*df*
+export TOP_TREE_PORT = clk
 
 # diodes at the partitions' inputs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl
