@@ -253,9 +253,18 @@ check-top: $(TOP_BUILD)/3_place.def
 hold-buffers: $(TOP_BUILD)/5_route.def
 	$(PYTHON) scripts/hold_buffers.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 
+# the same layout against a limit below its share must fail
+.PHONY: hold-buffers-bad
+hold-buffers-bad: $(TOP_BUILD)/5_route.def
+	@if $(PYTHON) scripts/hold_buffers.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 0.01; \
+	then echo "hold-buffers-bad: FAIL (a limit of 0.01% passed)"; exit 1; \
+	else echo "hold-buffers-bad: PASS"; fi
+
 picture-top: $(TOP_BUILD)/3_place.def
 	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 include ci.mk
 include scan.mk
+include flat.mk
+include handoff.mk

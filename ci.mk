@@ -114,8 +114,9 @@ ci:
 	$(step_summary)
 
 # Every level is built to GDS and signed off in a whole run, one level at a
-# time, since one run takes most of the machine's memory. Targets that are
-# not written yet stand here as failing steps.
+# time, since one run takes most of the machine's memory. The project's own
+# checks follow on the same layouts, and each of them is then run once on
+# its bad input, which it must reject.
 .PHONY: signoff
 signoff: STEP_LOGS = $(SIGNOFF_DIR)/logs
 signoff: STEP_RECORD = $(SIGNOFF_DIR)/steps.txt
@@ -128,8 +129,19 @@ signoff:
 	  --out $(SIGNOFF_DIR)/$(TOP))
 	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory check-partition)
 	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory check-top)
+	$(call run_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call run_step,clock-tree,$(MAKE) --no-print-directory clock-tree)
+	$(call run_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
+	$(call run_step,ir-drop,$(MAKE) --no-print-directory ir-drop)
+	$(call run_step,tm2-spacing,$(MAKE) --no-print-directory tm2-spacing)
 	$(call run_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
 	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
-	$(call run_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
-	$(call run_step,clock-slew,$(MAKE) --no-print-directory clock-slew)
+	$(call run_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call run_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
+	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
+	$(call run_step,hold-buffers-bad,$(MAKE) --no-print-directory hold-buffers-bad)
+	$(call run_step,tm2-spacing-bad,$(MAKE) --no-print-directory tm2-spacing-bad)
+	$(call run_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
+	$(call run_step,four-state-bad,$(MAKE) --no-print-directory four-state-bad)
+	$(call run_step,handoff-bad,$(MAKE) --no-print-directory handoff-bad)
 	$(step_summary)
