@@ -111,6 +111,32 @@ proc net_driver {net} {
   return ""
 }
 
+# a buffer beside a scan port, between the port and the chain, so that no
+# port meets a flop
+proc port_buffer {port chain_net name} {
+  set block [ord::get_db_block]
+  $port disconnect
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $port connect $port_net
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set input_side [expr {[$port getIoType] eq "INPUT" ? $port_net : $chain_net}]
+  set output_side [expr {[$port getIoType] eq "INPUT" ? $chain_net : $port_net}]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_side
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output_side
+    }
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set flops [lsort -integer -index 1 $flops]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
@@ -136,6 +162,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$bit\]"]
     $in_port connect $net
+  }
+  if {[llength [$net getITerms]] == 0} {
+    port_buffer $in_port $net "$::env(SCAN_IN_PORT)${bit}"
   }
 
   set position 0
@@ -167,8 +196,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $load disconnect
     $load connect $net
   } else {
-    $out_port disconnect
-    $out_port connect $net
+    port_buffer $out_port $net "$::env(SCAN_OUT_PORT)${bit}"
   }
 
   # constant drivers left without loads go
