@@ -74,8 +74,9 @@ export MESH_STRAPS = 6
 export PARTITION_STRAP_WIDTH = 10.0
 export PARTITION_STRAP_BOTTOM = 241.0
 export SUPPLY_TAPS = 6
-export SUPPLY_TAP_SIZE = 10.0 15.0
-export RAIL_VIA_STRAPS = 4
+export SUPPLY_TAP_SIZE = 20.0 15.0
+export SUPPLY_TAP_OFFSET = 40.0
+export RAIL_VIA_STRAPS = 2
 
 # scan: the top's chains follow the partitions' 16 on the scan ports, and
 # every chain is held to the partition's chain length

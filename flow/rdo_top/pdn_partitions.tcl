@@ -102,15 +102,18 @@ foreach inst [$block getInsts] {
 puts "partition straps: $straps TopMetal2 straps with $vias vias"
 
 # supply taps
-# Six taps a rail on the south edge, interleaved, each on the strip strap
-# of its net nearest to its even share of the edge. Over the banks the grid
-# generator ends those straps at the banks' first Metal5 strap, so a piece
-# of TopMetal1 carries each tap's strap down to the edge.
+# Six taps a rail on the south edge, in pairs at the centres of six equal
+# shares of the edge, each on the strip strap of its net nearest to its
+# target, so that neither rail's end taps stand further from the ends of
+# the strip than the other's. A 4 um strap and its few vias would carry a
+# tap's whole current, so each tap feeds a wide piece of TopMetal1 that
+# runs up to its net's lowest mesh strap, with vias over the whole width
+# at both ends.
 lassign $::env(SUPPLY_TAP_SIZE) tap_width tap_height
 set tap_half [expr {[microns $tap_width] / 2}]
 set tap_top [expr {[$die yMin] + [microns $tap_height]}]
 set taps [expr {int($::env(SUPPLY_TAPS))}]
-foreach net_name {VDD VSS} share {0.5 1.5} {
+foreach net_name {VDD VSS} side {-1 1} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -119,9 +122,31 @@ foreach net_name {VDD VSS} share {0.5 1.5} {
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   $bterm setSpecial
+
+  # lowest mesh strap of the net, and the grid generator's vias on it
+  set mesh ""
+  set mesh_vias {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set cut [$sbox getTechVia]
+        if {$cut eq "NULL"} {
+          set cut [$sbox getBlockVia]
+        }
+        if {[$cut getTopLayer] eq $top_metal2} {
+          lappend mesh_vias $sbox
+        }
+      } elseif {[$sbox getTechLayer] eq $top_metal2 && [$sbox getDX] > [$sbox getDY]
+          && ($mesh eq "" || [$sbox yMin] < [lindex $mesh 0])} {
+        set mesh [list [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+  lassign $mesh mesh_bottom mesh_top
+
   set swire [odb::dbSWire_create $net ROUTED]
   for {set tap 0} {$tap < $taps} {incr tap} {
-    set target [expr {[$die xMin] + (2 * $tap + $share) * [$die dx] / (2 * $taps)}]
+    set target [expr {[$die xMin] + (2 * $tap + 1) * [$die dx] / (2 * $taps) + $side * [microns $::env(SUPPLY_TAP_OFFSET)]}]
     set best ""
     foreach strap $strip_straps {
       lassign $strap strap_net strap_x_min strap_y_min strap_x_max strap_y_max
@@ -129,22 +154,32 @@ foreach net_name {VDD VSS} share {0.5 1.5} {
       if {$strap_net eq $net_name && $strap_y_min < [microns $::env(STRIP_TOP)] / 2
           && ($best eq "" || abs($x - $target) < abs($best - $target))} {
         set best $x
-        set best_half [expr {($strap_x_max - $strap_x_min) / 2}]
-        set best_bottom $strap_y_min
       }
-    }
-    if {$best_bottom > [$die yMin]} {
-      odb::dbSBox_create $swire $top_metal1 [expr {$best - $best_half}] [$die yMin] \
-        [expr {$best + $best_half}] [expr {$best_bottom + 2 * $best_half}] STRIPE
     }
     set x_min [expr {$best - $tap_half}]
     set x_max [expr {$best + $tap_half}]
+
+    # the grid generator's vias where the feed meets the mesh give way
+    set kept {}
+    foreach sbox $mesh_vias {
+      set box [$sbox getBox]
+      if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $mesh_top && [$box yMax] > $mesh_bottom} {
+        odb::dbSBox_destroy $sbox
+      } else {
+        lappend kept $sbox
+      }
+    }
+    set mesh_vias $kept
+
+    odb::dbSBox_create $swire $top_metal1 $x_min [$die yMin] $x_max $mesh_top STRIPE
     odb::dbSBox_create $swire $top_metal2 $x_min [$die yMin] $x_max $tap_top STRIPE
-    add_vias $swire $via $best [expr {2 * $best_half}] [$die yMin] $tap_top $cut_pitch
+    add_vias $swire $via $best [expr {2 * $tap_half}] [$die yMin] $tap_top $cut_pitch
+    add_vias $swire $via $best [expr {2 * $tap_half}] $mesh_bottom $mesh_top $cut_pitch
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $top_metal2 $x_min [$die yMin] $x_max $tap_top
     $bpin setPlacementStatus FIRM
-    puts [format "supply tap %s at %.2f" $net_name [expr {double($best) / $dbu}]]
+    puts [format "supply tap %s at %.2f, fed up to its mesh strap at %.2f" $net_name \
+      [expr {double($best) / $dbu}] [expr {double($mesh_bottom) / $dbu}]]
   }
 }
 
