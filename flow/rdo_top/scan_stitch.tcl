@@ -111,17 +111,24 @@ proc net_driver {net} {
   return ""
 }
 
-# a buffer beside a scan port, between the port and the chain, so that no
-# port meets a flop
+# A buffer beside a scan port, so that no port meets a flop. The port keeps
+# its own net, and the net on the chain's side is returned.
 proc port_buffer {port chain_net name} {
   set block [ord::get_db_block]
-  $port disconnect
-  set port_net [odb::dbNet_create $block "${name}_port"]
-  $port connect $port_net
+  set port_net [$port getNet]
+  if {[$port getIoType] eq "INPUT"} {
+    set chain_net [odb::dbNet_create $block "${name}_chain"]
+    set input_side $port_net
+    set output_side $chain_net
+  } else {
+    $port disconnect
+    set port_net [odb::dbNet_create $block "${name}_port"]
+    $port connect $port_net
+    set input_side $chain_net
+    set output_side $port_net
+  }
   set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
   set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-  set input_side [expr {[$port getIoType] eq "INPUT" ? $port_net : $chain_net}]
-  set output_side [expr {[$port getIoType] eq "INPUT" ? $chain_net : $port_net}]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input_side
@@ -135,6 +142,7 @@ proc port_buffer {port chain_net name} {
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $chain_net
 }
 
 set flops [lsort -integer -index 1 $flops]
@@ -164,7 +172,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $in_port connect $net
   }
   if {[llength [$net getITerms]] == 0} {
-    port_buffer $in_port $net "$::env(SCAN_IN_PORT)${bit}"
+    set net [port_buffer $in_port $net "$::env(SCAN_IN_PORT)${bit}"]
   }
 
   set position 0
