@@ -267,4 +267,5 @@ picture-top: $(TOP_BUILD)/3_place.def
 include ci.mk
 include scan.mk
 include flat.mk
+include ir.mk
 include handoff.mk

@@ -140,6 +140,7 @@ signoff:
 	$(call run_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
 	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
 	$(call run_step,hold-buffers-bad,$(MAKE) --no-print-directory hold-buffers-bad)
+	$(call run_step,ir-drop-bad,$(MAKE) --no-print-directory ir-drop-bad)
 	$(call run_step,tm2-spacing-bad,$(MAKE) --no-print-directory tm2-spacing-bad)
 	$(call run_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
 	$(call run_step,four-state-bad,$(MAKE) --no-print-directory four-state-bad)
