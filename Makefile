@@ -253,6 +253,22 @@ check-top: $(TOP_BUILD)/3_place.def
 hold-buffers: $(TOP_BUILD)/5_route.def
 	$(PYTHON) scripts/hold_buffers.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 
+# Sign-off reads the partitions as timing views and does not see the
+# buffer behind each front-end pin, so the netlists are followed instead.
+FRONT_END_CHECK = $(PYTHON) scripts/front_end_buffers.py --module $(PART) --port fe_data \
+	--buffers '^sg13g2_(buf|dlygate)'
+
+.PHONY: front-end-buffers front-end-buffers-bad
+front-end-buffers:
+	$(FRONT_END_CHECK) --width 2048 --top $(TOP_RESULTS)/6_final.v --partition $(PART_RESULTS)/6_final.v
+
+# four hand-written faults: two top bits that also meet a top cell, a
+# partition pin on a gate and one on two buffers
+front-end-buffers-bad:
+	@if $(FRONT_END_CHECK) --width 4 --top tests/cases/front_end_bad/top.v \
+	  --partition tests/cases/front_end_bad/partition.v | tee /dev/stderr | grep -q '^front-end-buffers: FAIL (4 '; \
+	then echo "front-end-buffers-bad: PASS"; else echo "front-end-buffers-bad: FAIL"; exit 1; fi
+
 # the same layout against a limit below its share must fail
 .PHONY: hold-buffers-bad
 hold-buffers-bad: $(TOP_BUILD)/5_route.def
