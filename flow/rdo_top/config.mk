@@ -99,12 +99,33 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/release_regions.tcl
 export PARTITION_READ_PINS = lb_rdata*
 
-# clock tree and repair, as in the partition
+# clock tree: the tree builder's tree, then the H-tree to the partitions'
+# phase gates in place of the built branches that fed them
+export HTREE_TCL = $(LEVEL_DIR)/htree.tcl
+export HTREE_PORT = clk
+export HTREE_PARTITIONS = u_partition0 u_partition1 u_partition2 u_partition3
+export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate_partition1.u_cell \
+	u_scan_clocks.u_gate_partition2.u_cell u_scan_clocks.u_gate_partition3.u_cell
+export HTREE_BUFFER = sg13g2_buf_16
+export HTREE_TREE_CELLS = sg13g2_buf_*
+
+# Without delay the partitions' registers came 0.2 ns ahead of the top's
+# (1.93 to 2.15 ns against 2.20 to 2.46 ns at the slow corner); two more
+# buffers at the root bring them level.
+export HTREE_DELAY_STAGES = 2
+
+# clock tree and repair
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_balance.tcl
 export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Sign-off's extraction read two bank data inputs, fed from both ends of
+# the strip, 0.3 to 0.9 ns over the slow corner's slew limit that the flow
+# saw as met, so repair keeps a margin below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # The tree is held to 0.15 ns of skew, so that the top's mean arrival lies
 # near its latest, where the partitions' registers are. A clock buffer

@@ -1,3 +1,5 @@
+source $::env(HTREE_TCL)
+
 # The tree builder balances the top's registers to the partitions' own
 # registers at their latest, so the top's mean arrival, which the
 # front-end ports count from, lies ahead of the partitions' registers and

@@ -1,0 +1,101 @@
+# H-tree from the clock port at the centre of the south edge to the four
+# partitions' phase gates, which move beside their partition's clock pin.
+# The root buffer stands at the port, one buffer at each branch point
+# midway between two partitions' pins, and every branch from the root to a
+# gate is as long as the others. It replaces the part of the built tree
+# that fed the partition gates: the tree builder balances gated branches
+# only within one tree, so the whole tree is built first and the H-tree
+# takes the gates over afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_y [expr {round($::env(STRIP_TOP) * $dbu) - 2 * $row_height}]
+set buffer_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
+
+proc centre_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc place_centred {inst x y} {
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_of {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# a chain of buffers from a net, returning the net at its end
+proc buffer_chain {net count name x y} {
+  set block [ord::get_db_block]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HTREE_BUFFER)] ${name}_$stage]
+    place_centred $buffer $x $y
+    [pin_of $buffer INPUT] connect $net
+    set net [odb::dbNet_create $block ${name}_net$stage]
+    [pin_of $buffer OUTPUT] connect $net
+  }
+  return $net
+}
+
+# phase gates beside the partitions' clock pins, taken off the built tree
+set gate_x {}
+set old_nets {}
+foreach partition $::env(HTREE_PARTITIONS) gate_name $::env(HTREE_GATES) {
+  set inst [$block findInst $partition]
+  set pin_x [centre_x [[$inst findITerm clk] getBBox]]
+  set gate [$block findInst $gate_name]
+  place_centred $gate $pin_x $gate_y
+  lappend gate_x $pin_x
+  set clock_pin [$gate findITerm CLK]
+  lappend old_nets [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+}
+
+# root at the port, with the delay that levels the partitions' registers
+# with the top's
+set port [$block findBTerm $::env(HTREE_PORT)]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [centre_x $port_box]
+set root_y [expr {[[$block getCoreArea] yMin] + $row_height}]
+set trunk [buffer_chain [$port getNet] [expr {1 + $::env(HTREE_DELAY_STAGES)}] htree_root $root_x $root_y]
+
+# branch points between partitions 0 and 1 and between 2 and 3
+set branches {}
+foreach side {west east} first {0 2} {
+  set x [expr {([lindex $gate_x $first] + [lindex $gate_x [expr {$first + 1}]]) / 2}]
+  set net [buffer_chain $trunk 1 htree_$side $x $gate_y]
+  foreach gate_name [lrange $::env(HTREE_GATES) $first [expr {$first + 1}]] {
+    [[$block findInst $gate_name] findITerm CLK] connect $net
+  }
+  lappend branches [format "%s at x = %.1f um" $side [expr {double($x) / $dbu}]]
+}
+
+# tree buffers that fed only the gates go
+set removed 0
+set nets [lsort -unique $old_nets]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match $::env(HTREE_TREE_CELLS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend next [[[pin_of $inst INPUT] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set nets [lsort -unique $next]
+}
+puts "h-tree: root at the port with $::env(HTREE_DELAY_STAGES) delay buffers, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
