@@ -76,9 +76,9 @@ ci:
 	$(step_start)
 	$(call run_step,lock,signoff lock)
 
-	$(call signoff_step,$(TOP).function,signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(CI_MUTANTS) \
+	$(call signoff_step,$(TOP).function,signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(CI_MUTANTS) \
 	  -D partition_views=$(PART_VIEWS) --out $(CI_DIR)/top_function)
-	$(call signoff_step,$(PART).function,signoff/$(PART).toml --only lock$(comma)design$(comma)bench \
+	$(call signoff_step,$(PART).function,signoff/$(PART).toml --only lock$(comma)design$(comma)bench$(comma)coverage \
 	  --out $(CI_DIR)/partition_function)
 
 	$(call flow_step,$(PART),synth,synth-partition)

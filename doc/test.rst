@@ -69,3 +69,43 @@ command, and APB accesses, and fails where ``ser_valid``, ``apb_pready``
 or ``apb_pslverr`` is unknown after reset has acted, or ``ser_data`` or
 ``apb_prdata`` is unknown while it is valid. ``make four-state-bad`` runs
 it on an RTL copy with one reset removed and passes when that copy fails.
+
+Checks on the final layouts
+---------------------------
+
+``make signoff`` runs the sign-off command at each level and then the
+checks below on the same layouts. Each has a ``-bad`` target that runs it
+on a broken input and passes only when the check rejects it.
+
+======================  =====================================================
+Target                  What it checks
+======================  =====================================================
+``flat-timing``         Both levels' final netlists and parasitics linked
+                        flat, the partitions under their instance paths, in
+                        every mode at the slow and fast corners with the top's
+                        constraints: no negative setup or hold slack and no
+                        net without parasitics.
+``clock-tree``          Core clock latency at every register and macro clock
+                        pin of both levels at the slow corner in functional
+                        mode: skew at most 0.8 ns over the registers and
+                        insertion delay at most 5.1 ns.
+``hold-buffers``        Cells that hold repair added, as a share of the top's
+                        standard-cell area: under 2%.
+``front-end-buffers``   Each front-end port meets only its partition pin, and
+                        inside the partition one buffer or nothing.
+``ir-drop``             Static drop per rail at both levels for the shift load
+                        (every net 0.5 transitions a shift cycle, every clock
+                        gate open) and for the workload at its window of peak
+                        derandomizer occupancy, the levels' worst drops added
+                        and scaled by 1.25: at most 2%.
+``tm2-spacing``         TopMetal2 lines on the final GDS, straps and taps
+                        included: 5 um beside a line wider than 5 um where
+                        they run side by side for over 50 um.
+``scan-shift``          As described above, on the final netlists.
+``four-state``          As described above.
+``handoff``             Every hand-off view is written and not empty.
+======================  =====================================================
+
+The flow's constraints set no slew limit of their own on clock paths, so
+no check measures the slew at the tree's pins beyond the Liberty limits
+that sign-off applies.
