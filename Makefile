@@ -209,7 +209,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha
 	$(call pnr_def,$(TOP),3_place)
 
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/3_place.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/htree.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl $(TOP_FLOW)/htree.tcl)
 
 $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts.sha
 	rm -f $@

@@ -101,7 +101,6 @@ export PARTITION_READ_PINS = lb_rdata*
 
 # clock tree: the tree builder's tree, then the H-tree to the partitions'
 # phase gates in place of the built branches that fed them
-export HTREE_TCL = $(LEVEL_DIR)/htree.tcl
 export HTREE_PORT = clk
 export HTREE_PARTITIONS = u_partition0 u_partition1 u_partition2 u_partition3
 export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate_partition1.u_cell \
@@ -109,33 +108,29 @@ export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate
 export HTREE_BUFFER = sg13g2_buf_16
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
-# Without delay the partitions' registers came 0.2 ns ahead of the top's
-# (1.93 to 2.15 ns against 2.20 to 2.46 ns at the slow corner); two more
-# buffers at the root bring them level.
+# Two buffers at the root bring the partitions' registers level with the
+# top's mean arrival, which the front-end inputs count from (without them
+# the partitions' registers came 0.2 ns ahead at the slow corner, and with
+# a third the front-end inputs missed hold by 0.035 ns).
 export HTREE_DELAY_STAGES = 2
 
 # clock tree and repair
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LEVEL_DIR)/cts_balance.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/htree.tcl
 export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
+
+# Sign-off's hold slack came out 0.027 ns under the flow's at the fast
+# corner, so a margin of 0.04 ns leaves some at sign-off and keeps hold
+# buffers, mostly on the partitions' outputs into the top, under 2% of
+# cell area.
+export HOLD_SLACK_MARGIN = 0.04
 
 # Sign-off's extraction read two bank data inputs, fed from both ends of
 # the strip, 0.3 to 0.9 ns over the slow corner's slew limit that the flow
 # saw as met, so repair keeps a margin below the limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-
-# The tree is held to 0.15 ns of skew, so that the top's mean arrival lies
-# near its latest, where the partitions' registers are. A clock buffer
-# ahead of every top register (about 0.05 ns at the fast corner) takes up
-# the rest of the front-end hold window.
-export TOP_TREE_GATE = u_scan_clocks.u_gate_top.u_cell
-export TOP_TREE_DELAY_CELL = sg13g2_buf_8
-export TOP_TREE_DELAY_STAGES ?= 1
-export TOP_TREE_FLOPS = sg13g2_*df*
-export TOP_TREE_PORT = clk
 
 # diodes at the partitions' inputs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl

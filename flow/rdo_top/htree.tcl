@@ -43,18 +43,29 @@ proc buffer_chain {net count name x y} {
   return $net
 }
 
-# phase gates beside the partitions' clock pins, taken off the built tree
+# Phase gates beside the partitions' clock pins, taken off the built tree.
+# Each gate then drives its partition's clock pin directly; the scan_en
+# retiming flop of its phase keeps the branch that the tree builder
+# balanced to the partition's own latency.
 set gate_x {}
 set old_nets {}
 foreach partition $::env(HTREE_PARTITIONS) gate_name $::env(HTREE_GATES) {
   set inst [$block findInst $partition]
-  set pin_x [centre_x [[$inst findITerm clk] getBBox]]
+  set partition_clock [$inst findITerm clk]
+  set pin_x [centre_x [$partition_clock getBBox]]
   set gate [$block findInst $gate_name]
   place_centred $gate $pin_x $gate_y
   lappend gate_x $pin_x
   set clock_pin [$gate findITerm CLK]
   lappend old_nets [[$clock_pin getNet] getName]
   $clock_pin disconnect
+
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[$partition_clock getNet] ne $gated} {
+    lappend old_nets [[$partition_clock getNet] getName]
+    $partition_clock disconnect
+    $partition_clock connect $gated
+  }
 }
 
 # root at the port, with the delay that levels the partitions' registers
@@ -99,3 +110,5 @@ while {[llength $nets] > 0} {
   set nets [lsort -unique $next]
 }
 puts "h-tree: root at the port with $::env(HTREE_DELAY_STAGES) delay buffers, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
+
+source $::env(COMMON_CTS_REPAIR)
