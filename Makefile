@@ -98,7 +98,7 @@ check-partition: $(PART_BUILD)/3_place.def
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach m,$(MACROS_$(PART)),--lef $(PLATFORM_DIR)/lef/$(m).lef)
 
-picture-partition: $(PART_BUILD)/3_place.def
+picture-partition: $(PART_BUILD)/6_final.def
 	DEF_FILE=$< IMAGE_FILE=$(PART_BUILD)/layout.png \
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS_$(PART)),$(PLATFORM_DIR)/lef/$(m).lef)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
@@ -226,11 +226,14 @@ $(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/stamps/grt.sha
 	$(call pnr_def,$(TOP),5_1_grt)
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS))
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl)
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/stamps/route.sha
 	rm -f $@
 	$(call pnr_steps,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call pnr_steps,$(TOP),run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
+	  > $(TOP_BUILD)/logs/eco.log 2>&1; grep -q '^eco: done' $(TOP_BUILD)/logs/eco.log \
+	  || (tail -20 $(TOP_BUILD)/logs/eco.log; echo "eco: the repair did not finish"; exit 1)
 	$(call pnr_def,$(TOP),5_route)
 
 $(TOP_BUILD)/stamps/finish.sha: $(TOP_BUILD)/5_route.def FORCE
@@ -276,7 +279,7 @@ hold-buffers-bad: $(TOP_BUILD)/5_route.def
 	then echo "hold-buffers-bad: FAIL (a limit of 0.01% passed)"; exit 1; \
 	else echo "hold-buffers-bad: PASS"; fi
 
-picture-top: $(TOP_BUILD)/3_place.def
+picture-top: $(TOP_BUILD)/6_final.def
 	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 

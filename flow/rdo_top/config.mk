@@ -108,11 +108,6 @@ export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate
 export HTREE_BUFFER = sg13g2_buf_16
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
-# Two buffers at the root bring the partitions' registers level with the
-# top's mean arrival, which the front-end inputs count from (without them
-# the partitions' registers came 0.2 ns ahead at the slow corner, and with
-# a third the front-end inputs missed hold by 0.035 ns).
-export HTREE_DELAY_STAGES = 2
 
 # clock tree and repair
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15

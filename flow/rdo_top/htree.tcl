@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_y [expr {round($::env(STRIP_TOP) * $dbu) - 2 * $row_height}]
-set buffer_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
 
 proc centre_x {box} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -44,9 +43,9 @@ proc buffer_chain {net count name x y} {
 }
 
 # Phase gates beside the partitions' clock pins, taken off the built tree.
-# Each gate then drives its partition's clock pin directly; the scan_en
-# retiming flop of its phase keeps the branch that the tree builder
-# balanced to the partition's own latency.
+# Each gate then drives its partition's clock pin through one buffer; the
+# scan_en retiming flop of its phase keeps the branch that the tree
+# builder balanced to the partition's own latency.
 set gate_x {}
 set old_nets {}
 foreach partition $::env(HTREE_PARTITIONS) gate_name $::env(HTREE_GATES) {
@@ -60,21 +59,21 @@ foreach partition $::env(HTREE_PARTITIONS) gate_name $::env(HTREE_GATES) {
   lappend old_nets [[$clock_pin getNet] getName]
   $clock_pin disconnect
 
-  set gated [[$gate findITerm GCLK] getNet]
-  if {[$partition_clock getNet] ne $gated} {
-    lappend old_nets [[$partition_clock getNet] getName]
-    $partition_clock disconnect
-    $partition_clock connect $gated
-  }
+  # the gate is a single-strength cell, so a buffer beside it drives the
+  # partition's clock pin, whose timing view grows with the pin's slew
+  lappend old_nets [[$partition_clock getNet] getName]
+  $partition_clock disconnect
+  set leaf [buffer_chain [[$gate findITerm GCLK] getNet] 1 htree_leaf_[string range $partition end end] \
+    $pin_x [expr {$gate_y - $row_height}]]
+  $partition_clock connect $leaf
 }
 
-# root at the port, with the delay that levels the partitions' registers
-# with the top's
+# root at the port
 set port [$block findBTerm $::env(HTREE_PORT)]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set root_x [centre_x $port_box]
 set root_y [expr {[[$block getCoreArea] yMin] + $row_height}]
-set trunk [buffer_chain [$port getNet] [expr {1 + $::env(HTREE_DELAY_STAGES)}] htree_root $root_x $root_y]
+set trunk [buffer_chain [$port getNet] 1 htree_root $root_x $root_y]
 
 # branch points between partitions 0 and 1 and between 2 and 3
 set branches {}
@@ -109,6 +108,6 @@ while {[llength $nets] > 0} {
   }
   set nets [lsort -unique $next]
 }
-puts "h-tree: root at the port with $::env(HTREE_DELAY_STAGES) delay buffers, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
+puts "h-tree: root at the port, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
 
 source $::env(COMMON_CTS_REPAIR)
