@@ -27,9 +27,16 @@ of the core clock at the block's port registers. The registers outside
 the block that talk to ``fe_data``, ``fcmd_*`` and ``ser_*`` must be
 clocked late by the same amount, so that their edge and the block's
 registers' edge coincide. The target is 5.1 ns at the slow corner. The
-measured delays at each corner are given here once the block's clock tree
-is built and signed off; until then the ports are not closed at the chip
-level.
+mean arrivals that the top's sign-off run S4 measured are below; they
+move with each layout, and a hand-off gives its own.
+
+==================  ==============  ==============
+Corner              ``clk``         ``apb_pclk``
+==================  ==============  ==============
+slow, 1.08 V 125 C  2.449 ns        0.481 ns
+typical             1.554 ns        0.304 ns
+fast, 1.32 V -40 C  1.047 ns        0.204 ns
+==================  ==============  ==============
 
 Resets and start-up
 -------------------

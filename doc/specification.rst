@@ -301,7 +301,29 @@ both ends into the side columns. The stack's height is four macros of
 rows for the lanes above it.
 
 Utilization is 66% in both levels, because the periphery and not the
-logic sets the die's height. Partitions route on Metal1 to Metal5 with
+logic sets the die's height.
+
+At RTL freeze the outline that 66% gives is derived from the placed cell
+and macro areas of the routed layouts (run S4 in the run table), fill
+cells left out. The partition keeps its width of 1,130 um, set by its
+512 front-end pins, and the strip keeps the die's width.
+
+=======================  ==============  ==============  ==================
+Level                    Cells and       Area at 66%     Drawn now
+                         macros
+=======================  ==============  ==============  ==================
+partition                0.355 mm2 +     1.103 mm2,      1,130 x 1,060 um,
+                         0.373 mm2       1,130 x 976 um  60.8%
+top strip                0.652 mm2 +     1.417 mm2,      4,640 x 255 um,
+                         0.283 mm2       4,640 x 305 um  79%
+die                                      4,640 x about   4,640 x 1,330 um,
+                                         1,296 um,       6.17 mm2
+                                         6.01 mm2
+=======================  ==============  ==============  ==================
+
+The derived die adds 50 um of strip and takes 84 um from each partition's
+height, and is 0.16 mm2 smaller. The layouts still use the drawn outline,
+which routes with no violation at both levels. Partitions route on Metal1 to Metal5 with
 their grid on Metal5 and TopMetal1; the top adds TopMetal2. Macros, pins
 and rows are placed by script from instance and port names, and the die,
 rows and pins are derived from the figures above.
@@ -309,21 +331,37 @@ rows and pins are derived from the figures above.
 Clock tree
 ----------
 
-The clock port is at the centre of the south edge. An H-tree runs along
-the south strip to branch points under the channels between partitions 0
-and 1 and between partitions 2 and 3, and from there to the phase gates
-beside each partition's clock pin, which is at the centre of its south
-edge in the pin band below the macro stack. Every branch to a partition
-is 1,725 um long. The top's own registers hang on the top's phase gate and
-are balanced to the partitions' internal latency, taken from their timing
-views. The targets over both levels at the slow corner are 0.8 ns of skew
-and 5.1 ns of insertion delay, planned as about 2 ns for the top's trunk
-and 2.5 ns inside a partition. The kit's fanout limit of 8 binds the tree.
+The clock port is at the centre of the south edge. An H-tree runs from a
+root buffer at the port along the south strip to branch points midway
+between partitions 0 and 1 and between partitions 2 and 3, and from there
+to the phase gates, which stand beside each partition's clock pin at the
+centre of its south edge. Every branch from the root to a phase gate is
+1,725 um along the strip plus 240 um north to the gate row, and each
+gate drives its partition's clock pin directly. The top's own registers, its macros and
+the ``scan_en`` retiming flops hang on trees that the tree builder makes
+below the top's phase gate and the other gates, balanced to the
+partitions' internal latency as their timing views give it. The tree
+builder's tree is built first for the whole clock, and the H-tree then
+takes the partition gates over, because the tree builder balances gated
+branches only within one tree. Two buffers at the root of the H-tree bring
+the partitions' registers level with the top's mean arrival, which the
+front-end inputs count from.
+
+The targets over both levels at the slow corner are 0.8 ns of skew and
+5.1 ns of insertion delay. ``make clock-tree`` measures them at every
+register and macro clock pin of both levels. The kit's fanout limit of 8
+binds the tree.
 
 Power grid
 ----------
 
-Supply enters at six TopMetal2 taps per rail on the south edge. A
+Supply enters at six TopMetal2 taps per rail on the south edge, in
+pairs at the centres of six equal shares of the edge, so that neither
+rail's end taps stand further from the ends of the strip than the
+other's. Each tap is 20 um wide and feeds a TopMetal1 piece of its width
+up to its rail's lowest TopMetal2 mesh strap, with vias over the whole
+width at both ends, so that a tap's current does not pass one 4 um strap.
+A
 partition has Metal1 rails, Metal5 straps across its macros (crossing
 their Metal4 supply pins) and its logic, and TopMetal1 straps from its
 south to its north edge, which are its supply pins. The top has a

@@ -33,6 +33,12 @@ S1         top, 1eaa0ae layout     sign-off    -0.678     -7.086     met       -
            with P4's partitions    (FAIL)
 S2         top, BCID copies and    sign-off    -0.798     -16.4      met       --          --     --            top-05-bcid-copies
            MBIST input registers   (--only)
+P5         partition, 30e4fc5      sign-off    +0.282     0          +0.089    --          0      355,236       full-pass-01-both-levels
+                                   (PASS)                                                         (cells)
+S3         top, 5475314, tree      sign-off    +0.457     0          +0.003    --          0      647,538       full-pass-01-both-levels
+           builder's tree          (FAIL)                                                         (cells)
+S4         top, 4646968, H-tree    sign-off    +0.619     0          +0.039    --          0      651,830       full-pass-01-both-levels
+           and ECO                 (OPEN)                                                         (cells)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -41,3 +47,9 @@ the partition's whole sign-off run at every mode and corner (worst
 setup and hold over them), which gave SIGNOFF PASS; its figures are
 recorded in ``runs/signoff.csv``. Row T4's slack is the flow's own
 extraction of the routed layout.
+
+Rows P5, S3 and S4 are whole sign-off runs at every mode and corner
+(worst setup and hold over them). P5 gave SIGNOFF PASS; S4 gave SIGNOFF
+OPEN, with the front-end port buffers as its one open item (a tool row
+in ``signoff/pending``). P5 and S4 are recorded in ``runs/signoff.csv``.
+The RTL was frozen at bd9bab4 (record "RTL freeze").

@@ -1,0 +1,28 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit bd9bab4 ("Top MBIST compares each bank beside
+it, a cycle later"), the last change to ``rtl/``. From here on a change to
+``rtl/`` needs a reason from a report, a review or a failing test, and
+its commit message gives it.
+
+What the freeze rests on:
+
+- The testbench passes its 12 runs on the RTL, and coverage passes at
+  both levels, 100% of lines and over 98.9% of branches (whole sign-off
+  runs P5 and S4 in ``runs/README.rst``).
+  CI checks coverage from this commit on.
+- The partition's whole sign-off run at this RTL gave SIGNOFF PASS (P5).
+- The top's whole sign-off run at this RTL (S4) passed setup and hold in
+  every mode at both corners and gave SIGNOFF OPEN; its one open item,
+  the front-end port buffers, is a layout item with a tool reason in
+  ``signoff/pending`` (record "Full pass at both levels").
+- The flat timing, skew and insertion, IR-drop, scan shift and
+  four-state checks pass on the layouts of this RTL.
+
+The outline that 66% utilization gives is derived from these layouts in
+the specification, section "Floorplan".
+
+Two RTL items stay open and are listed, not changed: the top's mutant
+survivors named in the README, and the MBIST fail path, which no port can
+exercise with healthy macros.
