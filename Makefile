@@ -253,8 +253,9 @@ check-top: $(TOP_BUILD)/3_place.def
 
 # hold repair buffers of the routed top, at most 2% of cell area
 .PHONY: hold-buffers
-hold-buffers: $(TOP_BUILD)/5_route.def
-	$(PYTHON) scripts/hold_buffers.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
+hold-buffers: $(PART_BUILD)/5_route.def $(TOP_BUILD)/5_route.def
+	$(PYTHON) scripts/hold_buffers.py --def $(PART_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
+	$(PYTHON) scripts/hold_buffers.py --def $(TOP_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 
 # Sign-off reads the partitions as timing views and does not see the
 # buffer behind each front-end pin, so the netlists are followed instead.

@@ -89,8 +89,8 @@ Target                  What it checks
                         pin of both levels at the slow corner in functional
                         mode: skew at most 0.8 ns over the registers and
                         insertion delay at most 5.1 ns.
-``hold-buffers``        Cells that hold repair added, as a share of the top's
-                        standard-cell area: under 2%.
+``hold-buffers``        Cells that hold repair added, as a share of each
+                        level's standard-cell area: under 2%.
 ``front-end-buffers``   Each front-end port meets only its partition pin, and
                         inside the partition one buffer or nothing.
 ``ir-drop``             Static drop per rail at both levels for the shift load

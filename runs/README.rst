@@ -39,6 +39,10 @@ S3         top, 5475314, tree      sign-off    +0.457     0          +0.003    -
            builder's tree          (FAIL)                                                         (cells)
 S4         top, 4646968, H-tree    sign-off    +0.619     0          +0.039    --          0      651,830       full-pass-01-both-levels
            and ECO                 (OPEN)                                                         (cells)
+M1         both, clean clone of    make        +0.619     0          +0.039    --          0      --            full-pass-01-both-levels
+           dafa4f7                 signoff     (top)                 (top)
+                                   (24 steps
+                                   pass)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's

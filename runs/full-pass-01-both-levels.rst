@@ -108,11 +108,23 @@ Review runs
   partitions' registers differ by up to 0.125 ns between partitions, from
   the branches' routes.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit dafa4f7 with an empty
+build folder (run M1): it built both levels to GDS, ran both whole
+sign-offs and then every project check and its ``-bad`` target. All 24
+steps passed in 54 minutes at 8 threads: the partition gave SIGNOFF
+PASS, the top SIGNOFF OPEN with the same open item as S4, and every
+record check stayed within 2% of ``runs/signoff.csv``. The final
+netlists of both levels were identical to those of P5 and S4.
+
 What was not done
 -----------------
 
-- The hold-buffer share is measured on the top alone; the partition's is
-  1.93% of its own cell area in P5 and is not checked by a target.
+- The hold-buffer share of the partition (1.93% of its cell area in P5)
+  was not checked by ``make hold-buffers`` in this pass; the target
+  checks both levels from the next commit on.
 - The drawn outline is not the one that 66% gives (specification,
   section "Floorplan"): the strip is at 79% and the partitions at 61%.
 - The shift load's activity is 0.5 transitions a shift cycle on every

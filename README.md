@@ -30,6 +30,9 @@ front-end pin, so that item stands in `signoff/pending` with a reason
 that starts with "tool:". `make front-end-buffers` stands in for it and
 follows each port through both netlists to its buffer (pass).
 
+`make signoff` in a clean clone of commit dafa4f7 rebuilt both levels
+to GDS and passed all 24 of its steps, with the same two verdicts (run M1).
+
 The RTL is frozen at commit bd9bab4 (`runs/rtl-freeze.rst`); a later RTL
 change needs a reason from a report, a review or a failing test. CI
 (`make ci`) passes, with coverage from the freeze on.
@@ -57,7 +60,7 @@ survivors listed below.
 | Top timing, every mode, both corners | closed | setup +0.619 ns, hold +0.039 ns | S4 |
 | Flat timing over both levels | closed | setup +0.128 ns, hold +0.028 ns | `make flat-timing` on S4 |
 | Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.460 / 2.475 ns | `make clock-tree` on S4 |
-| Hold buffers | under 2% of cell area | top 1.65%, partition 1.93% | S4, P5 |
+| Hold buffers | under 2% of each level's cell area | top 1.65%, partition 1.93% | `make hold-buffers` on S4 and P5 |
 | Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.136%, VSS 0.970% (workload) | `make ir-drop` on P5 and S4 |
 | Static IR drop, each level's share | 0.4% partition, 1.2% top | 0.050%, 0.632% | P5, S4 |
 | TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` on S4 |
