@@ -23,3 +23,8 @@ name = "scan_clk"
 modes = ["shift", "capture"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at 66% utilization (RTL freeze): 1,130 um wide, about 980 um tall
+[[goal]]
+figure = "die_area_um2"
+max = 1110000

@@ -66,3 +66,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_l1_sustained_khz"
 min = 1000
+
+# outline at 66% utilization (RTL freeze): 4,640 um wide, about 1,300 um tall
+[[goal]]
+figure = "die_area_um2"
+max = 6050000
