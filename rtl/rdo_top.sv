@@ -368,11 +368,22 @@ module rdo_top
     .bist_dout(bist_dout)
   );
 
+  // Bits 1:0 of every pixel word are unused by the front-end format, so the
+  // partitions' pins for them are tied low here and those ports stay unread.
+  logic [2047:0] fe_read;
+
+  always_comb begin
+    fe_read = fe_data;
+    for (int word = 0; word < 64; word++) begin
+      fe_read[32*word +: 2] = 2'b00;
+    end
+  end
+
   // partitions, one per group of four sensor columns
   rdo_partition u_partition0 (
     .clk(clk_partition[0]),
     .rst_n(rst_n),
-    .fe_data(fe_data[0*FE_WIDTH +: FE_WIDTH]),
+    .fe_data(fe_read[0*FE_WIDTH +: FE_WIDTH]),
     .lb_beat(lb_beat),
     .lb_wrow(lb_wrow),
     .lb_bcid(lb_bcid),
@@ -396,7 +407,7 @@ module rdo_top
   rdo_partition u_partition1 (
     .clk(clk_partition[1]),
     .rst_n(rst_n),
-    .fe_data(fe_data[1*FE_WIDTH +: FE_WIDTH]),
+    .fe_data(fe_read[1*FE_WIDTH +: FE_WIDTH]),
     .lb_beat(lb_beat),
     .lb_wrow(lb_wrow),
     .lb_bcid(lb_bcid),
@@ -420,7 +431,7 @@ module rdo_top
   rdo_partition u_partition2 (
     .clk(clk_partition[2]),
     .rst_n(rst_n),
-    .fe_data(fe_data[2*FE_WIDTH +: FE_WIDTH]),
+    .fe_data(fe_read[2*FE_WIDTH +: FE_WIDTH]),
     .lb_beat(lb_beat),
     .lb_wrow(lb_wrow),
     .lb_bcid(lb_bcid),
@@ -444,7 +455,7 @@ module rdo_top
   rdo_partition u_partition3 (
     .clk(clk_partition[3]),
     .rst_n(rst_n),
-    .fe_data(fe_data[3*FE_WIDTH +: FE_WIDTH]),
+    .fe_data(fe_read[3*FE_WIDTH +: FE_WIDTH]),
     .lb_beat(lb_beat),
     .lb_wrow(lb_wrow),
     .lb_bcid(lb_bcid),
