@@ -86,11 +86,14 @@ $(PART_BUILD)/5_1_grt.def: $(PART_BUILD)/stamps/grt.sha
 	$(call pnr_def,$(PART),5_1_grt)
 
 $(PART_BUILD)/stamps/route.sha: $(PART_BUILD)/5_1_grt.def FORCE
-	$(call stamp,$@,$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS))
+	$(call stamp,$@,$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS) $(FLOW_COMMON)/eco.tcl)
 
 $(PART_BUILD)/5_route.def: $(PART_BUILD)/stamps/route.sha
 	rm -f $@
 	$(call pnr_steps,$(PART),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call pnr_steps,$(PART),run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
+	  > $(PART_BUILD)/logs/eco.log 2>&1; grep -q '^eco: done' $(PART_BUILD)/logs/eco.log \
+	  || (tail -20 $(PART_BUILD)/logs/eco.log; echo "eco: the repair did not finish"; exit 1)
 	$(call pnr_def,$(PART),5_route)
 
 check-partition: $(PART_BUILD)/3_place.def
@@ -186,7 +189,7 @@ finish-top: $(TOP_BUILD)/6_final.def
 
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$@,$< $(TOP_BUILD)/synth/unscanned.txt $(SDC_$(TOP)) $(TOP_SETTINGS) $(PART_VIEW_FILES) \
-	  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl \
+	  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/band.tcl $(TOP_FLOW)/pdn.tcl \
 	  $(TOP_FLOW)/pdn_partitions.tcl $(TOP_FLOW)/scan_swap.tcl $(FLOW_COMMON)/scan_swap.tcl \
 	  $(FLOW_COMMON)/tracks.tcl $(TOP_FLOW)/routing.tcl)
 
@@ -226,12 +229,12 @@ $(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/stamps/grt.sha
 	$(call pnr_def,$(TOP),5_1_grt)
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(TOP_FLOW)/eco.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(FLOW_COMMON)/eco.tcl)
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/stamps/route.sha
 	rm -f $@
 	$(call pnr_steps,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(call pnr_steps,$(TOP),run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
+	$(call pnr_steps,$(TOP),run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
 	  > $(TOP_BUILD)/logs/eco.log 2>&1; grep -q '^eco: done' $(TOP_BUILD)/logs/eco.log \
 	  || (tail -20 $(TOP_BUILD)/logs/eco.log; echo "eco: the repair did not finish"; exit 1)
 	$(call pnr_def,$(TOP),5_route)

@@ -101,6 +101,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $in_port connect $net
   }
 
+  # the input port reaches the chain through a buffer beside it, which repair
+  # must keep, so that no port meets a flop
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer${bit}"]
+  set chain_net [odb::dbNet_create $block "scan_chain${chain}_in"]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $chain_net
+    }
+  }
+  set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  set net $chain_net
+
   set position 0
   foreach flop [concat $west $east] {
     set inst [lindex $flop 0]

@@ -25,8 +25,8 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 1130 1060
-export CORE_AREA = 4.8 3.78 1125.12 1054.62
+export DIE_AREA = 0 0 1130 976
+export CORE_AREA = 4.8 3.78 1125.12 971.46
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -70,6 +70,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# Repair keeps a margin below the slew and capacitance limits. The scripted
+# ECO after detailed routing repairs setup to a margin that covers sign-off's
+# 1.12 times the extracted capacitance at the slow corner: the register
+# read mux's nets that cross the stack read 0.45 ns slower there.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN = 0.02
 
 # routing; fill cells alone, since decap cells break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

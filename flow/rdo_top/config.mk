@@ -27,12 +27,12 @@ export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(DERANDOMIZER_MACRO)_typ_1p20V
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
-# floorplan: the top's own rows fill the south strip (y up to 255 um), and
-# the partitions stand above it at y = 260 um, 10 um below the north edge.
-# The core takes the partitions in too, but keeps rows in the strip alone.
-export DIE_AREA = 0 0 4640 1330
-export CORE_AREA = 4.8 3.78 4635.36 1323.0
-export STRIP_TOP = 255.0
+# floorplan: the top's own rows fill the south strip (y up to 305 um), the
+# partitions stand above it at y = 310 um, and two rows above them hold the
+# front-end port buffers. The core takes the partitions in too.
+export DIE_AREA = 0 0 4640 1300.5
+export CORE_AREA = 4.8 3.78 4635.36 1296.54
+export STRIP_TOP = 305.0
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/rc.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/routing.tcl
@@ -42,7 +42,8 @@ export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PARTITION_X = 30.0
 export PARTITION_PITCH = 1150.0
-export PARTITION_Y = 260.0
+export PARTITION_Y = 310.0
+export PARTITIONS = u_partition0 u_partition1 u_partition2 u_partition3
 export BANK_SPACING = 40.0
 export MACRO_PLACE_HALO = 5.0 4.0
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
@@ -54,25 +55,37 @@ export CENTRE_PIN_PITCH = 0.96
 export PIN_EDGE_MARGIN = 10.0
 export SOUTH_GROUP_SPAN = 600.0
 
-# every port but the front-end stubs, which are kept as they are, gets a
-# buffer; the flags ask for all ports, the constrained ones included
+# every port gets a buffer: the front-end ports in the band above the
+# partitions, the others by the flow; the flags ask for all ports, the
+# constrained ones included
 export DONT_BUFFER_PORTS = 0
 export BUFFER_PORTS_ARGS = -inputs -outputs
+
+# Front-end band: two rows that start at least BAND_GAP above the partitions,
+# each port's buffer (or the tie of an unread bit) fixed straight below the
+# port and above its partition pin, even bits in the lower row.
+export BAND_GAP = 2.0
+export BAND_ROWS = 2
+export BAND_BUFFER = sg13g2_buf_1
+export BAND_TIE = sg13g2_tielo
+export BAND_TCL = $(LEVEL_DIR)/band.tcl
+export BAND_STACK_GAP = 10.0
+export BAND_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # power grid: the strip's mesh by the grid generator, then the straps over
 # the partitions and the supply taps
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pdn_partitions.tcl
 export MESH_WIDTH = 10.0
-export MESH_PITCH = 80.0
+export MESH_PITCH = 70.0
 export MESH_OFFSET = 26.22
-export MESH_STRAPS = 6
+export MESH_STRAPS = 8
 
-# The mesh's straps lie at y = 30 to 230 um, so the partition straps end 6 um
+# The mesh's straps lie at y = 26 to 281 um, so the partition straps end 6 um
 # above the last one. Partition straps are wider than 5 um and stand 20 um
 # apart, more than the 5 um that the kit wants between wide TopMetal2 lines.
 export PARTITION_STRAP_WIDTH = 10.0
-export PARTITION_STRAP_BOTTOM = 241.0
+export PARTITION_STRAP_BOTTOM = 287.0
 export SUPPLY_TAPS = 6
 export SUPPLY_TAP_SIZE = 20.0 15.0
 export SUPPLY_TAP_OFFSET = 40.0
@@ -102,7 +115,7 @@ export PARTITION_READ_PINS = lb_rdata*
 # clock tree: the tree builder's tree, then the H-tree to the partitions'
 # phase gates in place of the built branches that fed them
 export HTREE_PORT = clk
-export HTREE_PARTITIONS = u_partition0 u_partition1 u_partition2 u_partition3
+export HTREE_PARTITIONS = $(PARTITIONS)
 export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate_partition1.u_cell \
 	u_scan_clocks.u_gate_partition2.u_cell u_scan_clocks.u_gate_partition3.u_cell
 export HTREE_BUFFER = sg13g2_buf_16
@@ -126,6 +139,8 @@ export HOLD_SLACK_MARGIN = 0.04
 # saw as met, so repair keeps a margin below the limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.02
 
 # diodes at the partitions' inputs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl

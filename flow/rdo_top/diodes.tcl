@@ -1,7 +1,7 @@
 # The partition's abstract carries no antenna values, so the router would
 # take its inputs for bare wire ends. Each input that the strip drives gets
-# a diode in the row below its pin. The front-end stubs are 10 um long and
-# need none.
+# a diode in the row below its pin. The front-end pins are fed from the band
+# above them over a few microns and need none.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
 set strip_top [expr {round($::env(STRIP_TOP) * [$block getDbUnitsPerMicron])}]

@@ -221,7 +221,9 @@ foreach net_name {VDD VSS} {
 }
 puts "rail vias: $removed vias under skipped straps removed"
 
-# every partition pin and tap must now be part of its net's grid
+source $::env(BAND_TCL)
+
+# every partition pin, tap and band rail must now be part of its net's grid
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }

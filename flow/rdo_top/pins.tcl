@@ -1,8 +1,8 @@
 # Every front-end bit enters on the north edge straight above the pin of
-# its partition, so that a short stub joins them. All other ports are on
-# the south edge: the clock at its centre with the serializer, fast command
-# and reset ports beside it, the APB in the western half and the test ports
-# in the eastern half, each next to the banks at that end.
+# its partition, with its buffer in the band between them. All other ports
+# are on the south edge: the clock at its centre with the serializer, fast
+# command and reset ports beside it, the APB in the western half and the test
+# ports in the eastern half, each next to the banks at that end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -27,49 +27,36 @@ proc place_span {names x_from x_to layer track} {
 }
 
 # north edge
-# The partitions stand at whole microns, which are off the 0.48 um track
-# grid (by 0.24 um at x = 30 um), so place_pin would move these pins onto a
-# track beside the partition pin. They are drawn at the partition pin's own
-# x instead, as wide and as deep as that pin.
+# Port k lies over pin k mod 512 of partition k / 512. The partitions stand
+# at whole microns, which are off the 0.48 um track grid (by 0.24 um at
+# x = 30 um), so place_pin would move these pins onto a track beside the
+# partition pin. They are drawn at the partition pin's own x instead, as
+# wide and as deep as that pin.
+set partitions [lmap name $::env(PARTITIONS) {$block findInst $name}]
 set front_end 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(PARTITION_MACRO)} {
+foreach bterm [$block getBTerms] {
+  if {![regexp {^fe_data\[(\d+)\]$} [$bterm getName] -> bit]} {
     continue
   }
-  if {[$inst getOrient] ne "R0"} {
-    error "[$inst getName] is not in R0"
+  set inst [lindex $partitions [expr {$bit / 512}]]
+  if {$inst eq "" || $inst eq "NULL" || [$inst getOrient] ne "R0"} {
+    error "no partition in R0 under [$bterm getName]"
   }
+  set mterm [[$inst getMaster] findMTerm "fe_data\[[expr {$bit % 512}]\]"]
   lassign [$inst getLocation] origin_x origin_y
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {![string match "fe_data*" $pin_name]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set bterms [expr {$net eq "NULL" ? {} : [$net getBTerms]}]
-    if {[llength $bterms] != 1} {
-      error "[$inst getName]/$pin_name does not lead to one port"
-    }
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set half_width [expr {([$shape xMax] - [$shape xMin]) / 2}]
-    set depth [expr {[$shape yMax] - [$shape yMin]}]
-    set x [expr {$origin_x + ([$shape xMin] + [$shape xMax]) / 2}]
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set half_width [expr {([$shape xMax] - [$shape xMin]) / 2}]
+  set depth [expr {[$shape yMax] - [$shape yMin]}]
+  set x [expr {$origin_x + ([$shape xMin] + [$shape xMax]) / 2}]
 
-    set bterm [lindex $bterms 0]
-    foreach old [$bterm getBPins] {
-      odb::dbBPin_destroy $old
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [expr {$x - $half_width}] [expr {[$die yMax] - $depth}] \
-      [expr {$x + $half_width}] [$die yMax]
-    $bpin setPlacementStatus FIRM
-
-    # Repairs would buffer the stub in the strip, 1 mm away, so it is kept
-    # as it is. Hold at the partition's front-end registers is the
-    # partition's own budget.
-    $net setDoNotTouch 1
-    incr front_end
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
   }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$x - $half_width}] [expr {[$die yMax] - $depth}] \
+    [expr {$x + $half_width}] [$die yMax]
+  $bpin setPlacementStatus FIRM
+  incr front_end
 }
 puts "pins: $front_end front-end ports above their partition pins"
 

@@ -129,7 +129,9 @@ foreach inst [$block getInsts] {
 # fences
 set strip_top 0
 foreach row [$block getRows] {
-  set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+  if {[[$row getBBox] yMax] <= round($::env(STRIP_TOP) * $dbu)} {
+    set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+  }
 }
 set banks [instances_of $block $::env(DERANDOMIZER_MACRO)]
 foreach partition [instances_of $block $::env(PARTITION_MACRO)] {

@@ -27,8 +27,8 @@ foreach row [$block getRows] {
 }
 puts "rows: $removed rows above the strip removed"
 
-# The core above the strip, channels included, is blocked, so that the
-# placer spreads no cell there.
+# The core above the strip, channels and band included, is blocked, so that
+# the placer spreads no cell there. The band is drawn after the grid.
 set core [$block getCoreArea]
 set top_row 0
 foreach row [$block getRows] {

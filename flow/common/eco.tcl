@@ -1,7 +1,11 @@
-# Electrical repair on the routed top. Setup repair after global routing
-# can leave a long net on one of its rebuffer cells, which no later step
-# sizes, so the routed design is extracted, repaired against the slew and
-# capacitance limits, and only the nets that changed are routed again.
+# Repair on the routed level. Setup repair after global routing can leave a
+# long net on one of its rebuffer cells, and detailed routing can detour a
+# net round the macros, which no later step sees. The routed design is
+# extracted, repaired against the slew and capacitance limits and then for
+# hold and setup, and only the nets that changed are routed again. Sign-off
+# takes 1.12 times the extracted capacitance at the slow corner, which slows
+# a weak cell on a long net by far more than 12%, so setup is repaired to
+# ECO_SETUP_MARGIN.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -39,6 +43,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 remove_fillers
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Setup is repaired in the main mode as sign-off constrains it, with the test
+# pins held, since the flow's own constraints leave them free and would spend
+# the margin on scan-enable paths that only the slow test clock times.
+set ::env(FREE_TEST_PINS) 0
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+read_spef $spef
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
