@@ -75,27 +75,105 @@ scan-shift-bad: scan-chains
 	if [ $$rejected -eq $(words $(SCAN_FAULTS)) ]; then echo "scan-shift-bad: PASS"; \
 	else echo "scan-shift-bad: FAIL"; exit 1; fi
 
-# The top's RTL from an unknown state: resets at their minimum length, then
+# The top's RTL, then the final netlists of both levels with the kit's cell
+# models, from an unknown state: resets at their minimum length, then
 # crossings, accepts and APB accesses, with a core and an APB reset alone in
-# mid-traffic.
-.PHONY: four-state
-four-state:
-	@mkdir -p $(SCAN_BUILD)/logs
-	@printf '%s\n' $(SIM_CELL_FILES) $(RTL_FILES) $(FOUR_STATE_DIR)/four_state_tb.sv > $(SCAN_BUILD)/four_state.f
-	@$(call simulate,$(SCAN_BUILD)/four_state.f,four_state_tb,$(SCAN_BUILD)/logs/four_state.log,); status=$$?; \
-	grep -E '^four-state:' $(SCAN_BUILD)/logs/four_state.log; \
-	$(call sim_verdict,four-state,$(SCAN_BUILD)/logs/four_state.log,FOUR-STATE PASS)
+# mid-traffic. No output may be unknown once reset has acted, nor in the
+# netlists any register with a reset. The netlists must also give the RTL's
+# words and read data, so that a run that loses bits behind the clock tree
+# cannot pass.
+FOUR_STATE_BUILD := $(SCAN_BUILD)/four_state
+FOUR_STATE_NETLISTS := $(FOUR_STATE_BUILD)/netlists
+FOUR_STATE_RTL_LOG := $(SCAN_BUILD)/logs/four_state.log
+FOUR_STATE_NETLIST_LOG := $(SCAN_BUILD)/logs/four_state_netlist.log
 
-# The same run on a copy of the RTL whose ser_valid register has no reset
-# must fail.
-.PHONY: four-state-bad
-four-state-bad:
-	@rm -rf $(SCAN_BUILD)/four_state_bad && mkdir -p $(SCAN_BUILD)/four_state_bad
+# $(call four_state_list,FILE,DESIGN): file list of the bench on a design
+four_state_list = printf '%s\n' $(SIM_CELL_FILES) $(2) $(FOUR_STATE_DIR)/four_state_tb.sv > $(1)
+# $(call four_state_netlist,DIR): both levels' netlists in DIR, with the
+# registers of the unbroken netlists
+four_state_netlist = +define+FOUR_STATE_NETLIST +incdir+$(FOUR_STATE_NETLISTS) $(1)/$(PART).v $(1)/$(TOP).v
+four_state_digest = $$(sed -n 's/^four-state: digest //p' $(1))
+
+.PHONY: four-state four-state-rtl four-state-netlist four-state-netlists
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	@mkdir -p $(FOUR_STATE_BUILD) $(SCAN_BUILD)/logs
+	@$(call four_state_list,$(FOUR_STATE_BUILD)/rtl.f,$(RTL_FILES))
+	@$(call simulate,$(FOUR_STATE_BUILD)/rtl.f,four_state_tb,$(FOUR_STATE_RTL_LOG),); status=$$?; \
+	grep -E '^four-state:' $(FOUR_STATE_RTL_LOG); \
+	$(call sim_verdict,four-state RTL,$(FOUR_STATE_RTL_LOG),FOUR-STATE PASS)
+
+# Netlists of the routed databases, as for the scan chains, and the
+# registers in them whose reset or set pin is driven by logic. Those listed
+# in data_registers.txt take memory read data in every cycle, which stays
+# unknown until the memory is written, and are read only under a valid bit.
+four-state-netlists:
+	@rm -rf $(FOUR_STATE_NETLISTS) && mkdir -p $(FOUR_STATE_NETLISTS) $(SCAN_BUILD)/logs
+	@test -n "$(call routed_database,$(PART))" || (echo "four-state: FAIL (no routed database of $(PART))"; exit 1)
+	@test -n "$(call routed_database,$(TOP))" || (echo "four-state: FAIL (no routed database of $(TOP))"; exit 1)
+	@NETLIST_DB=$(call routed_database,$(PART)) NETLIST_FILE=$(FOUR_STATE_NETLISTS)/$(PART).v \
+	  $(call pnr_script,scan_sim,$(SCAN_DIR)/write_netlist.tcl,four_state_netlist_$(PART))
+	@NETLIST_DB=$(call routed_database,$(TOP)) NETLIST_FILE=$(FOUR_STATE_NETLISTS)/$(TOP).v \
+	  $(call pnr_script,scan_sim,$(SCAN_DIR)/write_netlist.tcl,four_state_netlist_$(TOP))
+	@$(PYTHON) $(FOUR_STATE_DIR)/reset_registers.py --top $(TOP) \
+	  --netlist $(FOUR_STATE_NETLISTS)/$(TOP).v --netlist $(FOUR_STATE_NETLISTS)/$(PART).v \
+	  $(foreach model,$(filter-out %_udp.v %_behavioral_bm_bist.v,$(SIM_CELL_MODELS)),--cells $(model)) \
+	  --data $(FOUR_STATE_DIR)/data_registers.txt --include $(FOUR_STATE_NETLISTS)/reset_registers.svh \
+	  > $(SCAN_BUILD)/logs/reset_registers.log 2>&1 \
+	  || (cat $(SCAN_BUILD)/logs/reset_registers.log; echo "four-state: FAIL (registers)"; exit 1)
+	@grep -E '^rdo_' $(SCAN_BUILD)/logs/reset_registers.log
+
+four-state-netlist: four-state-rtl four-state-netlists
+	@$(call four_state_list,$(FOUR_STATE_BUILD)/netlist.f,$(call four_state_netlist,$(FOUR_STATE_NETLISTS)))
+	@$(call simulate,$(FOUR_STATE_BUILD)/netlist.f,four_state_tb,$(FOUR_STATE_NETLIST_LOG),$(SIM_NETLIST_OPTIONS)); \
+	status=$$?; \
+	grep -E '^four-state:' $(FOUR_STATE_NETLIST_LOG); \
+	$(call sim_verdict,four-state netlist,$(FOUR_STATE_NETLIST_LOG),FOUR-STATE PASS)
+	@rtl=$(call four_state_digest,$(FOUR_STATE_RTL_LOG)); netlist=$(call four_state_digest,$(FOUR_STATE_NETLIST_LOG)); \
+	if [ -n "$$rtl" ] && [ "$$rtl" = "$$netlist" ]; then echo "four-state: PASS (the netlists match the RTL's digest)"; \
+	else echo "four-state: FAIL (digest $$netlist of the netlists, $$rtl of the RTL)"; exit 1; fi
+
+# Each form must reject a broken copy: the RTL with no reset of ser_valid,
+# the netlists with the reset pin of one register of each level tied off,
+# and with one serializer data bit tied low, which only the digest shows.
+FOUR_STATE_TIES := reset_top reset_partition data
+FOUR_STATE_TIE_reset_top := --module $(TOP) --register u_derandomizer.ser_valid --pin RESET_B --value "1'b1"
+FOUR_STATE_TIE_reset_partition := --module $(PART) --register u_mbist.done --pin RESET_B --value "1'b1"
+FOUR_STATE_TIE_data := --module $(TOP) --register 'u_derandomizer.ser_data[5]' --pin D --value "1'b0"
+
+# $(call four_state_tie,NAME): one broken copy, rejected when the bench
+# fails or its digest differs from the RTL's
+define four_state_tie
+	work=$(FOUR_STATE_BUILD)/bad_$(1); rm -rf $$work; \
+	$(PYTHON) $(FOUR_STATE_DIR)/tie_pin.py $(FOUR_STATE_TIE_$(1)) --out $$work \
+	  --netlist $(FOUR_STATE_NETLISTS)/$(PART).v --netlist $(FOUR_STATE_NETLISTS)/$(TOP).v || exit 1; \
+	$(call four_state_list,$$work/netlist.f,$(call four_state_netlist,$$work)); \
+	$(call simulate,$$work/netlist.f,four_state_tb,$$work/four_state.log,$(SIM_NETLIST_OPTIONS)); \
+	digest=$(call four_state_digest,$$work/four_state.log); \
+	if grep -q '^FOUR-STATE FAIL' $$work/four_state.log; then \
+	  echo "$(1): rejected"; grep -m 3 '^ERROR' $$work/four_state.log; rejected=$$((rejected + 1)); \
+	elif grep -q '^FOUR-STATE PASS' $$work/four_state.log && [ -n "$$digest" ] && [ "$$digest" != "$$reference" ]; then \
+	  echo "$(1): rejected (digest $$digest, the RTL's $$reference)"; rejected=$$((rejected + 1)); \
+	else echo "$(1): not rejected (see $$work/four_state.log)"; fi;
+endef
+
+.PHONY: four-state-bad four-state-rtl-bad four-state-netlist-bad
+four-state-bad: four-state-rtl-bad four-state-netlist-bad
+
+four-state-rtl-bad:
+	@rm -rf $(FOUR_STATE_BUILD)/bad_rtl && mkdir -p $(FOUR_STATE_BUILD)/bad_rtl
 	@$(PYTHON) $(FOUR_STATE_DIR)/drop_reset.py --rtl $(RTL_FILES) --file rdo_derandomizer.sv \
-	  --register ser_valid --out $(SCAN_BUILD)/four_state_bad/rtl
-	@printf '%s\n' $(SIM_CELL_FILES) $(patsubst $(RTL_DIR)/%,$(SCAN_BUILD)/four_state_bad/rtl/%,$(RTL_FILES)) \
-	  $(FOUR_STATE_DIR)/four_state_tb.sv > $(SCAN_BUILD)/four_state_bad/four_state.f
-	@$(call simulate,$(SCAN_BUILD)/four_state_bad/four_state.f,four_state_tb,$(SCAN_BUILD)/four_state_bad/four_state.log,); \
-	if grep -q '^FOUR-STATE FAIL' $(SCAN_BUILD)/four_state_bad/four_state.log; then \
-	  grep -m 3 '^ERROR' $(SCAN_BUILD)/four_state_bad/four_state.log; echo "four-state-bad: PASS (rejected)"; \
-	else echo "four-state-bad: FAIL (not rejected)"; exit 1; fi
+	  --register ser_valid --out $(FOUR_STATE_BUILD)/bad_rtl/rtl
+	@$(call four_state_list,$(FOUR_STATE_BUILD)/bad_rtl/rtl.f,$(patsubst $(RTL_DIR)/%,$(FOUR_STATE_BUILD)/bad_rtl/rtl/%,$(RTL_FILES)))
+	@$(call simulate,$(FOUR_STATE_BUILD)/bad_rtl/rtl.f,four_state_tb,$(FOUR_STATE_BUILD)/bad_rtl/four_state.log,); \
+	if grep -q '^FOUR-STATE FAIL' $(FOUR_STATE_BUILD)/bad_rtl/four_state.log; then \
+	  grep -m 3 '^ERROR' $(FOUR_STATE_BUILD)/bad_rtl/four_state.log; echo "four-state-rtl-bad: PASS (rejected)"; \
+	else echo "four-state-rtl-bad: FAIL (not rejected)"; exit 1; fi
+
+four-state-netlist-bad: four-state-rtl four-state-netlists
+	@reference=$(call four_state_digest,$(FOUR_STATE_RTL_LOG)); rejected=0; \
+	test -n "$$reference" || { echo "four-state-netlist-bad: FAIL (no digest of the RTL)"; exit 1; }; \
+	$(foreach tie,$(FOUR_STATE_TIES),$(call four_state_tie,$(tie))) \
+	if [ $$rejected -eq $(words $(FOUR_STATE_TIES)) ]; then echo "four-state-netlist-bad: PASS"; \
+	else echo "four-state-netlist-bad: FAIL"; exit 1; fi

@@ -63,12 +63,22 @@ faults. ``make scan-shift-bad`` runs it on two broken copies of the
 netlists (two chain flops swapped, and a top flop on the raw ``scan_en``)
 and passes when both are rejected.
 
-``make four-state`` simulates the top's RTL from an unknown state through
-both resets at their minimum lengths, crossings with hits and every fast
-command, and APB accesses, and fails where ``ser_valid``, ``apb_pready``
-or ``apb_pslverr`` is unknown after reset has acted, or ``ser_data`` or
-``apb_prdata`` is unknown while it is valid. ``make four-state-bad`` runs
-it on an RTL copy with one reset removed and passes when that copy fails.
+``make four-state`` simulates the top from an unknown state, first as its
+RTL and then as the final netlists of both levels with the kit's cell
+models, through both resets at their minimum lengths, crossings with hits
+and every fast command, and APB accesses. It fails where ``ser_valid``,
+``apb_pready`` or ``apb_pslverr`` is unknown after reset has acted, or
+``ser_data`` or ``apb_prdata`` is unknown while it is valid. In the
+netlists every register whose reset or set pin is driven by logic must
+also be known at every falling core edge. The event buffer's summary
+registers are the exception, since they take latency-buffer read data in
+every cycle and are read only under ``summary_valid``; they must be known
+at the end of the run. The netlists must give the RTL's serializer words
+and APB read data, compared as one digest. ``make four-state-bad`` runs it
+on an RTL copy with one reset removed and on three netlist copies (the
+reset pin of one top register and of one partition register tied off, and
+one ``ser_data`` register tied low, which only the digest shows), and
+passes when every copy is rejected.
 
 Checks on the final layouts
 ---------------------------

@@ -103,13 +103,56 @@ module four_state_tb;
     if (apb_pready === 1'b1 && ^apb_prdata === 1'bx) fail($sformatf("apb_prdata unknown at %s", edge_name));
   endtask
 
+`ifdef FOUR_STATE_NETLIST
+  // Every register with a reset of the netlists, at each falling core edge
+  // from the first on, since both resets are asserted at time 0 and the
+  // netlists' flops change only on rising edges. Registers that take memory
+  // read data in every cycle are only counted while unknown.
+  `include "reset_registers.svh"
+
+  int register_samples = 0;
+  int data_unknown_samples = 0;
+  realtime data_unknown_last = 0.0;
+
+  always @(negedge clk) begin
+    logic [RESET_REGISTERS:0] states;
+    int unknown;
+    states = reset_register_states();
+    register_samples++;
+    if (^states === 1'bx) begin
+      unknown = 0;
+      for (int index = 0; index < RESET_REGISTERS; index++) begin
+        if (states[index] !== 1'b0 && states[index] !== 1'b1) begin
+          unknown++;
+          if (unknown <= 3) fail($sformatf("register %s is %b", reset_register_name(index), states[index]));
+        end
+      end
+      if (unknown > 3) fail($sformatf("%0d registers with a reset are unknown", unknown));
+    end
+    if (^data_register_states() === 1'bx) begin
+      data_unknown_samples++;
+      data_unknown_last = $realtime;
+    end
+  end
+`endif
+
   always @(posedge clk) check_core("a core rising edge");
   always @(negedge clk) check_core("a core falling edge");
   always @(posedge apb_pclk) check_apb("an APB rising edge");
   always @(negedge apb_pclk) check_apb("an APB falling edge");
 
+  // words and read data, for a netlist run to be compared with the RTL's
+  longint unsigned digest = 64'hCBF29CE484222325;
+
+  function automatic void add_to_digest(logic [63:0] value);
+    digest = (digest ^ value) * 64'h100000001B3;
+  endfunction
+
   always @(posedge clk) begin
-    if (ser_valid === 1'b1 && ser_ready === 1'b1) words_out++;
+    if (ser_valid === 1'b1 && ser_ready === 1'b1) begin
+      words_out++;
+      add_to_digest(64'(ser_data));
+    end
   end
 
   // serializer
@@ -166,6 +209,7 @@ module four_state_tb;
     if (apb_pready === 1'b1) begin
       apb_done++;
       if (apb_pslverr === 1'b1) apb_errors++;
+      if (!write) add_to_digest({31'(address), apb_pslverr, apb_prdata});
     end
     @(negedge apb_pclk);
     apb_psel = 1'b0;
@@ -272,6 +316,13 @@ module four_state_tb;
 
     $display("four-state: %0d core and %0d APB samples, %0d words out, %0d APB transfers (%0d with error)",
              core_samples, apb_samples, words_out, apb_done, apb_errors);
+`ifdef FOUR_STATE_NETLIST
+    $display("four-state: %0d registers with a reset checked at %0d core edges", RESET_REGISTERS, register_samples);
+    $display("four-state: %0d registers with memory data unknown at %0d core edges, the last at %.3f ns",
+             DATA_REGISTERS, data_unknown_samples, data_unknown_last);
+    if (^data_register_states() === 1'bx) fail("registers with memory data are unknown at the end");
+`endif
+    $display("four-state: digest %016h", digest);
     if (errors == 0 && words_out > 0 && apb_done > 0) begin
       $display("FOUR-STATE PASS");
     end else begin
