@@ -96,7 +96,7 @@ $(PART_BUILD)/5_route.def: $(PART_BUILD)/stamps/route.sha
 	  || (tail -20 $(PART_BUILD)/logs/eco.log; echo "eco: the repair did not finish"; exit 1)
 	$(call pnr_def,$(PART),5_route)
 
-check-partition: $(PART_BUILD)/3_place.def
+check-partition: $(PART_BUILD)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(PART_FLOW)/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach m,$(MACROS_$(PART)),--lef $(PLATFORM_DIR)/lef/$(m).lef)
@@ -250,31 +250,28 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/stamps/finish.sha
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_VIEWS)/$(PART).lef
 
-check-top: $(TOP_BUILD)/3_place.def
+check-top: $(TOP_BUILD)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
 	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+# a copy of the final top with a port buffer off its pin, a strip register
+# in the band and a port joined straight to its partition pin must fail
+.PHONY: check-top-bad
+check-top-bad: $(TOP_BUILD)/6_final.def
+	@mkdir -p $(TOP_BUILD)/band_bad
+	@$(PYTHON) tests/cases/band_bad/make_def.py --def $< --out $(TOP_BUILD)/band_bad/6_final.def
+	@$(PYTHON) scripts/check_floorplan.py --def $(TOP_BUILD)/band_bad/6_final.def --config $(TOP_FLOW)/config.mk \
+	  --top --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef)) > $(TOP_BUILD)/band_bad/check.log; \
+	status=$$?; grep -v '^PASS' $(TOP_BUILD)/band_bad/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL front-end band: 2 faults' $(TOP_BUILD)/band_bad/check.log \
+	  && grep -q '^FAIL band cells: 1 other' $(TOP_BUILD)/band_bad/check.log; then echo "check-top-bad: PASS"; \
+	else echo "check-top-bad: FAIL (the broken band was not rejected)"; exit 1; fi
 
 # hold repair buffers of the routed top, at most 2% of cell area
 .PHONY: hold-buffers
 hold-buffers: $(PART_BUILD)/5_route.def $(TOP_BUILD)/5_route.def
 	$(PYTHON) scripts/hold_buffers.py --def $(PART_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 	$(PYTHON) scripts/hold_buffers.py --def $(TOP_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
-
-# Sign-off reads the partitions as timing views and does not see the
-# buffer behind each front-end pin, so the netlists are followed instead.
-FRONT_END_CHECK = $(PYTHON) scripts/front_end_buffers.py --module $(PART) --port fe_data \
-	--buffers '^sg13g2_(buf|dlygate)'
-
-.PHONY: front-end-buffers front-end-buffers-bad
-front-end-buffers:
-	$(FRONT_END_CHECK) --width 2048 --top $(TOP_RESULTS)/6_final.v --partition $(PART_RESULTS)/6_final.v
-
-# four hand-written faults: two top bits that also meet a top cell, a
-# partition pin on a gate and one on two buffers
-front-end-buffers-bad:
-	@if $(FRONT_END_CHECK) --width 4 --top tests/cases/front_end_bad/top.v \
-	  --partition tests/cases/front_end_bad/partition.v | tee /dev/stderr | grep -q '^front-end-buffers: FAIL (4 '; \
-	then echo "front-end-buffers-bad: PASS"; else echo "front-end-buffers-bad: FAIL"; exit 1; fi
 
 # the same layout against a limit below its share must fail
 .PHONY: hold-buffers-bad

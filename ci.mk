@@ -108,8 +108,8 @@ ci:
 	$(call run_step,$(PART).equivalence,$(MAKE) --no-print-directory equivalence-partition)
 	$(call run_step,$(TOP).equivalence,$(MAKE) --no-print-directory equivalence-top)
 
-	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory -o $(PART_BUILD)/3_place.def check-partition)
-	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/3_place.def check-top)
+	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory -o $(PART_BUILD)/6_final.def check-partition)
+	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-top)
 
 	$(step_summary)
 
@@ -132,7 +132,6 @@ signoff:
 	$(call run_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call run_step,clock-tree,$(MAKE) --no-print-directory clock-tree)
 	$(call run_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
-	$(call run_step,front-end-buffers,$(MAKE) --no-print-directory front-end-buffers)
 	$(call run_step,ir-drop,$(MAKE) --no-print-directory ir-drop)
 	$(call run_step,tm2-spacing,$(MAKE) --no-print-directory tm2-spacing)
 	$(call run_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
@@ -140,7 +139,7 @@ signoff:
 	$(call run_step,handoff,$(MAKE) --no-print-directory handoff)
 	$(call run_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
 	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
-	$(call run_step,front-end-buffers-bad,$(MAKE) --no-print-directory front-end-buffers-bad)
+	$(call run_step,floorplan-check-bad,$(MAKE) --no-print-directory check-top-bad)
 	$(call run_step,hold-buffers-bad,$(MAKE) --no-print-directory hold-buffers-bad)
 	$(call run_step,ir-drop-bad,$(MAKE) --no-print-directory ir-drop-bad)
 	$(call run_step,tm2-spacing-bad,$(MAKE) --no-print-directory tm2-spacing-bad)

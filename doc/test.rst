@@ -101,8 +101,14 @@ Target                  What it checks
                         insertion delay at most 5.1 ns.
 ``hold-buffers``        Cells that hold repair added, as a share of each
                         level's standard-cell area: under 2%.
-``front-end-buffers``   Each front-end port meets only its partition pin, and
-                        inside the partition one buffer or nothing.
+``check-partition``,    The floorplan of each final layout: utilization of
+``check-top``           the core (the strip at the top), cells and macros over
+                        its area with fill left out, at 66% within 3 points;
+                        macros, pins, channels, supply and scan chains; and
+                        at the top the front-end band, with one fixed buffer
+                        for every read bit and one tie for every unread
+                        partition pin straight under its port and over its
+                        partition pin, and no other cell but fill in it.
 ``ir-drop``             Static drop per rail at both levels for the shift load
                         (every net 0.5 transitions a shift cycle, every clock
                         gate open) and for the workload at its window of peak

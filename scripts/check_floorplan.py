@@ -7,7 +7,7 @@ import sys
 
 # targets of the specification
 UTILIZATION_TARGET = 0.66
-UTILIZATION_TOLERANCE = 0.08
+UTILIZATION_TOLERANCE = 0.03
 TOP_ROUTING_LAYER = "Metal5"
 TOP_SUPPLY_LAYER = "TopMetal1"
 MAX_CHAIN_LENGTH = 1000
@@ -22,6 +22,8 @@ CHANNEL_TOLERANCE_UM = 0.5
 TOP_LEVEL_SUPPLY_LAYER = "TopMetal2"
 PLACEMENT_TOLERANCE_UM = 0.001
 STUB_TOLERANCE_UM = 0.005
+BAND_ROW_PREFIX = "BAND_"
+MAX_CHANNEL_UM = 20.0
 BANK_GAP_TOLERANCE_UM = 1.0
 WIDE_LAYER = "TopMetal2"
 WIDE_LINE_UM = 5.0
@@ -144,6 +146,7 @@ def read_def(path):
             units = design["units"]
             design["rows"].append(
                 {
+                    "name": words[1],
                     "site": words[2],
                     "x": int(words[3]) / units,
                     "y": int(words[4]) / units,
@@ -185,8 +188,11 @@ def read_def(path):
         connections = []
         layers = set()
         index = 1
+        options = False
         while index < len(words):
-            if words[index] == "(" and words[index + 3] == ")":
+            if words[index] == "+":
+                options = True
+            if not options and words[index] == "(" and words[index + 3] == ")":
                 connections.append((words[index + 1], words[index + 2]))
                 index += 4
                 continue
@@ -559,9 +565,11 @@ def read_sites(paths):
 
 
 def strip_box(design, sites):
-    """Bounding box of the rows, which lie in the south strip alone."""
+    """Bounding box of the rows of the south strip, the band's left out."""
     boxes = []
     for row in design["rows"]:
+        if row["name"].startswith(BAND_ROW_PREFIX):
+            continue
         height = sites[row["site"]][1]
         boxes.append((row["x"], row["y"], row["x"] + row["count"] * row["step"], row["y"] + height))
     return (
@@ -579,6 +587,7 @@ def blocks_of(design, macros, master):
 
 def check_top_utilization(report, design, macros, config, strip):
     x1, y1, x2, y2 = strip
+    band_masters = {config["BAND_BUFFER"], config["BAND_TIE"], *config["BAND_FILL_CELLS"].split()}
     cell_area = 0.0
     bank_area = 0.0
     outside = []
@@ -589,26 +598,28 @@ def check_top_utilization(report, design, macros, config, strip):
         width, height = macro["size"]
         if component["master"] == config["DERANDOMIZER_MACRO"]:
             bank_area += width * height
-        elif macro["class"].startswith("CORE"):
+        elif macro["class"].startswith("CORE") and component["master"] not in band_masters:
             cell_area += width * height
             bx1, by1, bx2, by2 = placed_box(component, macro)
             if bx1 < x1 - PLACEMENT_TOLERANCE_UM or by1 < y1 - PLACEMENT_TOLERANCE_UM or \
                     bx2 > x2 + PLACEMENT_TOLERANCE_UM or by2 > y2 + PLACEMENT_TOLERANCE_UM:
                 outside.append(name)
-    # the strip is sized from the top's cells, so they are judged against the rows beside the banks
+    # the strip holds the top's own cells, so its rows are the top's core
     strip_area = (x2 - x1) * (y2 - y1)
-    utilization = cell_area / (strip_area - bank_area)
+    utilization = (cell_area + bank_area) / strip_area
     report.check(
         "utilization",
         abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-        f"cells fill {utilization:.1%} of the strip beside the banks ({cell_area:.0f} um2, rows up to "
+        f"{utilization:.1%} of the strip ({cell_area:.0f} um2 of cells, {bank_area:.0f} um2 of banks, rows up to "
         f"y = {y2:.2f} um), target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE:.0%}; "
-        f"{(cell_area + bank_area) / strip_area:.1%} with the banks",
+        f"cells fill {cell_area / (strip_area - bank_area):.1%} of the strip beside the banks",
     )
     report.check(
         "cells in the strip",
         not outside,
-        "no cell above the strip or in a channel" if not outside else f"{len(outside)} outside, such as {outside[0]}",
+        "no cell but the band's above the strip or in a channel"
+        if not outside
+        else f"{len(outside)} outside, such as {outside[0]}",
     )
 
 
@@ -634,6 +645,8 @@ def check_partitions(report, design, macros, config):
     width, height = macros[master]["size"]
     top_margin = design["die"][3] - (y0 + height)
     channel = pitch - width
+    if channel > MAX_CHANNEL_UM + PLACEMENT_TOLERANCE_UM:
+        faults.append(f"{channel:g} um channels, at most {MAX_CHANNEL_UM:g} um")
     report.check(
         "partitions",
         not faults,
@@ -710,26 +723,24 @@ def check_top_pins(report, design, macros, config):
         if pin["rects"]:
             _, x1, _, x2, _ = pin["rects"][0]
             pin_centres[pin_name] = (x1 + x2) / 2
-    stubs = 0
-    bent = []
-    for net_name, net in design["nets"].items():
-        ports = [pin for instance, pin in net["connections"] if instance == "PIN" and bus_index(pin, "fe_data") is not None]
-        blocks = [(instance, pin) for instance, pin in net["connections"] if instance in partitions]
-        if not ports:
+    above = 0
+    off = []
+    for name, pin in design["pins"].items():
+        bit = bus_index(name, "fe_data")
+        if bit is None:
             continue
-        if len(ports) != 1 or len(blocks) != 1:
-            bent.append(f"{net_name} joins {len(ports)} ports and {len(blocks)} partition pins")
+        instance = f"u_partition{bit // 512}"
+        if instance not in partitions or pin["location"] is None:
+            off.append(f"{name} has no partition or place")
             continue
-        instance, block_pin = blocks[0]
-        want = partitions[instance]["location"][0] + pin_centres[block_pin]
-        x = design["pins"][ports[0]]["location"][0]
-        stubs += 1
-        if abs(x - want) > STUB_TOLERANCE_UM:
-            bent.append(f"{ports[0]} at x = {x:.3f}, {instance}/{block_pin} at {want:.3f}")
+        want = partitions[instance]["location"][0] + pin_centres[f"fe_data[{bit % 512}]"]
+        above += 1
+        if abs(pin["location"][0] - want) > STUB_TOLERANCE_UM:
+            off.append(f"{name} at x = {pin['location'][0]:.3f}, {instance}/fe_data[{bit % 512}] at {want:.3f}")
     report.check(
-        "front-end stubs",
-        stubs > 0 and not bent,
-        f"{stubs} front-end ports straight above their partition pins" if not bent else f"{len(bent)} off, such as {bent[0]}",
+        "front-end ports",
+        above > 0 and not off,
+        f"{above} front-end ports straight above their partition pins" if not off else f"{len(off)} off, such as {off[0]}",
     )
 
     banks = [placed_box(component, bank_master) for _, component in blocks_of(design, macros, config["DERANDOMIZER_MACRO"])]
@@ -754,6 +765,108 @@ def check_top_pins(report, design, macros, config):
         "APB between the west pair and the centre, clock, serializer, fast commands and reset at the centre, test between the centre and the east pair"
         if not wrong
         else f"{len(wrong)} misplaced, such as {wrong[0]}",
+    )
+
+
+def check_band(report, design, macros, config, sites):
+    """The front-end band: rows over the partitions, one fixed buffer for each
+    read bit and one tie for each unread partition pin, straight under the
+    port and over the partition pin, and no other cell but fill."""
+    master = config["PARTITION_MACRO"]
+    partitions = dict(blocks_of(design, macros, master))
+    width, height = macros[master]["size"]
+    partition_top = max(component["location"][1] for component in partitions.values()) + height
+    spans = sorted((c["location"][0], c["location"][0] + width) for c in partitions.values())
+    rows = [row for row in design["rows"] if row["name"].startswith(BAND_ROW_PREFIX)]
+    faults = []
+    wanted_rows = int(config["BAND_ROWS"]) * len(partitions)
+    if len(rows) != wanted_rows:
+        faults.append(f"{len(rows)} band rows, {wanted_rows} wanted")
+    band = None
+    for row in rows:
+        row_height = sites[row["site"]][1]
+        box = (row["x"], row["y"], row["x"] + row["count"] * row["step"], row["y"] + row_height)
+        band = box if band is None else (min(band[0], box[0]), min(band[1], box[1]), max(band[2], box[2]), max(band[3], box[3]))
+        if not any(box[0] >= x0 - PLACEMENT_TOLERANCE_UM and box[2] <= x1 + PLACEMENT_TOLERANCE_UM for x0, x1 in spans):
+            faults.append(f"row {row['name']} reaches beyond its partition into a channel")
+        if box[1] < partition_top + float(config["BAND_GAP"]) - PLACEMENT_TOLERANCE_UM:
+            faults.append(f"row {row['name']} at y = {box[1]:.2f} um, under {float(config['BAND_GAP']):g} um above the partitions")
+    report.check(
+        "band rows",
+        band is not None and not faults,
+        f"{len(rows)} rows over the partitions from y = {band[1]:.2f} to {band[3]:.2f} um, "
+        f"{band[1] - partition_top:.2f} um above them and {design['die'][3] - band[3]:.2f} um below the north edge"
+        if band is not None and not faults
+        else "; ".join(faults[:3]) or "no band rows",
+    )
+    if band is None:
+        return
+
+    pin_centres = {}
+    for pin_name, pin in macros[master]["pins"].items():
+        if pin["rects"]:
+            _, x1, _, x2, _ = pin["rects"][0]
+            pin_centres[pin_name] = (x1 + x2) / 2
+    in_band = {}
+    for name, component in design["components"].items():
+        cell = macros.get(component["master"])
+        if cell is None or component["location"] is None or not cell["class"].startswith("CORE"):
+            continue
+        x1, y1, x2, y2 = placed_box(component, cell)
+        if y1 >= band[1] - PLACEMENT_TOLERANCE_UM and y2 <= band[3] + PLACEMENT_TOLERANCE_UM:
+            in_band[name] = (component, (x1, y1, x2, y2))
+    allowed = {config["BAND_BUFFER"], config["BAND_TIE"], *config["BAND_FILL_CELLS"].split()}
+    strays = [name for name, (component, _) in in_band.items() if component["master"] not in allowed]
+    report.check(
+        "band cells",
+        not strays,
+        f"{len(in_band)} cells in the band, each a port buffer, a tie or fill"
+        if not strays
+        else f"{len(strays)} other cells in the band, such as {strays[0]}",
+    )
+
+    # each partition pin and its driver
+    drivers = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance in partitions and pin.startswith("fe_data["):
+                drivers[(instance, pin)] = net_name
+    buffers = 0
+    ties = 0
+    faults = []
+    for (instance, pin), net_name in sorted(drivers.items()):
+        x = partitions[instance]["location"][0] + pin_centres[pin]
+        others = [c for c in design["nets"][net_name]["connections"] if c != (instance, pin)]
+        if len(others) != 1 or others[0][0] == "PIN" or others[0][0] not in in_band:
+            faults.append(f"{instance}/{pin} is not fed by one cell in the band")
+            continue
+        cell_name, cell_pin = others[0]
+        component, box = in_band[cell_name]
+        if not box[0] - PLACEMENT_TOLERANCE_UM <= x <= box[2] + PLACEMENT_TOLERANCE_UM:
+            faults.append(f"{cell_name} at x = {box[0]:.2f} to {box[2]:.2f} um, not under {instance}/{pin} at {x:.2f}")
+        if component["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"{cell_name} is not fixed")
+        if component["master"] == config["BAND_TIE"]:
+            ties += 1
+            continue
+        if component["master"] != config["BAND_BUFFER"]:
+            faults.append(f"{cell_name} ({component['master']}) drives {instance}/{pin}")
+            continue
+        bit = 512 * int(instance.removeprefix("u_partition")) + int(pin[len("fe_data["):-1])
+        inputs = [net for net in design["nets"].values() if (cell_name, "A") in net["connections"]]
+        if len(inputs) != 1 or sorted(c for c in inputs[0]["connections"]) != sorted([("PIN", f"fe_data[{bit}]"), (cell_name, "A")]):
+            faults.append(f"{cell_name} is not fed by the port fe_data[{bit}] alone")
+            continue
+        buffers += 1
+    unread = [name for name in design["pins"] if bus_index(name, "fe_data") is not None
+              and not any(c == ("PIN", name) for net in design["nets"].values() for c in net["connections"] if len(net["connections"]) > 1)]
+    report.check(
+        "front-end band",
+        bool(drivers) and not faults,
+        f"{buffers} port buffers and {ties} ties fixed under their ports and over their partition pins; "
+        f"{len(unread)} ports unread"
+        if drivers and not faults
+        else f"{len(faults)} faults, such as {faults[0]}" if faults else "no front-end partition pin",
     )
 
 
@@ -823,6 +936,7 @@ def main():
         check_partitions(report, design, macros, config)
         check_banks(report, design, macros, config, strip)
         check_top_pins(report, design, macros, config)
+        check_band(report, design, macros, config, read_sites(args.lef))
         check_layers(report, design, layers, config, TOP_LEVEL_SUPPLY_LAYER)
         check_supply_taps(report, design, config)
         check_wide_spacing(report, design)
