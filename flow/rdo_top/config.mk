@@ -63,10 +63,12 @@ export BUFFER_PORTS_ARGS = -inputs -outputs
 
 # Front-end band: two rows that start at least BAND_GAP above the partitions,
 # each port's buffer (or the tie of an unread bit) fixed straight below the
-# port and above its partition pin, even bits in the lower row.
+# port and above its partition pin, even bits in the lower row. The buffer
+# is a delay cell, since front-end hold at the partitions' registers counts
+# from the top's latency, which the partitions now share.
 export BAND_GAP = 2.0
 export BAND_ROWS = 2
-export BAND_BUFFER = sg13g2_buf_1
+export BAND_BUFFER = sg13g2_dlygate4sd1_1
 export BAND_TIE = sg13g2_tielo
 export BAND_TCL = $(LEVEL_DIR)/band.tcl
 export BAND_STACK_GAP = 10.0
@@ -119,6 +121,10 @@ export HTREE_PARTITIONS = $(PARTITIONS)
 export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate_partition1.u_cell \
 	u_scan_clocks.u_gate_partition2.u_cell u_scan_clocks.u_gate_partition3.u_cell
 export HTREE_BUFFER = sg13g2_buf_16
+# Four root stages put the partitions' registers at the top's own latency
+# (2.22 to 2.30 ns at the slow corner), where one left them 0.35 ns early
+# and the partitions' read data took 1,500 hold buffers in the event buffer.
+export HTREE_ROOT_STAGES = 4
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 

@@ -1,6 +1,6 @@
 # H-tree from the clock port at the centre of the south edge to the four
 # partitions' phase gates, which move beside their partition's clock pin.
-# The root buffer stands at the port, one buffer at each branch point
+# The root's buffers stand at the port, one buffer at each branch point
 # midway between two partitions' pins, and every branch from the root to a
 # gate is as long as the others. It replaces the part of the built tree
 # that fed the partition gates: the tree builder balances gated branches
@@ -73,7 +73,7 @@ set port [$block findBTerm $::env(HTREE_PORT)]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set root_x [centre_x $port_box]
 set root_y [expr {[[$block getCoreArea] yMin] + $row_height}]
-set trunk [buffer_chain [$port getNet] 1 htree_root $root_x $root_y]
+set trunk [buffer_chain [$port getNet] $::env(HTREE_ROOT_STAGES) htree_root $root_x $root_y]
 
 # branch points between partitions 0 and 1 and between 2 and 3
 set branches {}
