@@ -289,3 +289,4 @@ include scan.mk
 include flat.mk
 include ir.mk
 include handoff.mk
+include pictures.mk
