@@ -111,10 +111,13 @@ if {$free_test_pins || $mode eq "capture"} {
 }
 
 # reset
-# the asynchronous rst_n is released through the partition's own reset
+# The asynchronous rst_n is released through the partition's own reset
 # synchronizer and reaches every flop raw in test mode, so its paths are
-# bounded to one core period and have no hold check
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# bounded and have no hold check. The top's rst_n paths are bounded to one
+# core period from its port, of which the top keeps reset_entry to the
+# partition's pin and the partition the rest.
+set reset_entry 1.75
+set_max_delay [expr {$core_period - $reset_entry}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # latency buffer reads

@@ -121,10 +121,13 @@ export HTREE_PARTITIONS = $(PARTITIONS)
 export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate_partition1.u_cell \
 	u_scan_clocks.u_gate_partition2.u_cell u_scan_clocks.u_gate_partition3.u_cell
 export HTREE_BUFFER = sg13g2_buf_16
-# Four root stages put the partitions' registers at the top's own latency
-# (2.22 to 2.30 ns at the slow corner), where one left them 0.35 ns early
-# and the partitions' read data took 1,500 hold buffers in the event buffer.
-export HTREE_ROOT_STAGES = 4
+# The root's stages set the partitions' registers against the top's own
+# (mean 2.12 against 2.10 ns at the slow corner with two). With one, the
+# partitions of the first redrawn layout were 0.35 ns early and their read
+# data took 1,539 hold buffers in the event buffer; with four, after the
+# partition's reset tree was rebuilt, they were 0.2 ns late and the
+# serializer's outputs missed hold in flat timing.
+export HTREE_ROOT_STAGES = 2
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 
