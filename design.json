@@ -66,7 +66,7 @@
       "+test=sizes",
       "+test=stalls",
       "+test=commands",
-      "+test=mbist",
+      "+test=mbist +mbist_flip=6:1,18,-,5",
       "+test=ecc",
       "+test=pixels",
       "+test=random +seed=1"

@@ -274,6 +274,10 @@ package rdo_model_pkg;
     bit mbist_done;
     longint mbist_start_cycle;
     longint mbist_running_seen;
+    int mbist_flips[$];
+    int mbist_starts;
+    logic [31:0] mbist_fail_next;
+    logic [31:0] mbist_fail;
 
     // events
     rdo_accept accepts[$];
@@ -302,12 +306,31 @@ package rdo_model_pkg;
       verbose = $test$plusargs("verbose");
       error_limit = 20;
       now = 0;
+      mbist_starts = 0;
+      read_mbist_flips();
       core_reset();
     endfunction
 
     function void error(string text);
       errors++;
       $display("ERROR %t cycle %0d: %s", $realtime, now, text);
+    endfunction
+
+    // the memory models' +mbist_flip list: one macro for each MBIST run in
+    // turn, counted from power-on, since the models count their runs so
+    function void read_mbist_flips();
+      string list;
+      string item = "";
+      mbist_flips.delete();
+      if (!$value$plusargs("mbist_flip=%s", list)) return;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == 8'd44) begin
+          mbist_flips.push_back(item.len() > 0 && item[0] >= 8'd48 && item[0] <= 8'd57 ? item.atoi() : -1);
+          item = "";
+        end else begin
+          item = {item, string'(list[i])};
+        end
+      end
     endfunction
 
     function void note(string text);
@@ -340,6 +363,8 @@ package rdo_model_pkg;
       foreach (hit_count[i]) hit_count[i] = 0;
       mbist_running = 0;
       mbist_done = 0;
+      mbist_fail_next = '0;
+      mbist_fail = '0;
       accepts.delete();
       accept_count = 0;
       next_accept = 0;
@@ -831,6 +856,7 @@ package rdo_model_pkg;
             if (!error_seen && now - mbist_start_cycle > 1500) begin
               mbist_running = 0;
               mbist_done = 1;
+              mbist_fail = mbist_fail_next;
               run = 1;
               return 1;
             end
@@ -858,6 +884,10 @@ package rdo_model_pkg;
           if (!mbist_allowed()) return error_seen;
           mbist_running = 1;
           mbist_done = 0;
+          mbist_fail_next = '0;
+          if (mbist_starts < mbist_flips.size() && mbist_flips[mbist_starts] >= 0)
+            mbist_fail_next[mbist_flips[mbist_starts]] = 1'b1;
+          mbist_starts++;
           mbist_start_cycle = now;
           mbist_running_seen = last;
           return !error_seen;
@@ -925,7 +955,7 @@ package rdo_model_pkg;
         REG_MAX_HITS: return check_value(data, 32'(max_hits), expectation);
         REG_STATUS: return check_status(data, start_state, end_state, expectation);
         REG_MBIST_START: return check_value(data, 0, expectation);
-        REG_MBIST_FAIL: return check_value(data, 0, expectation);
+        REG_MBIST_FAIL: return check_value(data, mbist_fail, expectation);
         REG_ECC_INJECT: return check_value(data, inject_pending ? ecc_inject : ecc_inject & 32'h3F3F,
                                            expectation);
         REG_BCID: return check_bcid(data, start_state, end_state, expectation);
@@ -958,7 +988,7 @@ package rdo_model_pkg;
 
     function bit check_status(logic [31:0] data, rdo_snapshot start_state, rdo_snapshot end_state,
                               output string expectation);
-      bit good = data[31:8] == 0 && !data[STATUS_MBIST_FAILED];
+      bit good = data[31:8] == 0;
       expectation = "";
       if (start_state.started == end_state.started) begin
         if (data[STATUS_STARTED] != end_state.started) good = 0;
@@ -973,6 +1003,8 @@ package rdo_model_pkg;
         expectation = {expectation, mbist_done ? " MBIST done" : " MBIST idle"};
         if (data[STATUS_MBIST_RUNNING] || data[STATUS_MBIST_DONE] != mbist_done) good = 0;
       end
+      expectation = {expectation, mbist_fail != 0 ? " MBIST failed" : " MBIST passed"};
+      if (data[STATUS_MBIST_FAILED] != (mbist_fail != 0)) good = 0;
       if (start_state.idle && end_state.idle && start_state.received == end_state.received
           && start_state.accept_count == end_state.accept_count && !mbist_running) begin
         expectation = {expectation, " event path empty"};
@@ -984,6 +1016,7 @@ package rdo_model_pkg;
     function void mbist_finished(longint seen);
       mbist_running = 0;
       mbist_done = 1;
+      mbist_fail = mbist_fail_next;
       pointer_restarted(mbist_running_seen - 1, seen + 1);
     endfunction
 

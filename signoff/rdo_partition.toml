@@ -66,17 +66,13 @@ load_ff = 20.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.sv"]
 
 # the top's derandomizer banks, for the testbench that runs the partition in
 # place
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# the partition's own testbench, which drives its ports directly
-[[extra_bench]]
-top = "rdo_partition_tb"
-files = ["tb/unit/rdo_partition_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+model = ["tb/sram_256x48_model.sv"]
 
 [[crossing]]
 scheme = "reset"

@@ -34,9 +34,11 @@ output_ns = [0.0, 10.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_256x48_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.sv"]
 
 [[macro]]
 name = "rdo_partition"

@@ -25,10 +25,12 @@ module rdo_tb;
   real period_ns;
   logic clk = 1'b0;
   logic apb_pclk = 1'b0;
+  bit clk_stopped = 1'b0;
 
+  // a stopped clock rests low
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.25;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = clk_stopped ? 1'b0 : ~clk;
   end
 
   initial begin
@@ -267,6 +269,19 @@ module rdo_tb;
       end
       fcmd_sync <= beat == 0;
       fe_data <= beat_bus(beat);
+    end
+  end
+
+  // with the engine off and test_mode high, fcmd_sync low in one cycle of
+  // every phase_period gives partition 1 that cycle's pulse, and the top and
+  // partition 0 the others. Partitions 2 and 3 get none.
+  int phase_period = 0;
+  int phase_count = 0;
+
+  always @(posedge clk) begin
+    if (phase_period > 0) begin
+      phase_count = (phase_count + 1) % phase_period;
+      stray_sync = phase_count != 0;
     end
   end
 

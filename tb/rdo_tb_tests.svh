@@ -136,6 +136,50 @@ task automatic reset_in_transfer(bit core, bit apb, int position, bit write);
   end
 endtask
 
+// The clock stops while the core acknowledges a write of MAX_HITS and the
+// queue loses an accept in every cycle, and rst_n pulses with no clock edge
+// at all. In test mode the reset reaches every flop raw, so the first edge
+// after the clock restarts already runs the core. It must start from reset
+// values alone, so the write is not replayed and no lost accept is counted.
+task automatic reset_clock_stopped();
+  write_register(REG_CONTROL, 32'h1);
+  ready_mode = READY_LOW;
+  @(posedge clk);
+  stray_sync = 1'b1;
+  repeat (200) @(posedge clk);
+
+  // request rises at the second APB edge of the transfer, and the core has
+  // acknowledged it five core cycles later
+  fork
+    write_register(REG_MAX_HITS, 32'd77);
+    begin
+      wait (apb_psel === 1'b1);
+      repeat (2) @(posedge apb_pclk);
+      #(5.6 * period_ns);
+      clk_stopped = 1'b1;
+    end
+  join
+
+  test_mode = 1'b1;
+  core_reset_assert();
+  #(CORE_RESET_NS);
+  rst_n = 1'b1;
+  model.core_release();
+  core_release_ns = $realtime;
+  release_cycle = cycle;
+  stray_sync = 1'b0;
+  last_valid = 1'b0;
+  #(100.0);
+  clk_stopped = 1'b0;
+  repeat (40) @(posedge clk);
+  test_mode = 1'b0;
+  ready_mode = READY_HIGH;
+  repeat (20) @(posedge apb_pclk);
+  expect_register(REG_MAX_HITS, 32'd256);
+  expect_register(REG_LOST_ACCEPTS, 32'h0);
+  check_counters();
+endtask
+
 task automatic run_resets();
   logic [31:0] data;
   int length;
@@ -239,6 +283,9 @@ task automatic run_resets();
     reset_in_transfer(1'b1, 1'b1, position, position % 2 == 0);
   end
 
+  step("a reset in test mode with the core clock stopped, a write in flight and accepts being lost");
+  reset_clock_stopped();
+
   step("the core runs normally after all of it");
   write_register(REG_LATENCY, 32'd6);
   write_register(REG_CONTROL, 32'h1);
@@ -256,6 +303,7 @@ endtask
 task automatic run_registers();
   logic [31:0] data;
   int address;
+  real core_period_ns;
   int latencies[] = '{2, 250, 85, 170};
   int bad_latencies[] = '{0, 1, 251, 255};
   int limits[] = '{0, 256, 170, 85};
@@ -409,6 +457,22 @@ task automatic run_registers();
   expect_register(REG_L1ID, 32'd5);
   check_counters();
   expect_register(REG_STATUS, 32'h0000_008F);
+
+  // at 160 MHz the core's acknowledge has fallen before the next request
+  // can rise, which a slower core clock changes
+  step("back-to-back accesses with the core clock at the APB clock's rate");
+  core_period_ns = period_ns;
+  period_ns = 2.0 * APB_HALF_NS;
+  for (int i = 0; i < 6; i++) begin
+    write_register(REG_MAX_HITS, 32'(37 * i + 5));
+    expect_register(REG_MAX_HITS, 32'(37 * i + 5));
+    write_register(mask_address(3 * i), 32'(16'h1357 * (i + 1)));
+    expect_register(mask_address(3 * i), 32'(16'h1357 * (i + 1)));
+    expect_register(REG_MAX_HITS, 32'(37 * i + 5));
+  end
+  write_register(REG_MAX_HITS, 32'd256);
+  for (int i = 0; i < 6; i++) write_register(mask_address(3 * i), 32'h0);
+  period_ns = core_period_ns;
 endtask
 
 task automatic run_latency();
@@ -842,6 +906,16 @@ task automatic poll_mbist(longint start_first, longint start_last);
   end
 endtask
 
+// MBIST_FAIL and STATUS after a run: the bit of exactly the macro that the
+// memory models were told to fail in this run, or none
+task automatic check_mbist_result();
+  logic [31:0] data;
+  read_register(REG_MBIST_FAIL, data);
+  expect_register(REG_STATUS, (model.mbist_fail != 0 ? 32'h60 : 32'h20), 32'h70);
+  if (model.mbist_fail != 0)
+    $display("MBIST_FAIL %08h, macro %0d failed as planted", data, $clog2(model.mbist_fail));
+endtask
+
 task automatic run_mbist();
   logic [31:0] data;
   longint start_first;
@@ -879,8 +953,7 @@ task automatic run_mbist();
   expect_register(REG_CONTROL, 32'h0);
   expect_register(REG_MBIST_START, 32'h0);
   poll_mbist(start_first, start_last);
-  expect_register(REG_MBIST_FAIL, 32'h0);
-  expect_register(REG_STATUS, 32'h20, 32'h70);
+  check_mbist_result();
 
   step("the first events after it");
   set_run(1'b1);
@@ -897,7 +970,7 @@ task automatic run_mbist();
   start_mbist(start_first, start_last);
   expect_register(REG_STATUS, 32'h10, 32'h30);
   poll_mbist(start_first, start_last);
-  expect_register(REG_MBIST_FAIL, 32'h0);
+  check_mbist_result();
   set_run(1'b1);
   for (int i = 0; i < 24; i++) begin
     send(CMD_L1A);
@@ -906,6 +979,62 @@ task automatic run_mbist();
   drain();
   check_counters();
   check_hit_counts(8);
+
+  step("a third run, which replaces the result of the one before");
+  set_run(1'b0);
+  drain();
+  start_mbist(start_first, start_last);
+  poll_mbist(start_first, start_last);
+  check_mbist_result();
+  set_run(1'b1);
+  for (int i = 0; i < 8; i++) begin
+    send(CMD_L1A);
+    wait_crossings(random_range(8, 16));
+  end
+  drain();
+  check_counters();
+
+  step("a run in test mode that partition 1 finishes last, long after the top");
+  set_run(1'b0);
+  drain();
+  mbist_partition_last();
+endtask
+
+// Partition 1 takes the start with the top, then runs at a quarter of the
+// top's rate. Partitions 2 and 3 never see the start and keep done from the
+// run before, so the end must wait for partition 1 alone, and a fault that
+// only its last read finds must be in the result.
+task automatic mbist_partition_last();
+  logic [31:0] data;
+  longint start_first;
+  longint start_last;
+  wait_crossings(2);
+  @(posedge clk);
+  engine_on = 1'b0;
+  stray_sync = 1'b1;
+  test_mode = 1'b1;
+  repeat (8) @(posedge clk);
+
+  phase_period = 2;
+  start_mbist(start_first, start_last);
+  phase_period = 4;
+  forever begin
+    read_register(REG_STATUS, data);
+    if (data[STATUS_MBIST_DONE]) break;
+    if (cycle > start_last + 4 * MBIST_CYCLES + 200) begin
+      fail($sformatf("MBIST in test mode still running %0d cycles after its start", cycle - start_last));
+      break;
+    end
+  end
+  $display("MBIST in test mode finished within %0d cycles of its start", cycle - start_first);
+  if (cycle < start_first + 4 * (MBIST_CYCLES - MBIST_DONE_CYCLES))
+    fail($sformatf("MBIST in test mode finished within %0d cycles, before partition 1", cycle - start_first));
+  check_mbist_result();
+
+  phase_period = 0;
+  stray_sync = 1'b0;
+  @(posedge clk);
+  test_mode = 1'b0;
 endtask
 
 task automatic run_ecc();
