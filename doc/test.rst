@@ -48,6 +48,18 @@ once from one write of ``MBIST_START`` and take about 3,000 cycles. The
 start rules and the results are given in the chapter "Interface"
 (registers ``MBIST_START``, ``MBIST_FAIL`` and ``STATUS``).
 
+The testbench exercises the fail path on both macro kinds. Its own models
+of the two macros, which sign-off also simulates in their place, behave
+as the kit's, and when ``+mbist_flip`` names a macro for one MBIST run
+since power-on (numbered as the bits of ``MBIST_FAIL``, or ``-`` for a
+clean run, with an optional data bit after a colon) they store that bit
+inverted on March C-'s last write to address 0, so that only the final
+read element finds it. The ``mbist`` run plants a fault in a latency
+buffer, then in a derandomizer bank, leaves one run clean and plants one
+in partition 1 for a run in test mode, and checks that ``MBIST_FAIL``
+names exactly the planted macro each time, in the RTL and in both levels'
+netlists.
+
 Scan shift and four-state simulations
 -------------------------------------
 
