@@ -40,8 +40,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Fixed fill (the top's front-end band) must stay where it is, so that no
+# repaired cell can be legalized into its rows, but remove_fillers takes
+# every fill cell, so it is put back at once.
+set fixed_fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" && [$inst isFixed]} {
+    lappend fixed_fill [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+}
 global_route -start_incremental
 remove_fillers
+foreach fill $fixed_fill {
+  lassign $fill name master location orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus FIRM
+}
+global_connect
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -68,7 +68,7 @@ export BUFFER_PORTS_ARGS = -inputs -outputs
 # from the top's latency, which the partitions now share.
 export BAND_GAP = 2.0
 export BAND_ROWS = 2
-export BAND_BUFFER = sg13g2_dlygate4sd1_1
+export BAND_BUFFER = sg13g2_dlygate4sd2_1
 export BAND_TIE = sg13g2_tielo
 export BAND_TCL = $(LEVEL_DIR)/band.tcl
 export BAND_STACK_GAP = 10.0
@@ -83,8 +83,9 @@ export MESH_PITCH = 70.0
 export MESH_OFFSET = 26.22
 export MESH_STRAPS = 8
 
-# The mesh's straps lie at y = 26 to 281 um, so the partition straps end 6 um
-# above the last one. Partition straps are wider than 5 um and stand 20 um
+# The mesh's straps lie at y = 25 to 280 um, so the partition straps end 7 um
+# above the last one. The grid generator also draws a ninth strap at 305 um,
+# which joins nothing and is dropped. Partition straps are wider than 5 um and stand 20 um
 # apart, more than the 5 um that the kit wants between wide TopMetal2 lines.
 export PARTITION_STRAP_WIDTH = 10.0
 export PARTITION_STRAP_BOTTOM = 287.0
@@ -121,13 +122,15 @@ export HTREE_PARTITIONS = $(PARTITIONS)
 export HTREE_GATES = u_scan_clocks.u_gate_partition0.u_cell u_scan_clocks.u_gate_partition1.u_cell \
 	u_scan_clocks.u_gate_partition2.u_cell u_scan_clocks.u_gate_partition3.u_cell
 export HTREE_BUFFER = sg13g2_buf_16
-# The root's stages set the partitions' registers against the top's own
-# (mean 2.12 against 2.10 ns at the slow corner with two). With one, the
-# partitions of the first redrawn layout were 0.35 ns early and their read
-# data took 1,539 hold buffers in the event buffer; with four, after the
-# partition's reset tree was rebuilt, they were 0.2 ns late and the
-# serializer's outputs missed hold in flat timing.
-export HTREE_ROOT_STAGES = 2
+# The root's stages set the partitions' registers against the top's own.
+# The built tree's latency moves by up to 0.13 ns with small changes
+# elsewhere, and the placement estimates read the H-tree's long wires about
+# 0.5 ns slower than routing gives them, so the count is set from the routed
+# layouts (run record "Redraw at the 66% outline"): one stage leaves the
+# partitions' registers 0.17 ns before the top's mean at the slow corner,
+# which keeps the front-end hold at the partitions and leaves 1.5% of the
+# top's cell area to hold buffers on their read data.
+export HTREE_ROOT_STAGES = 1
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 
