@@ -137,6 +137,7 @@ signoff:
 	$(call run_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
 	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
 	$(call run_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call run_step,handoff-readback,$(MAKE) --no-print-directory handoff-readback)
 	$(call run_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
 	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
 	$(call run_step,floorplan-check-bad,$(MAKE) --no-print-directory check-top-bad)
@@ -146,4 +147,5 @@ signoff:
 	$(call run_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
 	$(call run_step,four-state-bad,$(MAKE) --no-print-directory four-state-bad)
 	$(call run_step,handoff-bad,$(MAKE) --no-print-directory handoff-bad)
+	$(call run_step,handoff-readback-bad,$(MAKE) --no-print-directory handoff-readback-bad)
 	$(step_summary)
