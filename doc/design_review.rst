@@ -6,7 +6,10 @@ it and were given only the requirements and the plan. Each finding below
 was shown with a failing case. The plan carries every fix, and each row
 names the test or run that covers it. Rows P1 to P4 come from a second
 reading of the plan; rows L1 and up were found while the specification
-was written.
+was written. Rows O1 and up concern the redraw at the 66% outline: O1 to
+O4 were found when it was planned, O5 to O8 while it was built, and O9
+and up by a reader who had no part in it, given the requirements and the
+changed chapters, who checked them against the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +194,128 @@ was written.
      - sign-off electrical checks (capacitance) and the two-cycle read
        paths at the slow corner.
 
+   * - O1
+     - At the first outline the 10 um north margin holds one row at most
+       (1,288.98 to 1,292.76 um under a 1,296 um die edge), which the
+       block halo removes, and 128 buffers of 1.92 um fill a column's
+       245.76 um exactly, so cells that repair added to a front-end net
+       would land in the strip 1 mm away.
+     - high
+     - Two rows 2.98 um above the partitions on the row grid, die edge at
+       1,300.5 um, the band's cells fixed, its nets kept out of repair and
+       its free sites filled with fixed fill.
+     - ``make check-top`` (band rows, band cells, front-end band) and
+       ``make check-top-bad``; sign-off electrical at the top (run S6).
+   * - O2
+     - At 976 um the stack with a channel a macro leaves about 228 um of
+       rows above it, and columns 1 and 2 lie wholly over the stack.
+     - medium
+     - The stack kept its channels after the demand of run P5 was
+       measured (channels at 41 to 47% of Metal3, the west side column
+       empty); the height came from the rows above the stack.
+     - global route of the partition (99% of the detailed router's
+       capacity at worst) and its sign-off routing and DRC (run P9).
+   * - O3
+     - Every read front-end bit passes two buffers, the band's and the
+       partition's, and 128 bits are unread.
+     - low
+     - No cell on the unread bits: the RTL ties their partition pins low
+       and the ports stay unread. The specification states the band and
+       its reasons.
+     - ``make check-top`` (1,920 buffers, 128 ties, 128 ports unread);
+       sign-off design (unread inputs listed).
+   * - O4
+     - The front-end buffer check, the floorplan check, the pin script
+       and the row script assumed stubs between ports and partition pins.
+     - medium
+     - Ports are placed over their partition pins by bit, the band script
+       draws rows, cells and supply, the floorplan check judges the band,
+       and the front-end buffer check is retired since sign-off judges
+       the ports itself.
+     - ``make check-top``, ``make check-top-bad``; sign-off electrical.
+   * - O5
+     - Found on the redrawn top: with one root stage the partitions'
+       registers were clocked at 1.97 ns against the top's 2.34 ns (slow
+       corner), and the event buffer took 1,539 hold buffers, 3.14% of
+       the top's cell area.
+     - medium
+     - The band's cell is a delay cell, so the partitions may stand later
+       without losing front-end hold, and the root's stage count is set
+       from the routed layouts.
+     - ``make hold-buffers``, ``make clock-tree`` and flat timing (run S6
+       layout).
+   * - O6
+     - Found at the partition's first sign-off on the new outline (run P6):
+       setup missed by 0.197 ns on the register read mux, whose nets cross
+       the stack, read 0.45 ns slower at sign-off than in the flow.
+     - high
+     - The scripted ECO runs at both levels and repairs setup in
+       sign-off's mode to 0.5 ns in the partition.
+     - sign-off slack at the partition (run P9).
+   * - O7
+     - Found in run P6: ``scan_in[0]`` of the partition met a flop directly
+       once hold repair had put no cell on it.
+     - medium
+     - Scan stitching puts a kept buffer beside every scan input.
+     - sign-off electrical (port buffers) at the partition (run P9).
+   * - O8
+     - Found by flat timing: in shift and capture rst_n reaches every flop
+       raw, and the top's 1.56 ns to partition 3's pin plus the
+       partition's own path missed the core period by 0.08 ns, since each
+       level bounded its part to a whole period.
+     - medium
+     - The partition keeps the core period less 1.75 ns for its part.
+     - ``make flat-timing`` in every mode (run S6 layout).
+   * - O9
+     - Review of the change. The ECO's fill removal took the band's fixed
+       fill: after global routing 595 fixed fill cells stood in the band,
+       in the final layout none, and movable fill took their place.
+     - medium
+     - The ECO puts fixed fill back as soon as it removes fill.
+     - ``make check-top`` on the final layout (band cells).
+   * - O10
+     - Review of the change. Front-end hold at the partitions was the
+       top's thinnest margin (+0.028 ns at ``u_partition1/fe_data[11]`` in
+       a sign-off run) and no repair can act on the band's nets; on one
+       intermediate top the ECO left 1,475 front-end endpoints under its
+       margin.
+     - medium
+     - The band's cell is ``sg13g2_dlygate4sd2_1`` (same footprint, 0.04 ns
+       more at the fast corner), and the root keeps the partitions'
+       registers before the top's mean.
+     - sign-off hold at the fast corner and flat timing (run S6).
+   * - O11
+     - Review of the change. The Sizes and utilization tables quoted an
+       earlier layout (17,316 partition cells against 18,167 with diodes),
+       the partition's congestion figure was the first trial's (110%),
+       the rows above the stack are 272 um and not 284 um, and the
+       outline's sum left out the 5 um between strip and partitions.
+     - low
+     - The tables and figures are taken from the final layouts and name
+       their runs; the sum and the row span are corrected.
+     - specification sections "Floorplan" and "Sizes".
+   * - O12
+     - Review of the change. The supply taps were said to keep neither
+       rail's end taps further from the strip's ends than the other's, but
+       VDD's taps all stand west of VSS's (318.8 against 408.8 um at the
+       west end, 4,188.8 against 4,278.8 um at the east).
+     - low
+     - The text states where each tap stands.
+     - specification section "Power grid"; ``make check-top`` (supply
+       taps).
+   * - O13
+     - Review of the change. The H-tree's branches were said to be equal,
+       but legalizing moved a branch buffer 9.4 um, so the branches
+       measure 1,706 to 1,727 um, and the gates stand in rows from 287 to
+       299 um.
+     - low
+     - The text gives the measured lengths; skew over both levels is
+       judged by measurement.
+     - ``make clock-tree`` (run S6 layout).
+   * - O14
+     - Review of the change. The mesh comment gave 26 to 281 um for straps
+       at 25 to 280 um, and the grid generator draws a ninth strap at
+       305 um that joins nothing.
+     - low
+     - The comment is corrected and names the dropped strap.
+     - the grid check of the top's floorplan.

@@ -252,32 +252,52 @@ flops, the synchronizers and the APB-domain registers are not scanned.
 Floorplan
 ---------
 
-The block is a 3.5:1 strip under the sensor matrix, 4,640 x 1,330 um
-(6.17 mm2, within the die plan's 7 mm2). The partitions abut the north
-edge, and the top's own rows fill the south strip with all other ports.
+The block is a 3.6:1 strip under the sensor matrix, 4,640 x 1,300.5 um
+(6.034 mm2, within the die plan's 7 mm2 and the outline goal of
+6.05 mm2). The top's own rows fill the south strip with all ports but the
+front-end ones, the partitions stand in a row above it, and two rows of
+the top's cells above the partitions form the front-end band under the
+north edge.
 
 =====================  ==========================  ==============================
 Object                 Place                       Reason
 =====================  ==========================  ==============================
 partition *p*          x = 30 + 1,150p um,         front-end bits enter straight
-                       y = 260 um, 1,130 x 1,060   from the north edge; 20 um
+                       y = 310 um, 1,130 x 976     from the north edge; 20 um
                        um, R0                      channels between partitions
-top rows               y = 0 to 255 um             top cells at 66% with 15% for
-                                                   the tree and repair
+top rows               y = 3.78 to 302.4 um        top cells at 66%
+front-end band         two rows at y = 1,288.98    one buffer for each read
+                       to 1,296.54 um over each    front-end bit, under its port
+                       partition                   and over its partition pin
 derandomizer banks     two pairs along the south   pins face north; the middle of
                        edge at the ends of the     the strip keeps all five
                        strip, mirrored, 40 um      routing layers for the wiring
                        apart in each pair          along it
 =====================  ==========================  ==============================
 
-Each top ``fe_data`` port stands directly above its partition's pin, joined
-by a straight stub, and the channels between partitions hold no cells. In
-the south strip the slot bits of each partition lie under that partition,
-the scanner, packer and CRC at the centre, the APB bridge and registers
-west of the centre and the test control east of it. The clock,
-serializer, fast-command and reset ports stand at the centre of the
-south edge, the APB ports between the west bank pair and the centre, and
-the test ports between the centre and the east pair.
+Each ``fe_data`` port stands directly above its partition's pin. Sign-off
+holds every switching port of a level to a buffer in that level's own
+netlist, so each of the 1,920 bits that a partition reads passes a delay
+cell (``sg13g2_dlygate4sd2_1``) fixed in the band straight under its port
+and over its partition pin, even bits in the lower row and odd bits in the
+upper one. The 128 bits that no partition reads (bits 1:0 of each pixel
+word) get no cell: the top ties their partition pins low with a tie cell
+in the band under each pin, and leaves those ports unread. Every read bit
+thus passes two cells, the band's and the partition's input buffer. The
+band's nets are kept out of repair, since a cell that repair added there
+would be legalized into the strip 1 mm away, and fixed fill cells take the
+rest of the band's rows, so that no other cell can be placed there. The
+band starts 2.98 um above the partitions, on the top's row grid, and ends
+3.96 um under the north edge, which leaves room for the jogs between the
+pins and the cells. Its rows stop at the partitions' edges, so the
+channels between partitions hold no cells.
+
+In the south strip the slot bits of each partition lie under that
+partition, the scanner, packer and CRC at the centre, the APB bridge and
+registers west of the centre and the test control east of it. The clock,
+serializer, fast-command and reset ports stand at the centre of the south
+edge, the APB ports between the west bank pair and the centre, and the
+test ports between the centre and the east pair.
 
 The banks block Metal1 to Metal4, so over a bank only Metal5 runs east to
 west, and part of its tracks carry the Metal5 supply straps that join
@@ -292,60 +312,101 @@ holds no rows, lets wires reach Metal5 over the inner bank.
 Inside a partition the lanes lie under their own columns' pins in the
 north part, so that no front-end bit crosses a macro (the macros block
 Metal1 to Metal4). The four latency buffers form a stack centred between
-two columns of rows about 170 um wide, above a band of rows about 50 um
-tall along the south edge that holds the pin registers and the clock
-entry. The stack is two back-to-back pairs, and each pair's pins face a
-shared 40 um channel that holds their interface registers and opens at
-both ends into the side columns. The stack's height is four macros of
-118.78 um and two channels, about 555 um, which leaves about 450 um of
-rows for the lanes above it.
+two columns of rows about 170 um wide, above a band of rows about 100 um
+tall along the south edge that holds the pin registers, the clock entry
+and the first macro's interface. The stack is two back-to-back pairs. The
+lower macro of each pair faces its pins south and the upper one north,
+each into a 50 um channel of its own that opens at both ends into the
+side columns, and the two pairs' channels meet between them. The stack
+ends 692 um above the south edge, and rows from 699.3 to 971.5 um (272 um)
+above it hold the lanes and the register file.
+
+The stack was planned from the last layout of the earlier 1,060 um
+outline (run record "Redraw at the 66% outline"). There the stack's south
+band and middle channel held 44% and 53% cells, with 41% and 47% of the
+Metal3 tracks in use, and the column beside the stack's west side was
+empty, so the height came out of the rows above the stack and the stack
+kept its channels. Global routing of the final 976 um partition left no
+edge short of tracks, and reports its tightest area, at the middle
+channel's east end, at 99% of what detailed routing can fill.
 
 Utilization is 66% in both levels, because the periphery and not the
-logic sets the die's height.
+logic sets the die's height. It is counted as cells and macros over the
+core area, fill left out, and at the top over the strip (the bounding box
+of its rows, the banks included), since the partitions fill their own
+area and the band holds only the port cells. ``make check-partition`` and ``make
+check-top`` measure it on the final layouts and hold it to 66% within 3
+points.
 
-At RTL freeze the outline that 66% gives is derived from the placed cell
-and macro areas of the routed layouts (run S4 in the run table), fill
-cells left out. The partition keeps its width of 1,130 um, set by its
-512 front-end pins, and the strip keeps the die's width.
+==============  ================================  ==================
+Level           Cells and macros (final layout)   Utilization
+==============  ================================  ==================
+partition       0.355 mm2 + 0.373 mm2             67.1%
+top strip       0.633 mm2 + 0.283 mm2             66.3%
+==============  ================================  ==================
 
-=======================  ==============  ==============  ==================
-Level                    Cells and       Area at 66%     Drawn now
-                         macros
-=======================  ==============  ==============  ==================
-partition                0.355 mm2 +     1.103 mm2,      1,130 x 1,060 um,
-                         0.373 mm2       1,130 x 976 um  60.8%
-top strip                0.652 mm2 +     1.417 mm2,      4,640 x 255 um,
-                         0.283 mm2       4,640 x 305 um  79%
-die                                      4,640 x about   4,640 x 1,330 um,
-                                         1,296 um,       6.17 mm2
-                                         6.01 mm2
-=======================  ==============  ==============  ==================
-
-The derived die adds 50 um of strip and takes 84 um from each partition's
-height, and is 0.16 mm2 smaller. The layouts still use the drawn outline,
-which routes with no violation at both levels. Partitions route on Metal1 to Metal5 with
-their grid on Metal5 and TopMetal1; the top adds TopMetal2. Macros, pins
-and rows are placed by script from instance and port names, and the die,
+The outline was derived at RTL freeze from the routed cell and macro
+areas of run S4 at 66%: the partition keeps its width of 1,130 um, set by
+its 512 front-end pins, and is 976 um tall (1.103 mm2), the strip keeps
+the die's width and is 305 um tall, the partitions stand 5 um above it,
+and the band adds 14.5 um above them (1,300.5 um in all). The figures
+above come from the layouts of runs P9 and S6.
+Partitions route on Metal1 to Metal5 with their grid on Metal5 and
+TopMetal1; the top adds TopMetal2. Macros, pins, rows and the band's
+cells are placed by script from instance and port names, and the die,
 rows and pins are derived from the figures above.
+
+Sizes
+-----
+
+==============  ===========  ==========  ======  ===========  ==========
+Level           Synthesis    Registers   Macros  Final        Estimate
+                cells                            layout
+                                                 cells
+==============  ===========  ==========  ======  ===========  ==========
+partition       12,479       3,182       4       18,167       28,000
+top             18,613       6,412       4 + 4   28,322       20,000
+block           68,525       19,140      20      100,990      132,000
+==============  ===========  ==========  ======  ===========  ==========
+
+The synthesis figures are the cells that synthesis maps (the top's include
+its four partition instances and four banks), and the final layout's
+(runs P9 and S6) count every cell but fill: scan flops, the clock tree,
+repair and hold buffers, port buffers, the band's cells and diodes. The estimates came from
+the plan before the RTL was written. The partition holds ``COLUMNS`` = 4
+lanes, the top of its range, and nothing was added to either level to
+reach a size, so the block is smaller than the estimate.
 
 Clock tree
 ----------
 
 The clock port is at the centre of the south edge. An H-tree runs from a
-root buffer at the port along the south strip to branch points midway
-between partitions 0 and 1 and between partitions 2 and 3, and from there
-to the phase gates, which stand beside each partition's clock pin at the
-centre of its south edge. Every branch from the root to a phase gate is
-1,725 um along the strip plus 240 um north to the gate row, and each
-gate drives its partition's clock pin directly. The top's own registers, its macros and
-the ``scan_en`` retiming flops hang on trees that the tree builder makes
-below the top's phase gate and the other gates, balanced to the
-partitions' internal latency as their timing views give it. The tree
-builder's tree is built first for the whole clock, and the H-tree then
-takes the partition gates over, because the tree builder balances gated
-branches only within one tree. Two buffers at the root of the H-tree bring
-the partitions' registers level with the top's mean arrival, which the
-front-end inputs count from.
+root ``sg13g2_buf_16`` at the port along the south strip to branch points
+midway between partitions 0 and 1 and between partitions 2 and 3, and from
+there to the phase gates, which stand in the strip's top rows beside each
+partition's clock pin. Each branch from the root to a phase gate is about
+1,725 um along the strip (1,150 um to its branch point and 575 um on to
+the gate) plus about 290 um north to the gate row; legalizing moves the
+buffers and gates by up to 19 um, so the four branches measure 1,706 to
+1,727 um along the strip. Each gate drives its partition's clock pin
+through one ``sg13g2_buf_16``. The top's own registers, its macros and the
+``scan_en`` retiming flops hang on trees that the tree builder makes below
+the top's phase gate and the other gates. The tree builder's tree is
+built first for the whole clock, and the H-tree then takes the partition
+gates over, because the tree builder balances gated branches only within
+one tree.
+
+The partitions' registers stand against the top's own in a balance of
+two hold checks: the partitions' read data into the event buffer need the
+partitions no earlier than the top, and the front-end inputs, which count
+from the top's mean arrival, need them no later. The number of buffers at
+the root is set from the routed layouts, because the built tree's latency
+moves by up to 0.13 ns with small changes elsewhere and the placement
+estimates read the H-tree's long wires about 0.5 ns slower than routing
+gives them (run record "Redraw at the 66% outline"). With one buffer the
+partitions' registers are clocked 0.17 ns before the top's mean at the
+slow corner, hold buffers take 1.5% of the top's cell area, and the
+band's delay cells keep the front-end hold.
 
 The targets over both levels at the slow corner are 0.8 ns of skew and
 5.1 ns of insertion delay. ``make clock-tree`` measures them at every
@@ -356,9 +417,10 @@ Power grid
 ----------
 
 Supply enters at six TopMetal2 taps per rail on the south edge, in
-pairs at the centres of six equal shares of the edge, so that neither
-rail's end taps stand further from the ends of the strip than the
-other's. Each tap is 20 um wide and feeds a TopMetal1 piece of its width
+pairs near the centres of six equal shares of the edge: each share's VDD
+tap stands on the VDD strap of the strip nearest to 40 um west of the
+share's centre and its VSS tap on the VSS strap nearest to 40 um east of
+it, so that VDD has the westernmost tap and VSS the easternmost. Each tap is 20 um wide and feeds a TopMetal1 piece of its width
 up to its rail's lowest TopMetal2 mesh strap, with vias over the whole
 width at both ends, so that a tap's current does not pass one 4 um strap.
 A
@@ -369,7 +431,12 @@ TopMetal1 and TopMetal2 mesh in the south strip, fed by the taps. Over each
 partition the top draws TopMetal2 straps north to south directly above
 the partition's TopMetal1 pins, joined to them along their length and to
 the strip's TopMetal1 just south of the partition, so that the current to
-the partitions flows in metal that the top's own analysis sees. Wide
+the partitions flows in metal that the top's own analysis sees. The
+straps continue over the band to the north edge. Each of the band's three
+Metal1 rails has a 1.9 um TopMetal1 bar of its net over it along the whole
+band, fed from every strap of that net that crosses it, and via stacks
+from each bar down to its rail stand in the gaps between the columns'
+front-end pins, where no front-end wire runs (20 gaps, 60 stacks). Wide
 TopMetal2 lines keep 5 um apart where they run side by side for over
 50 um.
 
