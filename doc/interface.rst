@@ -13,36 +13,40 @@ in cycle *t* when it is sampled by the rising edge that ends cycle *t*.
 Top-level ports
 ---------------
 
-=================  ====  =======  ==================================================
-Port               Dir   Width    Function
-=================  ====  =======  ==================================================
-``clk``            in    1        core clock, 160 MHz
-``rst_n``          in    1        core reset, active low, asynchronous assertion
-``fe_data``        in    2048     front-end buses; column *k* at bits 128k+127:128k
-``fcmd_sync``      in    1        marks beat 0 of a crossing and a valid command
-``fcmd_code``      in    3        fast command, valid with ``fcmd_sync``
-``ser_data``       out   40       event word; zero while ``ser_valid`` is low
-``ser_valid``      out   1        ``ser_data`` holds a word
-``ser_ready``      in    1        the serializer takes the word
-``apb_pclk``       in    1        APB clock, 20 MHz, asynchronous to ``clk``
-``apb_presetn``    in    1        APB reset, active low, asynchronous assertion,
-                                   release synchronous to ``apb_pclk``
-``apb_psel``       in    1        APB select
-``apb_penable``    in    1        APB enable
-``apb_pwrite``     in    1        APB write
-``apb_paddr``      in    12       APB byte address
-``apb_pwdata``     in    32       APB write data
-``apb_prdata``     out   32       APB read data
-``apb_pready``     out   1        APB ready
-``apb_pslverr``    out   1        APB error
-``test_mode``      in    1        low in operation, high in shift and capture
-``scan_en``        in    1        scan shift enable, retimed inside
-``scan_in``        in    25       scan chain inputs
-``scan_out``       out   25       scan chain outputs
-=================  ====  =======  ==================================================
+=================  ====  =====  =====  =====  ==============================================
+Port               Dir   Width  Clock  Reset  Function
+=================  ====  =====  =====  =====  ==============================================
+``clk``            in    1      --     --     core clock, 160 MHz
+``rst_n``          in    1      --     --     core reset, active low, asynchronous assertion
+``fe_data``        in    2048   core   --     front-end buses, column *k* at bits 128k+127:128k
+``fcmd_sync``      in    1      core   --     marks beat 0 of a crossing and a valid command
+``fcmd_code``      in    3      core   --     fast command, valid with ``fcmd_sync``
+``ser_data``       out   40     core   0      event word, zero while ``ser_valid`` is low
+``ser_valid``      out   1      core   0      ``ser_data`` holds a word
+``ser_ready``      in    1      core   --     the serializer takes the word
+``apb_pclk``       in    1      --     --     APB clock, 20 MHz, asynchronous to ``clk``
+``apb_presetn``    in    1      --     --     APB reset, active low, asynchronous assertion,
+                                              release synchronous to ``apb_pclk``
+``apb_psel``       in    1      APB    --     APB select
+``apb_penable``    in    1      APB    --     APB enable
+``apb_pwrite``     in    1      APB    --     APB write
+``apb_paddr``      in    12     APB    --     APB byte address
+``apb_pwdata``     in    32     APB    --     APB write data
+``apb_prdata``     out   32     APB    0      APB read data
+``apb_pready``     out   1      APB    0      APB ready
+``apb_pslverr``    out   1      APB    0      APB error, valid with ``apb_pready``
+``test_mode``      in    1      --     --     low in operation, high in shift and capture
+``scan_en``        in    1      phase  --     scan shift enable, retimed inside
+``scan_in``        in    25     phase  --     scan chain inputs
+``scan_out``       out   25     phase  --     scan chain outputs
+=================  ====  =====  =====  =====  ==============================================
+
+The reset value of an output on the core clock is taken from the fall of
+``rst_n`` without a clock edge, and that of an output on the APB clock from
+the fall of ``apb_presetn``. ``test_mode`` is static in each mode.
 
 ``scan_in[4p+i]`` and ``scan_out[4p+i]`` belong to chain *i* of partition
-*p*; bits 16 to 24 belong to the top's nine chains. In operation
+*p*. Bits 16 to 24 belong to the top's nine chains. In operation
 ``test_mode`` and ``scan_en`` are low and ``scan_out`` is not defined.
 
 Port timing
@@ -82,11 +86,8 @@ Code    Name    Action
 1       L1A     L1 accept for the crossing *latency* crossings back
 2       BC0     the crossing that carries it has BCID 0
 3       ECR     the next L1 accept gets L1 ID 0
-4-7     --      reserved: ignored and counted in ``UNKNOWN_COMMANDS``
+4-7     --      reserved, ignored and counted in ``UNKNOWN_COMMANDS``
 ======  ======  =====================================================
-
-Because one code is read per crossing, an L1 accept never meets a BC0 or
-an ECR in the same crossing.
 
 The BCID runs from 0 to 3563 and advances by one each crossing, wrapping to
 0 after 3563. A BC0 sets the BCID of its own crossing to 0, wherever the
@@ -102,8 +103,9 @@ BCID 0 and latency-buffer row 0. Before it no crossing is counted and no
 command is decoded. A later ``fcmd_sync`` that is not four cycles after
 the previous one restarts the beat count at 0. The crossing that it cut
 short, and the crossing that it starts, are written with what their
-lanes received, and their data are not defined; so are the hits of an
-event whose L1 accept comes in a crossing shorter than four cycles.
+lanes received, and their data are not defined. The same holds for the
+hits of an event whose L1 accept comes in a crossing shorter than four
+cycles.
 
 Front-end words
 ---------------
@@ -133,11 +135,11 @@ Every L1 accept that is decoded while ``CONTROL.RUN`` is set gives exactly
 one event on ``ser_data``, except when the event-order queue is full. The
 queue holds 16 entries, and an accept's entry stays in it until its
 event's trailer is written to the derandomizer, so the event being packed
-counts as one of the 16. An accept that finds 16 entries is lost: such
-an accept gives no event, increments ``LOST_ACCEPTS`` and sets the LOST
-flag in the header of the next accept's event. Events leave in L1 order. With ``CONTROL.RUN``
-clear, L1 accepts are ignored: they give no event and do not advance the
-L1 ID.
+counts as one of the 16. An accept that finds 16 entries is lost. It
+gives no event, increments ``LOST_ACCEPTS`` and sets the LOST flag in the
+header of the next accept's event. Events leave in L1 order. With
+``CONTROL.RUN`` clear, L1 accepts are ignored. They give no event and do
+not advance the L1 ID.
 
 An event is a header, zero or more hit words, and a trailer. Word bits
 39:38 give the kind.
@@ -201,28 +203,28 @@ Flags
 Bit    Name         Set when
 =====  ===========  ========================================================
 0      NOT_FILLED   the row was not written since the write pointer last
-                    restarted; the event has no hits, HITS and OVERFLOW
-                    are 0
-1      BUSY         no event slot was free at the accept; no hits, HITS
-                    and OVERFLOW are 0
+                    restarted, so the event has no hits and HITS and
+                    OVERFLOW are 0
+1      BUSY         no event slot was free at the accept, so the event has
+                    no hits and HITS and OVERFLOW are 0
 2      LOST         one or more accepts were lost between this accept
                     and the previous accept that gave an event
 3      BCID_ERROR   some column's stored BCID differs from the header's
-4      TRUNCATED    HITS exceeds ``MAX_HITS``; the first ``MAX_HITS`` hits
-                    are kept
-5      FULL         the derandomizer had too little room; no hit word is
-                    kept
+4      TRUNCATED    HITS exceeds ``MAX_HITS``, and the first ``MAX_HITS``
+                    hits are kept
+5      FULL         the derandomizer had too little room, and no hit word
+                    is kept
 =====  ===========  ========================================================
 
 An accept is NOT_FILLED when its latency is not less than the number of
 crossings started since the write pointer last restarted, counting its own
 crossing. The write pointer restarts at the first crossing after a core
-reset, after MBIST ends, and after a write of ``LATENCY``; that crossing is
+reset, after MBIST ends, and after a write of ``LATENCY``. That crossing is
 written to row 0.
 
 An event with a slot keeps min(HITS, ``MAX_HITS``) hit words, unless fewer
 than that number plus 33 words of the derandomizer are free when its
-header is written; it then keeps none and is marked FULL. Every hit that is
+header is written. It then keeps none and is marked FULL. Every hit that is
 not kept is added to ``DROPPED_HITS``. The 33 words are the event's own
 trailer and two words for each of the 16 queue entries, so that queued
 accepts find room for their headers and trailers. A header or trailer
@@ -249,9 +251,21 @@ the accepts are at least ten crossings apart.
 APB
 ---
 
-The APB is the AMBA 3 APB protocol without ``pprot`` and ``pstrb``. Every
-access has at least one wait state. ``apb_paddr[1:0]`` are ignored, and
-writes always write the whole word.
+The APB is the AMBA 3 APB protocol without ``pprot`` and ``pstrb``.
+``apb_paddr[1:0]`` are ignored, and writes always write the whole word.
+Every register is in the core clock domain and is reset by ``rst_n`` alone.
+The bridge carries one transfer at a time across to the core, and
+``apb_pready`` is high for one APB cycle at its end, together with
+``apb_prdata`` and ``apb_pslverr``. With the nominal clocks a transfer has
+four wait states, and a read of a partition register has five (checked in
+the pixels run). The count follows from the synchronizers and changes with
+the clock ratio, so the master must wait for ``apb_pready``.
+
+A write has taken effect in the core when ``apb_pready`` rises. A read
+returns the register as it stood in one core cycle between the setup phase
+and ``apb_pready``, and no register changes because it is read.
+``apb_prdata`` is 0 after a write and after an error, and holds its value
+between transfers.
 
 ========================  ==============================================
 Address                   Target
@@ -274,8 +288,8 @@ Offset   Name                    Acc.  Reset       Content
 0x004    ``CONTROL``             RW    0           bit 0 RUN: L1 accepts are decoded
 0x008    ``LATENCY``             RW    128         bits 7:0, 2 to 250 crossings
 0x00C    ``MAX_HITS``            RW    256         bits 8:0, 0 to 256
-0x010    ``STATUS``              RO    --          see below
-0x014    ``MBIST_START``         WO    --          bit 0: 1 starts MBIST; reads 0
+0x010    ``STATUS``              RO    0x0000000F  see below
+0x014    ``MBIST_START``         WO    --          bit 0 set starts MBIST, reads 0
 0x018    ``MBIST_FAIL``          RO    0           bits 15:0 latency buffers (4p+c),
                                                    bits 19:16 derandomizer banks
 0x01C    ``LOST_ACCEPTS``        RW    0           counter
@@ -295,7 +309,9 @@ A counter is 16 bits, saturates at 0xFFFF, and is loaded with
 ``apb_pwdata[15:0]`` by a write. Data bits above a register's fields are
 ignored. A write whose ``LATENCY`` field (bits 7:0) is outside 2 to 250,
 or whose ``MAX_HITS`` field (bits 8:0) is above 256, is refused with
-``apb_pslverr`` and leaves the register unchanged.
+``apb_pslverr`` and leaves the register unchanged. Every accepted write of
+``LATENCY`` restarts the write pointer, also when it writes the value
+already held.
 
 ``STATUS``: bit 0 every event slot is free, bit 1 the event-order queue is
 empty, bit 2 the derandomizer is empty, bit 3 the packer is idle, bit 4
@@ -311,70 +327,36 @@ stored with the enabled bits inverted, and both enables then clear. Bits
 and counted in ``ECC_CORRECTED``. Two inverted bits are counted in
 ``ECC_FAILED`` and the word leaves as stored, without correction.
 
-MBIST is started by writing 1 to ``MBIST_START``. The start is accepted
-only while RUN is clear, ``STATUS`` bits 0 to 3 are all set, and MBIST is
-not running; otherwise it is refused with ``apb_pslverr`` and nothing
-changes. While MBIST runs, a write that would set RUN is refused with
-``apb_pslverr``. MBIST runs March C- on all twenty macros at once. Each
-partition's controller takes 2,822 core cycles from the start, and the
-top's takes 2,823, since each of its compares is registered beside its
-macro. ``STATUS`` bit 5 is set within 16 cycles after the last of them
-has finished. When it ends, ``STATUS`` bit 5 is set, the
-derandomizer is empty and the write pointer restarts.
+MBIST is started by writing 1 to ``MBIST_START``, and a write of 0 has no
+effect. The start is accepted only while RUN is clear, ``STATUS`` bits 0 to
+3 are all set, and MBIST is not running. Otherwise it is refused with
+``apb_pslverr`` and nothing changes. While MBIST runs, a write that would
+set RUN is refused with ``apb_pslverr``. MBIST runs March C- on all twenty
+macros at once. Each partition's controller takes 2,822 core cycles from
+the start, and the top's takes 2,823, since each of its compares is
+registered beside its macro. ``STATUS`` bit 5 is set within 16 cycles
+after the last of them has finished. The derandomizer is then empty and
+the write pointer restarts.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
 Column *c* is 0 to 3 within the partition, *r* is the pixel 0 to 15.
 
-============  =================  ====  ======  ================================
-Word *a*      Name               Acc.  Reset   Content
-============  =================  ====  ======  ================================
-0x00 + c      ``MASK``           RW    0       bit r: pixel r is masked
-0x04 + c      ``TOA_WINDOW``     RW    --      bits 9:0 TOA_LOW (0), bits 25:16
-                                               TOA_HIGH (1023)
-0x08 + c      ``TOT_WINDOW``     RW    --      bits 8:0 TOT_LOW (0), bits 24:16
-                                               TOT_HIGH (511)
-0x40 + 16c+r  ``HIT_COUNT``      RW    0       counter of accepted hits
-============  =================  ====  ======  ================================
+============  =================  ====  ==========  ================================
+Word *a*      Name               Acc.  Reset       Content
+============  =================  ====  ==========  ================================
+0x00 + c      ``MASK``           RW    0           bit r: pixel r is masked
+0x04 + c      ``TOA_WINDOW``     RW    0x03FF0000  bits 9:0 TOA_LOW, bits 25:16
+                                                   TOA_HIGH
+0x08 + c      ``TOT_WINDOW``     RW    0x01FF0000  bits 8:0 TOT_LOW, bits 24:16
+                                                   TOT_HIGH
+0x40 + 16c+r  ``HIT_COUNT``      RW    0           counter of accepted hits
+============  =================  ====  ==========  ================================
 
-``HIT_COUNT`` counts the accepted hits of its pixel in every crossing,
-whether RUN is set or not, and is a counter as above.
-
-Where requests meet
--------------------
-
-==============================================  ====================================
-Case                                            Outcome
-==============================================  ====================================
-Counter read in the crossing in which it        either value, before or after that
-increments or saturates                         crossing's increment
-Counter write in the crossing in which it       the written value; the crossing's
-increments                                      increment is lost
-Configuration write while a crossing is being   the crossing may use the old or the
-processed                                       new value for each pixel (order
-                                                free); later crossings use the new
-L1 accept in the crossing in which a            processed with the old latency, or
-``LATENCY`` write lands                         as NOT_FILLED (order free); later
-                                                accepts use the new latency
-L1 accept with BC0 or ECR                       cannot happen: one code a crossing
-MBIST start while MBIST runs                    ``apb_pslverr``, no change
-RUN set while MBIST runs                        ``apb_pslverr``, RUN stays clear
-Derandomizer write and drain read on one bank   the write goes first, the read waits
-                                                a cycle; not visible at the ports
-Accept that finds the queue full                no event, ``LOST_ACCEPTS`` + 1,
-                                                LOST in the next accept's header
-APB access while the core is in reset           completes with ``apb_pslverr``, no
-                                                effect, ``apb_prdata`` 0
-APB access whose setup cycle is within 8        completes normally or as during the
-``apb_pclk`` cycles after ``rst_n`` rises       reset (order free)
-APB access in the first cycle after             completes normally
-``apb_presetn`` rises
-Transfer in progress when ``rst_n`` falls       completes with ``apb_pslverr``;
-                                                whether a write took effect is free
-Transfer in progress when ``apb_presetn``       abandoned; a write may or may not be
-falls                                           performed (order free)
-==============================================  ====================================
+Words 0x0C to 0x3F are unmapped. ``HIT_COUNT`` counts the accepted hits of
+its pixel in every crossing, whether RUN is set or not and also while MBIST
+runs, and is a counter as above.
 
 Resets
 ------
@@ -404,8 +386,12 @@ contents are not cleared by either reset, but nothing written before a
 core reset is read after it.
 
 While the core is in reset, ``fe_data`` and the fast commands are
-ignored and no port accepts a transfer: ``ser_valid`` is low and the APB
+ignored and no port accepts a transfer. ``ser_valid`` is low and the APB
 answers with an error.
+
+No fast command resets the core. ECR sets the L1 ID of the next accept to
+0 and BC0 the BCID of its own crossing, and neither changes an event that
+has already been decoded.
 
 Partition ports
 ---------------
@@ -439,6 +425,10 @@ Port              Dir   Width    Function
 ``scan_out``      out   4        chain outputs
 ================  ====  =======  ===============================================
 
+Every partition port is on the partition clock. In reset ``cfg_rdata``,
+``mbist_done`` and ``mbist_fail`` are 0, and ``lb_rdata`` is not defined
+until the first read.
+
 The partition registers each port at its edge. In the cycle in which its
 ``lb_beat`` register holds *b*, its ``fe_data`` register holds beat *b* of
 a crossing. The row of that crossing is written to its latency buffer in
@@ -449,3 +439,127 @@ and ``lb_rdata`` holds the row from the second edge after that read until
 the next read. A register read registered at edge *n* gives ``cfg_rdata``
 from edge *n* + 2 until the next read.
 
+Where requests meet
+-------------------
+
+Wherever two requests can meet on one register or resource, the outcome is
+given below with the bench run (``+test=NAME``) that covers it. The core
+cycle in which an APB write lands cannot be seen at the ports, so an
+outcome that depends on it is given as the range that a testbench can
+check. Crossings are then counted as starting before the setup phase,
+during the transfer, or after ``apb_pready``.
+
+Registers and commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ================================================  =========
+Case                                          Outcome                                           Run
+============================================  ================================================  =========
+Counter read while it counts                  a value that the counter held in one core cycle   workload,
+                                              of the transfer                                   commands,
+                                                                                                pixels
+Counter write while it counts                 The written value is loaded. An increment in the  commands,
+                                              same core cycle is lost and every later one is    pixels
+                                              added, so the value lies between the written
+                                              value plus the increments of the crossings that
+                                              start after the transfer and that sum plus those
+                                              of the crossings that start during it.
+``BCID`` or ``L1ID`` read while it changes    the value before or after each change within the  workload,
+                                              transfer                                          random
+``MASK`` or window write while hits arrive    A column takes the old value for the beats that   pixels
+                                              reach its window check before the write lands
+                                              and the new value after, so the pixels of one
+                                              crossing change over at most once, in beat
+                                              order. Crossings that start after the transfer
+                                              use the new value.
+``LATENCY`` write in an accept's crossing     The accept is read with the old latency or is     latency
+                                              NOT_FILLED. Accepts in crossings that start
+                                              after the transfer use the new latency and the
+                                              restarted write pointer.
+RUN written while accepts arrive              An accept in a crossing that starts during the    commands
+                                              transfer is decoded with the old or the new RUN,
+                                              and later accepts with the new one. A decoded
+                                              accept advances the L1 ID and gives an event or
+                                              counts as lost.
+``MAX_HITS`` write while events are packed    Each event is packed with the old or the new      sizes
+                                              limit as a whole. Once one event has the new
+                                              limit every later one has it, and so does every
+                                              event whose accept comes after the transfer.
+``ECC_INJECT`` write while words are written  The enabled bits are inverted in exactly one      ecc
+                                              word, the first written after the write lands,
+                                              and the enables then clear. A write in the cycle
+                                              in which they clear is kept for the next word.
+Reserved code while RUN is clear              counted in ``UNKNOWN_COMMANDS``                   registers
+``fcmd_sync`` within the hold-off             ignored                                           resets
+L1 accept with BC0 or ECR                     cannot happen, because one code is read in a      --
+                                              crossing
+BC0 at a BCID other than 0                    the BCID of its own crossing becomes 0            commands
+ECR while accepts wait in the queue           Their events keep their L1 IDs, and the next      burst
+                                              accept gets L1 ID 0.
+``fcmd_sync`` out of phase                    The beat count restarts. The crossing cut short   commands
+                                              and the one that the early ``fcmd_sync`` starts
+                                              are not defined.
+============================================  ================================================  =========
+
+MBIST
+~~~~~
+
+============================================  ================================================  =========
+Case                                          Outcome                                           Run
+============================================  ================================================  =========
+``MBIST_START`` while a start is not allowed  Refused with ``apb_pslverr`` while MBIST runs,    mbist
+                                              while RUN is set or while an event is in the
+                                              path, and nothing changes.
+RUN set while MBIST runs                      refused with ``apb_pslverr``, RUN stays clear     mbist
+Any other write while MBIST runs              Performed. A ``LATENCY`` write restarts the       mbist
+                                              write pointer, which restarts again when MBIST
+                                              ends.
+Crossings while MBIST runs                    The BCID advances and ``HIT_COUNT`` counts. No    mbist
+                                              row is written to the latency buffers.
+``STATUS`` read as MBIST ends                 bit 4 or bit 5 set, never both and never neither  mbist
+``apb_presetn`` falls while MBIST runs        MBIST runs on and finishes.                       resets
+``rst_n`` falls while MBIST runs              MBIST ends without a result. ``STATUS`` bits 4    resets
+                                              to 6 and ``MBIST_FAIL`` read 0.
+============================================  ================================================  =========
+
+Event path
+~~~~~~~~~~
+
+============================================  ================================================  =========
+Case                                          Outcome                                           Run
+============================================  ================================================  =========
+L1 accept that finds 16 queue entries         No event. ``LOST_ACCEPTS`` counts the accept and  burst
+                                              the next event's header has LOST.
+L1 accept as an entry leaves a full queue     lost, because an entry leaves the queue one       burst
+                                              cycle after its trailer is written
+L1 accept with all four slots held            The event is marked BUSY. A slot released in the  burst
+                                              accept's cycle still counts as held.
+Header or trailer with no free word           waits for the drain and is never dropped          stalls
+Derandomizer write and read on one bank       The write goes first and the read a cycle later,  all
+                                              which is not seen at the ports.
+============================================  ================================================  =========
+
+Resets and transfers
+~~~~~~~~~~~~~~~~~~~~
+
+============================================  ================================================  =========
+Case                                          Outcome                                           Run
+============================================  ================================================  =========
+APB access while the core is in reset         completes with ``apb_pslverr`` and                resets
+                                              ``apb_prdata`` 0, without effect
+APB access just after ``rst_n`` rises         A transfer whose setup phase is within 8 APB      resets
+                                              cycles after the rise completes normally or as
+                                              during the reset.
+APB access just after ``apb_presetn`` rises   A transfer in the first APB cycle after the rise  resets
+                                              completes normally.
+``rst_n`` falls during a transfer             The transfer completes with ``apb_pslverr`` and   resets
+                                              ``apb_prdata`` is not defined. Every register
+                                              holds its reset value after it.
+``apb_presetn`` falls during a transfer       The transfer is abandoned without                 resets
+                                              ``apb_pready``, and a write may or may not have
+                                              been performed.
+Both resets fall during a transfer            The transfer is abandoned, and every register     resets
+                                              holds its reset value.
+``rst_n`` falls while a word waits            ``ser_valid`` and ``ser_data`` fall at once and   resets
+                                              the word is lost.
+============================================  ================================================  =========

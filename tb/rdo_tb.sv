@@ -620,6 +620,7 @@ module rdo_tb;
   endtask
 
   // runs
+  `include "rdo_tb_interface.svh"
   `include "rdo_tb_tests.svh"
 
   initial begin

@@ -298,6 +298,7 @@ task automatic run_resets();
   drain();
   check_counters();
   check_hit_counts(16);
+  interface_mbist_resets();
 endtask
 
 task automatic run_registers();
@@ -709,6 +710,7 @@ task automatic run_sizes();
   expect_register(REG_DROPPED_HITS, 32'hFFFF);
   write_register(REG_MAX_HITS, 32'd256);
   check_counters();
+  interface_max_hits_meets_events();
 endtask
 
 task automatic run_stalls();
@@ -872,6 +874,8 @@ task automatic run_commands();
   read_register(REG_BCID, data);
   read_register(REG_L1ID, data);
   check_counters();
+  interface_command_meets();
+  interface_run_meets_accepts();
 endtask
 
 // run time of the last controller, the top's, and the delay of STATUS bit 5
@@ -952,6 +956,7 @@ task automatic run_mbist();
   write_register(REG_CONTROL, 32'h1);
   expect_register(REG_CONTROL, 32'h0);
   expect_register(REG_MBIST_START, 32'h0);
+  interface_mbist_writes();
   poll_mbist(start_first, start_last);
   check_mbist_result();
 
@@ -1091,6 +1096,7 @@ task automatic run_ecc();
   step("traffic after it");
   accepts_on = 1'b1;
   wait_crossings(300);
+  interface_ecc_in_traffic();
   stop_accepts();
   drain();
   check_counters();
@@ -1167,6 +1173,7 @@ task automatic run_pixels();
   end
   check_hit_counts(5);
   check_counters();
+  interface_pixel_meets();
 endtask
 
 task automatic run_random();
