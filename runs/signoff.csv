@@ -3,20 +3,20 @@ rdo_partition,bench_cycles,51714
 rdo_partition,bench_l1_sustained_khz,1000
 rdo_partition,bench_workload_end_ns,205288
 rdo_partition,bench_workload_start_ns,5313
-rdo_partition,cell_area_um2,355236
-rdo_partition,core_area_um2,1.17728e+06
-rdo_partition,die_area_um2,1.1978e+06
+rdo_partition,cell_area_um2,354817
+rdo_partition,core_area_um2,1.08411e+06
+rdo_partition,die_area_um2,1.10288e+06
 rdo_partition,excepted_endpoints,10830
 rdo_partition,exceptions,9
-rdo_partition,hold_slack_ns,0.08896
-rdo_partition,max_delays_ns,6.25
+rdo_partition,hold_slack_ns,0.079412
+rdo_partition,max_delays_ns,4.5
 rdo_partition,multicycles,3
 rdo_partition,period_ns,6.25
-rdo_partition,power_mw,34.3862
-rdo_partition,setup_slack_ns,0.282274
+rdo_partition,power_mw,33.8014
+rdo_partition,setup_slack_ns,0.27033
 rdo_partition,synth_cells,12475
 rdo_partition,timed_endpoints,31903
-rdo_partition,wire_length_um,1.57012e+06
+rdo_partition,wire_length_um,1.62589e+06
 rdo_top,bench_cycles,51714
 rdo_top,bench_l1_sustained_khz,1000
 rdo_top,bench_workload_end_ns,205288
