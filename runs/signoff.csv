@@ -21,17 +21,17 @@ rdo_top,bench_cycles,51714
 rdo_top,bench_l1_sustained_khz,1000
 rdo_top,bench_workload_end_ns,205288
 rdo_top,bench_workload_start_ns,5313
-rdo_top,cell_area_um2,651830
-rdo_top,core_area_um2,1.15523e+06
-rdo_top,die_area_um2,6.1712e+06
+rdo_top,cell_area_um2,663835
+rdo_top,core_area_um2,5.9862e+06
+rdo_top,die_area_um2,6.03432e+06
 rdo_top,excepted_endpoints,24428
 rdo_top,exceptions,17
-rdo_top,hold_slack_ns,0.039332
+rdo_top,hold_slack_ns,0.044685
 rdo_top,max_delays_ns,6.25
 rdo_top,multicycles,10
 rdo_top,period_ns,6.25
-rdo_top,power_mw,171.785
-rdo_top,setup_slack_ns,0.61911
-rdo_top,synth_cells,18663
-rdo_top,timed_endpoints,82612
-rdo_top,wire_length_um,3.77459e+06
+rdo_top,power_mw,170.017
+rdo_top,setup_slack_ns,0.848077
+rdo_top,synth_cells,18642
+rdo_top,timed_endpoints,82600
+rdo_top,wire_length_um,3.55495e+06
