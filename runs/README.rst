@@ -43,6 +43,23 @@ M1         both, clean clone of    make        +0.619     0          +0.039    -
            dafa4f7                 signoff     (top)                 (top)
                                    (24 steps
                                    pass)
+R1         partition at 976 um,    global      +0.43      0          +0.10     none short  --     --            redraw-01-outline
+           stack unchanged, trial  route                                       110% worst
+           before ed72dc9
+P6         partition, ed72dc9      sign-off    -0.197     -0.281     +0.087    --          0      354,291       redraw-01-outline
+           before the ECO          (FAIL)                                                         (cells)
+P8         partition, 879c103      sign-off    +0.270     0          +0.079    --          0      354,817       redraw-01-outline
+                                   (FAIL,                                                         (cells)
+                                   record)
+P9         partition, 879c103      sign-off    +0.270     0          +0.079    --          0      354,817       redraw-01-outline
+           layout, recorded        (PASS)                                                         (cells)
+S5         top, ed72dc9, band of   sign-off    +0.803     0          +0.047    --          0      677,646       redraw-01-outline
+           buffers, layout groups  (--only)                                                       (cells)
+S6         top, 3a0d4c4 layout     sign-off    +0.848     0          +0.045    --          --     663,835       redraw-01-outline
+                                   (stopped                                                       (cells)
+                                   in DRC,
+                                   figures
+                                   recorded)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -57,3 +74,14 @@ Rows P5, S3 and S4 are whole sign-off runs at every mode and corner
 OPEN, with the front-end port buffers as its one open item (a tool row
 in ``signoff/pending``). P5 and S4 are recorded in ``runs/signoff.csv``.
 The RTL was frozen at bd9bab4 (record "RTL freeze").
+
+Rows R1 to S6 redraw both levels at the 66% outline (record "Redraw at
+the 66% outline"). R1 is a trial of the partition at 976 um judged at
+global route. P6, P8 and P9 are whole sign-off runs of the partition; P8
+failed only on the record of the earlier outline's figures, and P9 is the
+same layout run with the figures recorded. S5 ran every sign-off group
+but the bench's on the first top with the band. S6 is the final top: its
+whole run passed every group but LVS, which wanted a partition run on
+the rebuilt partition GDS, and was stopped during DRC, and a run of the
+figure groups with the partition's levels (after P10 on that GDS)
+recorded its figures in ``runs/signoff.csv`` with P9's.
