@@ -17,15 +17,15 @@ routed partition of run P5 was measured in the bands of its stack
 (``scripts/stack_demand.py``: placed cell area, and routed wire length
 over the tracks of each layer):
 
-======================  ==========  ======  ======  ======  ======
-Band (P5, 1,060 um)     Cells       Metal2  Metal3  Metal4  Metal5
-======================  ==========  ======  ======  ======  ======
-south, 0 to 102 um      43.7%       16.5%   41.0%   7.4%    40.0%
-middle channel, 100 um  52.9%       15.8%   47.0%   8.8%    37.4%
-beside the stack, west  0.1 to 2.9% 15%     1%      37%     2%
-beside the stack, east  15 to 60%   12-31%  9-26%   43-63%  2-4%
-above the stack         63.7%       20.4%   35.2%   16.7%   23.7%
-======================  ==========  ======  ======  ======  ======
+=======================  ============  ======  ======  ======  ======
+Band (P5, 1,060 um)      Cells         Metal2  Metal3  Metal4  Metal5
+=======================  ============  ======  ======  ======  ======
+south, 0 to 102 um       43.7%         16.5%   41.0%   7.4%    40.0%
+middle channel, 100 um   52.9%         15.8%   47.0%   8.8%    37.4%
+beside the stack, west   0.1 to 2.9%   15%     1%      37%     2%
+beside the stack, east   15 to 60%     12-31%  9-26%   43-63%  2-4%
+above the stack          63.7%         20.4%   35.2%   16.7%   23.7%
+=======================  ============  ======  ======  ======  ======
 
 The channels had room but not much (Metal3 at 41 and 47%, and a shared
 channel had overflowed in record "Partition, one channel for two
@@ -113,23 +113,22 @@ figure groups with the partition's levels. Run S5 had passed DRC, LVS
 and IR on the first band layout. The release's clean rebuild judges the
 final layouts whole (record "Release 1.0").
 
-==================================  ==============  ==============
-Figure                              P5 and S4       P9, S6 and the
-                                    (first outline)  project's checks
-==================================  ==============  ==============
-die, top                            6.171 mm2       6.034 mm2
-die, partition                      1.198 mm2       1.103 mm2
-utilization, partition / strip      61% / 79%       67.1% / 66.3%
-partition setup / hold              +0.282 / +0.089 +0.270 / +0.079 ns
-top setup / hold                    +0.619 / +0.039 +0.848 / +0.045 ns
-front-end hold, fast corner         +0.039 ns       +0.15 ns
-flat timing setup / hold            +0.128 / +0.028 +0.487 / +0.045 ns
-skew / insertion, slow              0.460 / 2.475   0.317 / 2.307 ns
-hold buffers, top / partition       1.65 / 1.93%    1.51 / 1.82%
-IR drop, both levels, 1.25 x load   1.136 / 0.970%  1.390 / 1.106%
-(VDD / VSS)
-electrical at the top               open (tool row) pass
-==================================  ==============  ==============
+==================================  =================  ==================
+Figure                              P5 and S4 (first   P9, S6 and the
+                                    outline)           project's checks
+==================================  =================  ==================
+die, top                            6.171 mm2          6.034 mm2
+die, partition                      1.198 mm2          1.103 mm2
+utilization, partition / strip      61% / 79%          67.1% / 66.3%
+partition setup / hold (ns)         +0.282 / +0.089    +0.270 / +0.079
+top setup / hold (ns)               +0.619 / +0.039    +0.848 / +0.045
+front-end hold, fast corner (ns)    +0.039             +0.15
+flat timing setup / hold (ns)       +0.128 / +0.028    +0.487 / +0.045
+skew / insertion, slow (ns)         0.460 / 2.475      0.317 / 2.307
+hold buffers, top / partition       1.65 / 1.93%       1.51 / 1.82%
+IR drop, 1.25 x load, VDD / VSS     1.136 / 0.970%     1.390 / 1.106%
+electrical at the top               open (tool row)    pass
+==================================  =================  ==================
 
 Flow against sign-off on the new layouts, before the repair margins were
 set: the partition's flow read setup +0.495 and hold +0.090 ns where
