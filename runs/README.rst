@@ -60,6 +60,13 @@ S6         top, 3a0d4c4 layout     sign-off    +0.848     0          +0.045    -
                                    in DRC,
                                    figures
                                    recorded)
+M2         both, clean clone of    make        +0.848     0          +0.045    --          0      663,835       release-1.0
+           0eca5bb (release 1.0)   signoff     (top)                 (top)                        (top cells)
+                                   (25 steps
+                                   pass) and
+                                   --release
+                                   (PASS at
+                                   both)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -84,4 +91,6 @@ but the bench's on the first top with the band. S6 is the final top: its
 whole run passed every group but LVS, which wanted a partition run on
 the rebuilt partition GDS, and was stopped during DRC, and a run of the
 figure groups with the partition's levels (after P10 on that GDS)
-recorded its figures in ``runs/signoff.csv`` with P9's.
+recorded its figures in ``runs/signoff.csv`` with P9's. M2 is the release
+run of release 1.0: ``make signoff`` in a clean clone, then ``signoff run
+--release`` at both levels (record "Release 1.0").

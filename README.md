@@ -17,64 +17,82 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Figures come from the runs at commit 4646968 unless a row says otherwise;
-the runs are listed in `runs/README.rst`, and the full pass is described
-in `runs/full-pass-01-both-levels.rst`.
+Release 1.0 is commit 0eca5bb (record `runs/release-1.0.rst`). Its
+figures below come from the release run, a `make signoff` in a clean
+clone of that commit with an empty build folder, and the runs are listed
+in `runs/README.rst`. The redraw at the 66% outline is described in
+`runs/redraw-01-outline.rst`.
 
-The partition is signed off: its whole `signoff run` gave SIGNOFF PASS
-(run P5). The block is not signed off: the top's whole run (S4) gave
-SIGNOFF OPEN. Every check passed except electrical, whose one open item
-is the port-buffer count of the 2,048 front-end ports. Sign-off reads
-each partition as its timing view and cannot see the buffer behind each
-front-end pin, so that item stands in `signoff/pending` with a reason
-that starts with "tool:". `make front-end-buffers` stands in for it and
-follows each port through both netlists to its buffer (pass).
+Both levels are signed off. In the release run the partition's and the
+top's whole `signoff run` each gave SIGNOFF PASS, all 25 steps of `make
+signoff` passed, and `signoff run --release` then gave SIGNOFF PASS at
+both levels. `signoff/pending` is empty.
 
-`make signoff` in a clean clone of commit dafa4f7 rebuilt both levels
-to GDS and passed all 24 of its steps, with the same two verdicts (run M1).
+Both levels stand at the outline that 66% utilization gives: the block
+is 4,640 x 1,300.5 um (6.034 mm2, goal at most 6.05 mm2) and each
+partition 1,130 x 976 um (1.103 mm2, goal at most 1.11 mm2). Every
+front-end bit that a partition reads passes a delay cell in a band of the
+top's own cells above the partitions, so sign-off's port-buffer check
+passes at the top.
 
-The RTL is frozen at commit bd9bab4 (`runs/rtl-freeze.rst`); a later RTL
-change needs a reason from a report, a review or a failing test. CI
-(`make ci`) passes, with coverage from the freeze on.
+The RTL is frozen at commit bd9bab4 (`runs/rtl-freeze.rst`); the one
+change since, in commit b8f13d0, ties the partition pins of the unread
+front-end bits for the band. CI (`make ci`) passes, with coverage from
+the freeze on.
 
 Closed: the specification, the reference model, the RTL of every unit at
-full size, the self-checking testbench (12 runs, 100% of lines and over
-98.9% of branches at both levels), constraints for the three modes, scan
-(4 x 795 flops a partition, 9 chains of 701 or 702 in the top), the
-H-tree from the clock port to the partitions' phase gates, routing,
-an ECO stage for slew on the routed top, GDS, DRC and LVS of the merged
-GDS, and the project's checks: flat timing, skew and insertion delay over
-both levels, hold buffers, IR drop for both loads, TopMetal2 spacing,
-scan shift, four-state and the hand-off views (`make handoff`).
+full size, the self-checking testbench (12 runs, 100% of lines at both
+levels, 99.75% of branches at the top and 100% in the partition), the
+interface with every place where requests meet, constraints for the three
+modes, scan (4 x 795 flops a partition, 9 chains of 701 or 702 in the
+top), the H-tree, the front-end band, routing, an ECO stage at both
+levels, GDS, DRC and LVS of the merged GDS, the project's checks (flat
+timing, skew and insertion delay over both levels, hold buffers, IR drop
+for both loads, TopMetal2 spacing, the floorplan and band, scan shift,
+four-state simulation of RTL and netlists), the hand-off views with their
+read-back, and the integration notes.
 
-Open: the front-end port buffers at sign-off (tool row above); the drawn
-outline is not yet the one that 66% gives (the strip is at 79% and the
-partitions at 61%, specification section "Floorplan"); the mutant
-survivors listed below.
+Open: the mutant survivors listed below, which no test can reach through
+the block's ports.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (P5, S4) |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (release) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | specification |
-| Partition timing, every mode, both corners | closed | setup +0.282 ns, hold +0.089 ns | P5 |
-| Top timing, every mode, both corners | closed | setup +0.619 ns, hold +0.039 ns | S4 |
-| Flat timing over both levels | closed | setup +0.128 ns, hold +0.028 ns | `make flat-timing` on S4 |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.460 / 2.475 ns | `make clock-tree` on S4 |
-| Hold buffers | under 2% of each level's cell area | top 1.65%, partition 1.93% | `make hold-buffers` on S4 and P5 |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.136%, VSS 0.970% (workload) | `make ir-drop` on P5 and S4 |
-| Static IR drop, each level's share | 0.4% partition, 1.2% top | 0.050%, 0.632% | P5, S4 |
-| TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` on S4 |
-| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | P5, S4 |
-| Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` on P5 and S4 |
-| DRC / LVS | clean | 0 / pass at both levels | P5, S4 |
-| MBIST on every macro | pass | pass in the bench on RTL and netlists | P5, S4 |
+| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | release |
+| Utilization, partition / strip | 66% | 67.1% / 66.3% | `make check-partition`, `check-top` (release) |
+| Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release |
+| Top timing, every mode, both corners | closed | setup +0.848 ns, hold +0.045 ns | release |
+| Front-end hold at the partitions, fast | closed | +0.15 ns | S6 layout |
+| Flat timing over both levels | closed | setup +0.487 ns, hold +0.045 ns | `make flat-timing` (release) |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.317 / 2.307 ns | `make clock-tree` (release) |
+| Hold buffers | under 2% of each level's cell area | top 1.51%, partition 1.82% | `make hold-buffers` (release) |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.390%, VSS 1.106% (workload) | `make ir-drop` (release) |
+| TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release) |
+| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release |
+| Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release) |
+| DRC / LVS | clean | 0 / pass at both levels | release |
+| MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 28 / 18 | release |
 
-Mutant survivors at the top (26 of 30 caught, 18 of 20 in control, S4):
-a partition's MBIST end condition, masked by the top's controller, which
-ends a cycle later; two synchronizer and reset-flop "never reset"
-mutants; `lost_inc` never reset; a latency-buffer read interlock that
-cannot act while RUN is refused during MBIST; and an APB request guard
-that never acts at 20/160 MHz.
+Mutant survivors, each of which no test reaches through the ports (the
+chapter "Test" and commit 907c348 give the tests that caught the rest):
+at the top, partition 0's reset synchronizer output never reset (its
+first flop resets at once and the output follows at the next edge while
+the top is still in reset) and a latency buffer's read interlock with
+MBIST (a read needs RUN, which MBIST refuses); in the partition, an extra
+latency-buffer write in beat 0 that beat 1 overwrites, a flag stage of a
+crossing cut short, whose data the interface leaves undefined, a read
+tracking that loads the same data a cycle early, and MBIST's running flag
+stuck low, whose writes are overwritten or never read.
+
+The mutant report replaced two mutants as changing no output: at the top
+number 25 ("rtl/rdo_sram_256x64.sv:55: u_partition0.g_column[0].u_buffer.u_sram.bist_men
+stuck at 1 in 'bist_men & bist_ren'") and in the partition number 93
+("rtl/rdo_mbist.sv:87: u_mbist.element[1] inverted in 'MARCH: begin'").
+In the partition it set aside 7 and 100 by its rule, without proof, as
+changing only a RAM's idle pins, unused reads, the order of words or scan
+mode.
 
 ## Use
 
@@ -86,9 +104,14 @@ is the project's sign-off.
     make ci            # the test command: what CI runs
     make route-top     # both levels through detailed routing
     make signoff       # every level to GDS, the whole sign-off, then the project's checks
-    make handoff       # GDS, LEF, Liberty, netlists, parasitics and constraints of the block
+    make handoff       # GDS, LEF, Liberty, netlists, parasitics, constraints and IR maps of the block
+    make handoff-readback  # each hand-off view read once by a tool that uses it
     make scan-shift    # scan shift simulation of the final netlists
-    make four-state    # four-state reset simulation
+    make four-state    # four-state simulation of the RTL and the final netlists
+    make pictures      # placement by unit, the south strip and the front-end band
+
+The hand-off views and what each serves in integration are described in
+`doc/integration.rst`.
 
 `make ci` runs the sign-off checks of the RTL and the testbench, the flow
 at full size at both levels, the early sign-off on each level's placed
