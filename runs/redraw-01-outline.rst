@@ -141,6 +141,18 @@ at the fast corner: an APB input whose register is clocked after the APB
 clock's mean arrival, which the input delay counts from, so hold repair
 pads it to its margin.
 
+The partition's 560 hold buffers (1.82% of its cell area) pad, 503 of
+them, the lanes' front-end word registers (``g_column[*].u_lane.word``),
+and the rest the BCID, row and register-file inputs from the top. Their
+cause is the partition's own budget: its constraints take each
+front-end input at its pin with a minimum delay of 0 from the top's
+mean arrival, while the band's delay cell in the top now gives every
+front-end bit at least its own delay before that pin. Giving the
+partition's constraints the band cell's minimum delay as the inputs'
+minimum budget would move that padding out of the partition; it was not
+done in this release, whose layouts were already signed off, and the
+share stays under 2%.
+
 Not checked here: the flow's own timing of the band cells against the
 ports' budgets beyond what sign-off times, and the IR drop of the band's
 rails, which the project's IR script reads as part of the top's grid but
