@@ -60,9 +60,12 @@ What was not run
 - The lock check was not applicable in the clone, which has no
   specification lock beside it. ``signoff lock`` in the project's own tree
   gave LOCK PASS for the same locked files.
-- The top's release run left out the kit's extra DRC rules, as it does for
-  a design of over 10,000 cells. The whole sign-off in ``make signoff`` ran
-  them on the same GDS and passed (2,366 s).
+- Both release runs left out the kit's extra DRC rules, as they do for a
+  design of over 10,000 cells. The whole sign-off runs in ``make signoff``
+  ran them on the same GDS and passed (the top's DRC took 2,366 s).
+- Sign-off's DRC notes that metal density was not checked, at both levels
+  and in every run; the block has no fill of its own beyond the fill
+  cells.
 - The figures of the top's record were taken from the final layout by a
   run of sign-off's figure groups (run S6), since its whole run was
   stopped in DRC. Both release runs then matched them within the record's
