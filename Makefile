@@ -128,6 +128,7 @@ $(PART_BUILD)/stamps/finish.sha: $(PART_BUILD)/5_route.def FORCE
 $(PART_BUILD)/6_final.def: $(PART_BUILD)/stamps/finish.sha
 	rm -f $@
 	$(call pnr_steps,$(PART),do-finish do-gds)
+	$(PYTHON) scripts/gds_fixed_time.py $(PART_RESULTS)/6_final.gds
 	$(call pnr_def,$(PART),6_final)
 
 $(PART_BUILD)/stamps/views.sha: $(PART_BUILD)/6_final.def FORCE
@@ -245,6 +246,7 @@ $(TOP_BUILD)/stamps/finish.sha: $(TOP_BUILD)/5_route.def FORCE
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/stamps/finish.sha
 	rm -f $@
 	$(call pnr_steps,$(TOP),do-finish do-gds)
+	$(PYTHON) scripts/gds_fixed_time.py $(TOP_RESULTS)/6_final.gds
 	$(call pnr_def,$(TOP),6_final)
 
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -283,6 +285,34 @@ hold-buffers-bad: $(TOP_BUILD)/5_route.def
 picture-top: $(TOP_BUILD)/6_final.def
 	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit $(FLOW_COMMON)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# The GDS of each level is streamed once more from its final database into
+# a folder of its own, and must equal the flow's byte for byte.
+GDS_REPEAT_DIR := $(BUILD_ROOT)/gds_repeat
+
+# $(call gds_stream,LEVEL,FILE): the flow's GDS merge into another file
+gds_stream = $(call pnr_steps,$(1),GDS_MERGED_FILE=$(2) do-gds-merged) > $(2).log 2>&1 \
+	|| { tail -5 $(2).log; echo "$(1): not streamed"; exit 1; }
+
+.PHONY: gds-repeat gds-repeat-bad
+gds-repeat: $(PART_BUILD)/6_final.def $(TOP_BUILD)/6_final.def
+	@rm -rf $(GDS_REPEAT_DIR) && mkdir -p $(GDS_REPEAT_DIR)
+	@$(call gds_stream,$(PART),$(GDS_REPEAT_DIR)/$(PART).gds)
+	@$(call gds_stream,$(TOP),$(GDS_REPEAT_DIR)/$(TOP).gds)
+	@$(PYTHON) scripts/gds_fixed_time.py $(GDS_REPEAT_DIR)/$(PART).gds $(GDS_REPEAT_DIR)/$(TOP).gds
+	@cd $(BUILD_ROOT) && sha256sum $(patsubst $(BUILD_ROOT)/%,%,$(PART_RESULTS)/6_final.gds $(GDS_REPEAT_DIR)/$(PART).gds \
+	  $(TOP_RESULTS)/6_final.gds $(GDS_REPEAT_DIR)/$(TOP).gds) | tee $(GDS_REPEAT_DIR)/sums.txt
+	@cmp -s $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_DIR)/$(PART).gds \
+	  && cmp -s $(TOP_RESULTS)/6_final.gds $(GDS_REPEAT_DIR)/$(TOP).gds \
+	  && echo "gds-repeat: PASS" || { echo "gds-repeat: FAIL (a second stream differs)"; exit 1; }
+
+# a second stream of the partition with its dates left as written must differ
+gds-repeat-bad: $(PART_BUILD)/6_final.def
+	@rm -rf $(GDS_REPEAT_DIR)/bad && mkdir -p $(GDS_REPEAT_DIR)/bad
+	@$(call gds_stream,$(PART),$(GDS_REPEAT_DIR)/bad/$(PART).gds)
+	@if cmp -s $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_DIR)/bad/$(PART).gds; then \
+	  echo "gds-repeat-bad: FAIL (a stream with its own dates equalled the flow's)"; exit 1; \
+	else echo "gds-repeat-bad: PASS"; fi
 
 include ci.mk
 include scan.mk
