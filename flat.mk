@@ -18,7 +18,13 @@ FLAT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(FLAT_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-FLAT_ENV = FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP) \
+# the ports that the interface leaves unread, as the sign-off configuration
+# lists them; FLAT_UNREAD_DROP leaves one out for the bad case
+FLAT_CONFIG ?= signoff/$(TOP).common.toml
+FLAT_UNREAD = $(FLAT_DIR)/unread_ports.txt
+FLAT_UNREAD_DROP ?=
+
+FLAT_ENV = FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP) FLAT_UNREAD=$(FLAT_UNREAD) \
 	FLAT_NETLISTS="$(FLAT_PART_DIR)/6_final.v $(FLAT_TOP_DIR)/6_final.v" \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	FLAT_PART_INSTANCES="$(FLAT_PART_INSTANCES)" FLAT_PART_MACROS="$(MACROS_$(PART))" \
@@ -31,6 +37,8 @@ FLAT_ENV = FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP) \
 flat-timing:
 	@rm -rf $(FLAT_DIR)/logs $(FLAT_DIR)/timing_*.rpt $(FLAT_DIR)/unconstrained_*.txt $(FLAT_DIR)/summary.csv
 	@mkdir -p $(FLAT_DIR)/logs
+	@$(PYTHON) scripts/unread_ports.py --config $(FLAT_CONFIG) --out $(FLAT_UNREAD) \
+	  $(foreach port,$(FLAT_UNREAD_DROP),--drop '$(port)') || { echo "flat-timing: FAIL (no list of unread ports)"; exit 1; }
 	@echo "mode,corner,setup_wns,setup_tns,setup_count,hold_wns,hold_count" > $(FLAT_DIR)/summary.csv.new; \
 	failed=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -84,13 +92,15 @@ endef
 FLAT_BAD_CASES := $(CURDIR)/tests/cases/flat_bad
 
 # a tighter core period, a partition left without parasitics, results that
-# are not there, and parasitics that cannot be read
+# are not there, an unread port missing from the list, and parasitics that
+# cannot be read
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	@rm -rf $(BUILD_ROOT)/flat/flat-timing-bad
 	$(call flat_bad,flat-timing,tight_period,: FAIL .setup,FLAT_SDC=$(FLAT_BAD_CASES)/tight_period.sdc FLAT_MODES=func FLAT_CORNERS=slow)
 	$(call flat_bad,flat-timing,partition_unannotated,FAIL .*[1-9][0-9]* unannotated,FLAT_PART_INSTANCES="u_partition0 u_partition1 u_partition3" FLAT_MODES=func FLAT_CORNERS=slow)
 	$(call flat_bad,flat-timing,no_results,FAIL .missing,FLAT_TOP_DIR=$(BUILD_ROOT)/flat/flat-timing-bad/none FLAT_MODES=func FLAT_CORNERS=fast)
+	$(call flat_bad,flat-timing,unread_port_missing,FAIL .*1 unconstrained endpoints outside the unread ports: apb_paddr.1.,FLAT_UNREAD_DROP=apb_paddr[1] FLAT_MODES=func FLAT_CORNERS=fast)
 	$(call flat_bad,flat-timing,broken_parasitics,did not finish,FLAT_TOP_SPEF=$(FLAT_BAD_CASES)/broken.spef FLAT_MODES=capture FLAT_CORNERS=slow)
 	$(call flat_bad_verdict,flat-timing-bad)
 

@@ -15,7 +15,8 @@ set netlists $::env(FLAT_NETLISTS)
 set top_spef $::env(FLAT_TOP_SPEF)
 set partition_spef $::env(FLAT_PART_SPEF)
 set missing {}
-foreach file [concat $libs $netlists $top_spef $partition_spef $::env(FLAT_SDC)] {
+set unread_list [expr {$check eq "timing" ? $::env(FLAT_UNREAD) : {}}]
+foreach file [concat $libs $netlists $top_spef $partition_spef $::env(FLAT_SDC) $unread_list] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -125,6 +126,23 @@ if {$check eq "timing"} {
   close $channel
   set unconstrained 0
   regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> unconstrained
+  set endpoints {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+      lappend endpoints $endpoint
+    }
+  }
+
+  # only the ports that the interface leaves unread may stay unconstrained
+  set channel [open $::env(FLAT_UNREAD)]
+  set unread [split [string trim [read $channel]] "\n"]
+  close $channel
+  set stray {}
+  foreach endpoint $endpoints {
+    if {$endpoint ni $unread} {
+      lappend stray $endpoint
+    }
+  }
 
   # report
   set channel [open $report w]
@@ -155,6 +173,12 @@ if {$check eq "timing"} {
   }
   if {$hold_wns < 0} {
     lappend problems "hold $hold_count endpoints, WNS $hold_wns ns"
+  }
+  if {[llength $endpoints] != $unconstrained} {
+    lappend problems "$unconstrained unconstrained endpoints counted but [llength $endpoints] listed"
+  }
+  if {[llength $stray]} {
+    lappend problems "[llength $stray] unconstrained endpoints outside the unread ports: [join [lrange $stray 0 9] { }]"
   }
   if {[llength $unannotated_nets] || [llength $partial]} {
     lappend problems "[llength $unannotated_nets] unannotated and [llength $partial] partly annotated nets"
