@@ -187,14 +187,31 @@ Bits    Field      Meaning
 28:22   OVERFLOW   sum over the 16 columns of their overflow counts
 21:14   --         zero
 13:8    FLAGS      as in the header
-7:0     CRC        CRC-8 of the header and the hit words of the event
+7:0     CRC        CRC-8 of the event, as below
 ======  =========  ====================================================
 
 A column's overflow count is its number of accepted hits less one,
-saturating at 7, and 0 for a column without hits. The CRC uses the
-polynomial x^8 + x^2 + x + 1 (0x07), starts at 0x00, and takes the 40
-bits of each word most significant bit first, with no reflection and no
-final inversion.
+saturating at 7, and 0 for a column without hits.
+
+The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07), starts at 0x00
+for every event, and takes each word most significant bit first, with no
+reflection and no final inversion. What it covers depends on the release,
+which the ``ID`` register tells apart:
+
+=======  ==========  ===================================================
+Release  ``ID``      CRC covers
+=======  ==========  ===================================================
+1.1      0x52444F02  the header, the hit words and bits 39:8 of the
+                     trailer, in that order
+1.0      0x52444F01  the header and the hit words
+=======  ==========  ===================================================
+
+An event without hit words (NOT_FILLED, BUSY, FULL or HITS = 0) covers
+its header, and in release 1.1 also its trailer's bits 39:8. A flipped
+bit in the trailer's HITS, OVERFLOW or FLAGS passes the release 1.0 CRC.
+As an example, a NOT_FILLED event with L1 ID 5 and BCID 100 has the
+header 0x8014190001 and the trailer 0xC000000166 in release 1.1, or
+0xC000000137 in release 1.0.
 
 Flags
 ~~~~~
@@ -284,7 +301,7 @@ Top registers
 =======  ======================  ====  ==========  =====================================
 Offset   Name                    Acc.  Reset       Content
 =======  ======================  ====  ==========  =====================================
-0x000    ``ID``                  RO    0x52444F01  identification
+0x000    ``ID``                  RO    0x52444F02  identification (0x52444F01 in release 1.0)
 0x004    ``CONTROL``             RW    0           bit 0 RUN: L1 accepts are decoded
 0x008    ``LATENCY``             RW    128         bits 7:0, 2 to 250 crossings
 0x00C    ``MAX_HITS``            RW    256         bits 8:0, 0 to 256
