@@ -59,6 +59,92 @@ load, about 170 mW (sign-off's workload power of release 1.0), which is about 14
 over its whole 20 um width from TopMetal2, since a tap's current feeds a
 TopMetal1 piece of that width inside the block.
 
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill. Its GDS holds no
+Metal(n):filler shapes and no fill-exclusion marker (Metal(n):nofill or
+NoMetFiller), and sign-off's DRC does not check density, so the chip's fill
+must cover the block. The kit's density rules are:
+
+==========================  =========================================  =========
+Rules                       Applies to                                 Limits
+==========================  =========================================  =========
+M1.j, M1.k, Mn.j, Mn.k      Metal1 to Metal5 over the whole chip       35 to 60%
+M1Fil.h to M5Fil.h,         Metal1 to Metal5 in every 800 x 800 um     25 to 75%
+M1Fil.k to M5Fil.k          window, stepped by 400 um
+TM1.c, TM1.d, TM2.c, TM2.d  TopMetal1 and TopMetal2 over the whole     25 to 70%
+                            chip
+==========================  =========================================  =========
+
+``make density`` measures each layer of both levels' final GDS as the
+kit's density deck counts it (drawing and filler, less slit), over the
+outline and in the deck's windows. These start at the south-west corner,
+with an extra row and column flush with the north and east edges. Each
+layer is reported as within the kit's limits as drawn or as needing fill,
+and every window goes into a table in ``build/density``. The target fails
+only when the measurement cannot run, for a missing layer, a rule or window
+that cannot be read or a layout that cannot be read. A value outside the
+kit's limits does not fail it, because the fill that brings the value in is
+the chip's. ``make density-bad`` requires a generated block with one Metal3
+window at 20% to be reported with exactly that window, and a layout without
+TopMetal2 to be refused.
+
+The figures below are from ``make density`` at commit bd87319, on the top's
+GDS with the partitions and SRAM macros inside and on the partition's own
+GDS. A window is named by its south-west corner (x, y in um). TopMetal1 and
+TopMetal2 have no window rule, so their windows are given for information.
+The partition draws no TopMetal2 of its own, since the straps over it are
+the top's.
+
+=========  ======  =======================  =======================  =========  ================================
+Layer      Top     Lowest window            Highest window           Partition  Top's verdict
+=========  ======  =======================  =======================  =========  ================================
+Metal1     29.49%  28.01% at (800, 500.5)   34.01% at (3600, 400)    30.20%     needs fill
+Metal2     16.72%  13.95% at (2000, 0)      24.66% at (3600, 400)    18.27%     needs fill
+Metal3     23.41%  19.67% at (3200, 500.5)  30.34% at (3600, 0)      23.55%     needs fill
+Metal4     20.76%  18.36% at (2000, 0)      30.36% at (3600, 400)    23.53%     needs fill
+Metal5     15.33%  10.53% at (3200, 500.5)  22.01% at (2400, 0)      13.16%     needs fill
+TopMetal1  13.07%  12.43% at (3840, 0)      13.97% at (2400, 500.5)  13.10%     needs fill
+TopMetal2  30.89%  29.21% at (3840, 0)      33.75% at (2400, 400)    none       within the kit's limits as drawn
+=========  ======  =======================  =======================  =========  ================================
+
+Every layer but TopMetal2 needs fill over the block. Metal2 and Metal5 are
+below 25% in all 33 windows of the top, Metal3 and Metal4 in 19 each, and
+Metal1 meets the window minimum everywhere but not the global one. The
+global rules hold for the whole chip, so the fill over the block must bring
+Metal1 to Metal5 to at least 35% and TopMetal1 to at least 25%, unless the
+rest of the chip has density to spare. No window comes near a maximum. The densest parts of
+the block are the SRAM macros, at 39% on Metal1, 37% on Metal2, 40% on
+Metal3 and 47% on Metal4 over a macro's outline, and the TopMetal2 supply
+straps, so fill aimed at no more than 60% per window keeps every layer
+within M1.k, Mn.k, MFil.k, TM1.d and TM2.d.
+
+The SRAM macros must stay free of fill on Metal1 to Metal4. They need none
+there, and fill would add coupling to their own wiring that the kit's
+timing views of the macros do not hold. Their abstracts obstruct Metal1 and
+Metal3 over the whole macro and Metal2 and Metal4 in part, but their GDS
+carries no fill-exclusion marker, so the chip must mark their outlines with
+Metal(n):nofill or NoMetFiller (SG13G2 Layout Rules, section 5.18) wherever
+its fill does not keep to the abstracts. The four derandomizer banks lie at y = 3.78 to 122.56 um, 596.48
+um wide from x = 10.08, 647.04, 3,396.96 and 4,033.44 um. Partition *p*
+has four macros, 784.48 x 118.78 um, from x = 202.8 + 1,150\ *p* um and
+y = 412.06, 538.40, 757.18 and 883.52 um in the top. Over the macros,
+Metal5 and the two top metals belong to the block's wiring and supply grid,
+and take fill like the rest of the block.
+
+The supply taps and the front-end pins need no keep-out of their own. The
+chip's TopMetal2 that joins each tap over its whole width is drawn before
+the fill, which keeps TM2Fil.c's 3 um from it as from any TopMetal2. The
+``fe_data`` pins are 0.2 um wide and 1.92 um apart, so no Metal2 filler
+(1 um wide and 0.42 um from any Metal2) fits between two of them. The
+partitions need no treatment of their own either, since the top's figures
+over each partition are the partition's own on Metal1 to TopMetal1.
+
+The hand-off's parasitics and timing models are extracted without fill.
+Fill over the block adds capacitance to its nets, so the chip's timing of
+the block must come from an extraction with the fill in place.
+
 Clock insertion delay
 ---------------------
 
