@@ -66,12 +66,13 @@ HANDOFF_IR_MAPS := $(foreach level,$(TOP) $(PART),$(foreach load,$(HANDOFF_LOADS
 	$(foreach rail,$(HANDOFF_RAILS),ir/$(level)_$(load)_$(rail).png ir/$(level)_$(load)_$(rail).txt)))
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
 	$(foreach corner,$(VIEW_CORNERS),$(PART)_$(corner).lib) \
-	$(TOP).v $(PART).v $(TOP).spef $(PART).spef $(HANDOFF_SDCS) ir/ir_drop.csv $(HANDOFF_IR_MAPS)
+	$(TOP).v $(PART).v $(TOP).lvs.v $(PART).lvs.v $(TOP).spef $(PART).spef $(HANDOFF_SDCS) \
+	ir/ir_drop.csv $(HANDOFF_IR_MAPS)
 
-HANDOFF_SOURCES = $(foreach file,gds odb v spef,$(HANDOFF_TOP_DIR)/6_final.$(file)) \
-	$(foreach file,gds odb v spef,$(HANDOFF_PART_DIR)/6_final.$(file)) \
+HANDOFF_SOURCES = $(foreach file,gds odb spef,$(HANDOFF_TOP_DIR)/6_final.$(file)) \
+	$(foreach file,gds odb spef,$(HANDOFF_PART_DIR)/6_final.$(file)) \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib) \
-	$(SDC_$(TOP)) $(SDC_$(PART))
+	$(HANDOFF_PART_VIEWS)/$(PART).lef $(SDC_$(TOP)) $(SDC_$(PART))
 
 # a change of source folder redoes every view
 $(HANDOFF_WORK)/sources.txt: FORCE
@@ -95,7 +96,7 @@ define handoff_made
 	for file in $(1); do echo "$$commit" > $(HANDOFF_WORK)/made/$$(echo $$file | tr / -).commit; done
 endef
 
-# netlists, parasitics and the partition's timing views as they are
+# parasitics and the partition's timing views as they are
 # $(call handoff_copy,FILE,SOURCE,PREREQUISITE)
 define handoff_copy
 $(HANDOFF_DIR)/$(1): $(3) $(HANDOFF_WORK)/sources.txt
@@ -103,12 +104,41 @@ $(HANDOFF_DIR)/$(1): $(3) $(HANDOFF_WORK)/sources.txt
 	cp $(2) $$@
 	$$(call handoff_made,$(1),handoff.mk)
 endef
-$(eval $(call handoff_copy,$(TOP).v,$(HANDOFF_TOP_DIR)/6_final.v,$(HANDOFF_TOP_DIR)/6_final.v))
-$(eval $(call handoff_copy,$(PART).v,$(HANDOFF_PART_DIR)/6_final.v,$(HANDOFF_PART_DIR)/6_final.v))
 $(eval $(call handoff_copy,$(TOP).spef,$(HANDOFF_TOP_DIR)/6_final.spef,$(HANDOFF_TOP_DIR)/6_final.spef))
 $(eval $(call handoff_copy,$(PART).spef,$(HANDOFF_PART_DIR)/6_final.spef,$(HANDOFF_PART_DIR)/6_final.spef))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_copy,$(PART)_$(corner).lib,\
 	$(HANDOFF_PART_VIEWS)/$(PART)_$(corner).lib,$(HANDOFF_VIEWS_STAMP))))
+
+# Two netlists of each level from its final database, both with every
+# instance that has a signal pin: LEVEL.v for timing with the parasitics,
+# LEVEL.lvs.v with the supply pins as well for the chip's LVS. The flow's own
+# netlist leaves the antenna diodes out, which the parasitics and the GDS hold.
+define handoff_netlists
+$(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1).lvs.v &: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_SCRIPTS)/netlist.tcl \
+	  $(HANDOFF_WORK)/sources.txt
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
+	@rm -f $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1).lvs.v
+	@NETLIST_DB=$$< NETLIST_FILE=$(HANDOFF_DIR)/$(1).v.new NETLIST_LVS_FILE=$(HANDOFF_DIR)/$(1).lvs.v.new \
+	  $$(call pnr_script,$(HANDOFF_WORK_NAME),$(HANDOFF_SCRIPTS)/netlist.tcl,netlist_$(1)) \
+	  || { rm -f $(HANDOFF_DIR)/$(1).v.new $(HANDOFF_DIR)/$(1).lvs.v.new; exit 1; }
+	@grep '^netlist: ' $(HANDOFF_WORK)/logs/netlist_$(1).log | sed 's/^netlist:/$(1):/'
+	@mv $(HANDOFF_DIR)/$(1).v.new $(HANDOFF_DIR)/$(1).v && mv $(HANDOFF_DIR)/$(1).lvs.v.new $(HANDOFF_DIR)/$(1).lvs.v
+	$$(call handoff_made,$(1).v $(1).lvs.v,handoff.mk scripts/handoff/netlist.tcl)
+endef
+$(foreach level,$(TOP) $(PART),$(eval $(call handoff_netlists,$(level))))
+
+# every instance pin and port of a level's database with its net
+define handoff_connections
+$(HANDOFF_WORK)/$(1).connections: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_SCRIPTS)/connections.tcl \
+	  $(HANDOFF_WORK)/sources.txt
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@rm -f $$@
+	@CONNECTIONS_DB=$$< CONNECTIONS_FILE=$$@.new \
+	  $$(call pnr_script,$(HANDOFF_WORK_NAME),$(HANDOFF_SCRIPTS)/connections.tcl,connections_$(1)) \
+	  || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach level,$(TOP) $(PART),$(eval $(call handoff_connections,$(level))))
 
 # outline, macros, ports and supply pins of each level, from its database
 define handoff_facts
@@ -125,7 +155,7 @@ $(foreach level,$(TOP) $(PART),$(eval $(call handoff_facts,$(level))))
 # GDS, at the database's places. Cells left as bare references are read in
 # from that GDS.
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF_PART_DIR)/6_final.gds \
-	  $(HANDOFF_WORK)/$(TOP).facts $(HANDOFF_SCRIPTS)/gds.py $(HANDOFF_WORK)/sources.txt
+	  $(HANDOFF_WORK)/$(TOP).facts $(HANDOFF_SCRIPTS)/gds.py scripts/gds_fixed_time.py $(HANDOFF_WORK)/sources.txt
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@rm -f $@ $@.new
 	@$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds.py --design $(TOP) --gds $< --facts $(HANDOFF_WORK)/$(TOP).facts \
@@ -133,20 +163,35 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF_PART_DIR)/6_
 	  $(foreach m,$(MACROS_$(TOP)),--block $(m)=$(PLATFORM_DIR)/gds/$(m).gds) \
 	  --out $@.new > $(HANDOFF_WORK)/logs/gds.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/logs/gds.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi
+	@$(PYTHON) scripts/gds_fixed_time.py $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
-	$(call handoff_made,$(TOP).gds,handoff.mk scripts/handoff/gds.py scripts/handoff/layout_facts.tcl)
+	$(call handoff_made,$(TOP).gds,handoff.mk scripts/handoff/gds.py scripts/handoff/layout_facts.tcl scripts/gds_fixed_time.py)
 
-# the abstract, checked against the database
+# The abstract, with the antenna areas of the layout on every signal pin and
+# checked against the database. The gate and diffusion areas that a port's
+# net reaches inside are summed from the cells' LEF over the database's
+# connections. Where the writer gave them they must agree, and the pins that
+# it left bare (inputs that reach nothing) are completed.
+HANDOFF_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lef/$(m).lef) \
+	$(HANDOFF_PART_VIEWS)/$(PART).lef
+HANDOFF_LEF_INPUTS := handoff.mk flow/common/views.tcl scripts/handoff/connections.tcl scripts/handoff/antenna.py \
+	scripts/handoff/check_lef.py
+
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_TOP_DIR)/6_final.odb $(FLOW_COMMON)/views.tcl $(HANDOFF_WORK)/$(TOP).facts \
+	  $(HANDOFF_WORK)/$(TOP).connections $(HANDOFF_CELL_LEFS) $(HANDOFF_SCRIPTS)/antenna.py \
 	  $(HANDOFF_SCRIPTS)/check_lef.py $(HANDOFF_WORK)/sources.txt
 	@mkdir -p $(HANDOFF_WORK)/logs
-	@rm -f $@ $@.new
-	VIEW_KIND=lef VIEW_DB=$< VIEW_FILE=$@.new \
-	  $(call pnr_script,$(HANDOFF_WORK_NAME),$(FLOW_COMMON)/views.tcl,view_lef) || { rm -f $@.new; exit 1; }
+	@rm -f $@ $@.new $(HANDOFF_WORK)/$(TOP).abstract.lef
+	VIEW_KIND=lef VIEW_DB=$< VIEW_FILE=$(HANDOFF_WORK)/$(TOP).abstract.lef \
+	  $(call pnr_script,$(HANDOFF_WORK_NAME),$(FLOW_COMMON)/views.tcl,view_lef) || exit 1
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/antenna.py --abstract $(HANDOFF_WORK)/$(TOP).abstract.lef \
+	  --connections $(HANDOFF_WORK)/$(TOP).connections $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) \
+	  --out $@.new --table $(HANDOFF_WORK)/$(TOP).antenna || { rm -f $@.new; exit 1; }
 	@$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/check_lef.py --lef $@.new --design $(TOP) \
-	  --facts $(HANDOFF_WORK)/$(TOP).facts --tap-layer $(HANDOFF_TAP_LAYER) || { rm -f $@.new; exit 1; }
+	  --facts $(HANDOFF_WORK)/$(TOP).facts --tap-layer $(HANDOFF_TAP_LAYER) \
+	  --antenna $(HANDOFF_WORK)/$(TOP).antenna || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
-	$(call handoff_made,$(TOP).lef,handoff.mk flow/common/views.tcl scripts/handoff/check_lef.py)
+	$(call handoff_made,$(TOP).lef,$(HANDOFF_LEF_INPUTS))
 
 # one timing model a corner, each in a session of its own
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.spef \
@@ -232,6 +277,7 @@ define handoff_verify
 	  else case $$file in \
 	    *.lib) grep -Eq "^ *cell *\( *\"?$${file%_*}\"? *\)" $(1)/$$file || foreign="$$foreign $$file";; \
 	    *.lef) grep -q '^MACRO $(TOP)$$' $(1)/$$file || foreign="$$foreign $$file";; \
+	    *.v) grep -q "^module $${file%%.*} " $(1)/$$file || foreign="$$foreign $$file";; \
 	    *.sdc) if grep -Ev '^[[:space:]]*#' $(1)/$$file \
 	      | grep -Eq '(^|[[:space:];])source |at_mean_arrival|mean_clock_arrival|reference_pin' \
 	      || ! grep -q '^set_input_delay' $(1)/$$file; then dependent="$$dependent $$file"; fi;; \
@@ -274,7 +320,8 @@ handoff:
 # A hand-off with one view missing, one empty, one model of another cell and
 # one constraints file that sources the sign-off helper must be rejected
 # with exactly those four named. The hand-written cases of the GDS, the
-# abstract and a map must each be rejected for their own fault.
+# abstract's taps, its antenna areas and a map must each be rejected for
+# their own fault.
 HANDOFF_BAD_DIR = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_VERDICT := handoff: FAIL (missing: $(TOP).lef; empty: $(TOP)_typ.lib; wrong cell in: $(TOP)_fast.lib; \
 	not standalone: sdc/$(TOP)_capture_fast.sdc)
@@ -295,6 +342,7 @@ handoff-bad:
 	  case $$file in \
 	    *.lib) echo "cell ($${file%_*}) {";; \
 	    *.lef) echo "MACRO $(TOP)";; \
+	    *.v) echo "module $${file%%.*} (a);";; \
 	    *.sdc) echo "set_input_delay 1.0 -clock core_clk [get_ports rst_n]";; \
 	    *.png) printf '\211PNG\r\n';; \
 	    *.txt) echo "# worst drop 1.0 mV";; \
@@ -314,13 +362,17 @@ handoff-bad:
 	  --gds $(HANDOFF_BAD_CASES)/top.gds --facts $(HANDOFF_BAD_CASES)/top.facts \
 	  --block blk=$(HANDOFF_BAD_CASES)/blk.gds --out $(HANDOFF_BAD_CASES)/out.gds,blk differs from its GDS in 1 cells)
 	$(call handoff_rejects,lef,$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/check_lef.py --lef $(HANDOFF_BAD_CASES)/top.lef \
-	  --design top --facts $(HANDOFF_BAD_CASES)/lef.facts --tap-layer $(HANDOFF_TAP_LAYER),VDD has 1 $(HANDOFF_TAP_LAYER) shapes)
+	  --design top --facts $(HANDOFF_BAD_CASES)/lef.facts --tap-layer $(HANDOFF_TAP_LAYER) \
+	  --antenna $(HANDOFF_BAD_CASES)/lef.antenna,VDD has 1 $(HANDOFF_TAP_LAYER) shapes)
+	$(call handoff_rejects,antenna,$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/check_lef.py \
+	  --lef $(HANDOFF_BAD_CASES)/antenna.lef --design top --facts $(HANDOFF_BAD_CASES)/antenna.facts \
+	  --tap-layer $(HANDOFF_TAP_LAYER) --antenna $(HANDOFF_BAD_CASES)/antenna.antenna,antenna values missing on 1 of 2 signal pins (b))
 	$(call handoff_rejects,map,$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/ir_map.py --grid-dir $(HANDOFF_BAD_CASES)/grid \
 	  --results-dir $(HANDOFF_BAD_CASES)/results --level top --load shift --rail VDD --design top \
 	  --facts $(HANDOFF_BAD_CASES)/top.facts --toggle $(IR_TOGGLE) --png $(HANDOFF_BAD_CASES)/map.png --text $(HANDOFF_BAD_CASES)/map.txt,worst drop 2.000 mV in the voltages)
 	@rejected=$$(grep -c ': rejected$$' $(HANDOFF_BAD_CASES)/verdicts.txt); \
-	if [ $$rejected -eq 4 ]; then echo "handoff-bad: PASS"; \
-	else echo "handoff-bad: FAIL ($$rejected of 4 broken cases rejected)"; exit 1; fi
+	if [ $$rejected -eq 5 ]; then echo "handoff-bad: PASS"; \
+	else echo "handoff-bad: FAIL ($$rejected of 5 broken cases rejected)"; exit 1; fi
 
 # Each view read back once by a tool that uses it: the abstract and the
 # timing models in a wrapper that places the block as a macro, at every
@@ -363,39 +415,95 @@ define handoff_sdc_readback
 
 endef
 
+# $(call handoff_netlist_readback,LEVEL): both netlists against a dump of the
+# final database, and the parasitics read by the timer on the timing netlist
+define handoff_netlist_readback
+	@CONNECTIONS_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb CONNECTIONS_FILE=$(HANDOFF_READBACK_DIR)/$(1).connections \
+	  $(call pnr_script,$(HANDOFF_READBACK_NAME),$(HANDOFF_SCRIPTS)/connections.tcl,connections_$(1)); \
+	for kind in v lvs.v; do \
+	  $(PYTHON) $(HANDOFF_READBACK_TESTS)/netlist_compare.py --netlist $(HANDOFF_DIR)/$(1).$$kind \
+	    --connections $(HANDOFF_READBACK_DIR)/$(1).connections --label $(1).$$kind \
+	    $$([ $$kind = v ] && echo --reference $(HANDOFF_RESULTS_$(1))/6_final.v || echo --supply) \
+	    > $(HANDOFF_READBACK_DIR)/netlist_$(1)_$$kind.log 2>&1; \
+	done; \
+	READBACK_DESIGN=$(1) READBACK_LIBS="$(call handoff_readback_libs,$(1),slow)" \
+	  READBACK_NETLIST=$(HANDOFF_DIR)/$(1).v READBACK_SPEF=$(HANDOFF_DIR)/$(1).spef \
+	  $(STA) -exit -no_init -threads $(THREADS) $(HANDOFF_READBACK_TESTS)/spef_readback.tcl \
+	  > $(HANDOFF_READBACK_DIR)/spef_$(1).log 2>&1; echo "netlists $(1): done"
+
+endef
+
+# The test top routed in detail at the slow corner, with straps from a rail a
+# net to the block's supply taps, and the antenna check on the abstract's areas.
+define handoff_route_readback
+	@start=$$(date +%s); READBACK_BLOCK=$(TOP) READBACK_DIR=$(HANDOFF_READBACK_DIR) \
+	  READBACK_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF_DIR)/$(TOP).lef" \
+	  READBACK_LIBS="$(firstword $(VIEW_LIBS_slow)) $(HANDOFF_DIR)/$(TOP)_slow.lib" \
+	  READBACK_NETLIST=$(HANDOFF_READBACK_TESTS)/test_top.v READBACK_TRACKS=$(FLOW_COMMON)/tracks.tcl \
+	  $(call pnr_script,$(HANDOFF_READBACK_NAME),$(HANDOFF_READBACK_TESTS)/route_readback.tcl,route); \
+	echo "route time: $$(( $$(date +%s) - start )) s" >> $(HANDOFF_READBACK_DIR)/logs/route.log; \
+	echo "route: done"
+
+endef
+
 STA ?= sta
+HANDOFF_READBACK_NAME = $(HANDOFF_WORK_NAME)/readback
 HANDOFF_READBACK_LEVELS ?= $(TOP) $(PART)
 HANDOFF_READBACK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_READBACK_CORNERS ?= $(VIEW_CORNERS)
 
 .PHONY: handoff-readback handoff-readback-bad
 handoff-readback:
-	@rm -rf $(HANDOFF_READBACK_DIR) && mkdir -p $(HANDOFF_READBACK_DIR)
+	@rm -rf $(HANDOFF_READBACK_DIR) && mkdir -p $(HANDOFF_READBACK_DIR)/logs
 	@missing=; for file in $(HANDOFF_FILES); do [ -s $(HANDOFF_DIR)/$$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff-readback: FAIL (no hand-off file:$$missing)"; exit 1; fi
 	$(foreach corner,$(VIEW_CORNERS),$(call handoff_macro_readback,$(corner)))
+	$(handoff_route_readback)
+	$(foreach level,$(HANDOFF_READBACK_LEVELS),$(call handoff_netlist_readback,$(level)))
 	$(foreach level,$(HANDOFF_READBACK_LEVELS),$(foreach mode,$(HANDOFF_READBACK_MODES),\
 	  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_sdc_readback,$(level),$(mode),$(corner)))))
 	@$(PYTHON) $(HANDOFF_READBACK_TESTS)/readback_summary.py --dir $(HANDOFF_READBACK_DIR) \
 	  --macro-corners $(VIEW_CORNERS) --levels $(HANDOFF_READBACK_LEVELS) --modes $(HANDOFF_READBACK_MODES) \
-	  --corners $(HANDOFF_READBACK_CORNERS) --out $(HANDOFF_READBACK_DIR)/summary.txt
+	  --corners $(HANDOFF_READBACK_CORNERS) --netlist-levels $(HANDOFF_READBACK_LEVELS) \
+	  --route --lef $(HANDOFF_DIR)/$(TOP).lef --out $(HANDOFF_READBACK_DIR)/summary.txt
 
-# A copy of the hand-off whose fast model is the slow one and whose slow
-# functional constraints give every input 0.1 ns less on the early side
-# must be rejected for both.
+# A copy of the hand-off whose fast model is the slow one, whose slow
+# functional constraints give every input 0.1 ns less on the early side, whose
+# timing netlist lacks one antenna diode and whose abstract has one front-end
+# pin pulled under the block's obstructions and one input without antenna
+# areas must be rejected for these five faults and nothing else. The diode is
+# missed by the netlist's comparison and by the parasitics, the two pins by
+# the routed test top.
 HANDOFF_READBACK_BAD_DIR = $(HANDOFF_WORK)/readback_bad
+HANDOFF_BAD_PIN := fe_data[2047]
+HANDOFF_BAD_BARE_PIN := ser_ready
 
 handoff-readback-bad:
 	@rm -rf $(HANDOFF_READBACK_BAD_DIR) && mkdir -p $(HANDOFF_READBACK_BAD_DIR)/sdc $(HANDOFF_READBACK_BAD_DIR)/ir
 	@for file in $(HANDOFF_FILES); do ln -s $(HANDOFF_DIR)/$$file $(HANDOFF_READBACK_BAD_DIR)/$$file; done
-	@rm $(HANDOFF_READBACK_BAD_DIR)/$(TOP)_fast.lib $(HANDOFF_READBACK_BAD_DIR)/sdc/$(TOP)_func_slow.sdc
+	@rm $(addprefix $(HANDOFF_READBACK_BAD_DIR)/,$(TOP)_fast.lib sdc/$(TOP)_func_slow.sdc $(TOP).v $(TOP).lef)
 	@cp $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_READBACK_BAD_DIR)/$(TOP)_fast.lib
 	@awk '/^set_input_delay / && / -min / { $$2 = sprintf("%.4f", $$2 - 0.1) } { print }' \
 	  $(HANDOFF_DIR)/sdc/$(TOP)_func_slow.sdc > $(HANDOFF_READBACK_BAD_DIR)/sdc/$(TOP)_func_slow.sdc
+	@$(PYTHON) tests/cases/handoff_bad/break_readback.py --netlist $(HANDOFF_DIR)/$(TOP).v \
+	  --netlist-out $(HANDOFF_READBACK_BAD_DIR)/$(TOP).v --diode sg13g2_antennanp --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --lef-out $(HANDOFF_READBACK_BAD_DIR)/$(TOP).lef --pin '$(HANDOFF_BAD_PIN)' --bare '$(HANDOFF_BAD_BARE_PIN)' \
+	  > $(HANDOFF_READBACK_BAD_DIR)/broken.txt \
+	  || { echo "handoff-readback-bad: FAIL (case not made)"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-readback \
 	  HANDOFF_DIR=$(HANDOFF_READBACK_BAD_DIR) HANDOFF_READBACK_LEVELS=$(TOP) HANDOFF_READBACK_MODES=func \
 	  HANDOFF_READBACK_CORNERS=slow > $(HANDOFF_READBACK_BAD_DIR)/readback.log 2>&1; status=$$?; \
-	verdict=$$(grep '^handoff-readback: ' $(HANDOFF_READBACK_BAD_DIR)/readback.log); echo "$$verdict"; \
-	if [ $$status -ne 0 ] && echo "$$verdict" | grep -q 'is not fast < typ < slow' \
-	  && echo "$$verdict" | grep -q '$(TOP)_func_slow: input slack off by 0.1'; then echo "handoff-readback-bad: PASS"; \
-	else echo "handoff-readback-bad: FAIL (the broken hand-off was not rejected for both faults)"; exit 1; fi
+	diode=$$(sed -n 's/^dropped //p' $(HANDOFF_READBACK_BAD_DIR)/broken.txt); \
+	zero=$$(grep -c 'ANTENNAGATEAREA 0\.0* ' $(HANDOFF_DIR)/$(TOP).lef); \
+	problems=$(HANDOFF_READBACK_BAD_DIR)/problems.txt; \
+	grep '^handoff-readback problem: ' $(HANDOFF_READBACK_BAD_DIR)/readback.log > $$problems; cat $$problems; \
+	grep '^handoff-readback: ' $(HANDOFF_READBACK_BAD_DIR)/readback.log; \
+	found=0; for expected in 'is not fast < typ < slow' '$(TOP)_func_slow: input slack off by 0.1' \
+	  "$(TOP).v: 1 of the database's instances missing ($$diode sg13g2_antennanp)" \
+	  "$(TOP).spef on $(TOP).v: nets or pins unmatched: " "instance $$diode:A not found" \
+	  'route: DRC violations: ' 'net:fe_last inst:u_block' \
+	  "route: the router finds $$(( zero + 1 )) pins without antenna areas, the abstract gives $$zero a zero area"; do \
+	  grep -qF "$$expected" $$problems && found=$$((found + 1)) || echo "not named: $$expected"; \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq 8 ] && [ $$(wc -l < $$problems) -eq 6 ]; then echo "handoff-readback-bad: PASS"; \
+	else echo "handoff-readback-bad: FAIL (the broken hand-off was not rejected for exactly its five faults)"; exit 1; fi

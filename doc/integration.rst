@@ -38,7 +38,10 @@ Pins              Edge    Place
 The abstract in the hand-off gives every pin's exact rectangle. The
 matrix's column lines drop straight onto the ``fe_data`` pins, and no
 front-end pin lies over a channel between partitions (x = 1,160 to 1,180,
-2,310 to 2,330 and 3,460 to 3,480 um).
+2,310 to 2,330 and 3,460 to 3,480 um). The south pins' centres lie on
+multiples of 0.48 um, while the ``fe_data`` pins' centres are offset by
+half that pitch (``fe_data[0]`` at x = 49.2 um), so the chip's Metal2
+tracks over the north edge must follow the pins, not the south grid.
 
 Supply taps
 -----------
@@ -216,9 +219,12 @@ with a tool that uses it (record "Hand-off readback").
 View                                     Integration step
 =======================================  =============================================
 ``rdo_top.lef``                          floorplan and routing of the chip: outline,
-                                         pins, obstructions and supply taps
+                                         pins, obstructions, supply taps and the
+                                         pins' antenna areas
 ``rdo_top_{slow,typ,fast}.lib``          chip-level timing with the block as one cell
 ``rdo_top.gds``, partitions inside       the chip's GDS merge, DRC and LVS
+``rdo_top.lvs.v``,                       the chip's LVS, with the supply pins
+``rdo_partition.lvs.v``
 ``rdo_top.v``, ``rdo_partition.v``,      flat timing of the chip with both levels'
 ``rdo_top.spef``,                        netlists and parasitics, and gate-level
 ``rdo_partition.spef``,                  simulation
@@ -231,3 +237,81 @@ IR-drop maps of both rails and loads     the chip grid's design at the supply ta
 
 Figures that rest on the SRAM macros' Liberty views are taken as given by
 the kit.
+
+The hand-off's constraints are more pessimistic than the block's own on
+its outputs. The design's constraints give each output's budget against
+the clock arrival at a reference register inside the block, and sign-off
+credits the clock path that the launching register and the reference
+register share (clock reconvergence pessimism removal). A hand-off file
+carries that arrival as a number, which cannot take the credit, so an
+output's slack reads up to 0.222 ns worse at the slow corner, 0.146 ns at
+the typical and 0.101 ns at the fast one (record "Hand-off readback").
+Inputs agree within 1 ps. The chip's timing of the outputs with these
+files is therefore safe, and an output that fails by less than these
+figures should be judged with the block's netlist and parasitics.
+
+Netlists and antenna areas
+--------------------------
+
+Both netlists of a level are written by the router from the level's final
+database. They hold every instance that has a signal pin, the antenna
+diodes, the tie cells and the band's delay cells among them, and leave out
+the fill cells, which have supply pins only. Neither level has decap or tap
+cells.
+
+=========================  ===================  ==================================
+Netlist                    Pins                 Use
+=========================  ===================  ==================================
+``rdo_top.v``,             signal pins          timing with the parasitics, and
+``rdo_partition.v``                             gate-level simulation
+``rdo_top.lvs.v``,         signal pins and      the chip's LVS against the merged
+``rdo_partition.lvs.v``    ``VDD``, ``VSS``     GDS
+=========================  ===================  ==================================
+
+The flow's own final netlists leave out the antenna diodes that the
+parasitics and the GDS hold. The hand-off's netlists have them: 529 more
+instances at the top and 80 in the partition, all of them diodes, as
+``make handoff-readback`` counts them against the flow's netlists. That
+target compares each netlist with a dump of its database (instance, master,
+every pin's net and every port) and has the timer read each level's
+parasitics on its timing netlist, where no net or pin of the parasitics may
+be left unmatched.
+
+Every signal pin of ``rdo_top.lef`` carries the antenna areas that its net
+reaches inside the block, in the form of the kit's cell LEF
+(``ANTENNAMODEL OXIDE1`` with ``ANTENNAGATEAREA``, and ``ANTENNADIFFAREA``),
+so that the chip's router can judge the antenna ratio of a chip net that
+ends at the block.
+
+====================  =========================================================
+Value                 Meaning
+====================  =========================================================
+``ANTENNAGATEAREA``   on an input, the gate area of the cell pins that its net
+                      reaches inside the block. Where the block's wiring
+                      joins them to the pin in steps, a value is given for
+                      each layer, and the largest, on the highest layer, is
+                      the total.
+``ANTENNADIFFAREA``   on an output, its driver's diffusion area, and on any pin
+                      whose net carries antenna diodes, the diodes' diffusion
+                      area as well
+``LAYER``             the layer on which the pin is joined to that area
+====================  =========================================================
+
+The router's abstract writer gives these values. ``make handoff`` sums the
+areas anew from the database's connections and the cells' LEF, requires
+them to agree with the writer's, and gives ``ANTENNAGATEAREA 0`` on the
+pin's layer to the 130 inputs whose nets reach nothing inside (bits 1:0 of
+each ``fe_data`` word and ``apb_paddr[1:0]``), which the writer leaves bare.
+The chip's router counts no gate there. The abstract's check then requires
+the layout's areas on every signal pin. ``make handoff`` reports the
+largest gate area as 2.574 um2 on ``clk`` and the largest
+diffusion area as 2.0154 um2, that of one diode, on 21 inputs
+(``apb_pwdata[15]`` among them).
+
+``make handoff-readback`` also routes the test top around the block in
+detail at the slow corner, with nets to the north front-end pins, to the
+south signal pins and from a rail a supply to each of the twelve taps, and
+runs the router's antenna check on the abstract's areas. It fails on any
+DRC violation, any pin that the route does not reach and any antenna
+violation that the router's cure leaves.
+

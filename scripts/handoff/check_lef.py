@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+
+AREA = re.compile(r"^ANTENNA(GATE|DIFF)AREA ([0-9]+(?:\.[0-9]+)?) LAYER (\S+) ;$")
+TOLERANCE = 1e-4
 
 
 def fail(reason):
@@ -45,7 +50,8 @@ def read_macro(path, name):
         elif words[0] == "PIN":
             pin = words[1]
             section = "pin"
-            macro["pins"][pin] = {"use": None, "shapes": set()}
+            macro["pins"][pin] = {"use": None, "direction": None, "shapes": set(), "gate": [], "diff": [],
+                                  "model": False, "unread": []}
         elif words[0] == "OBS":
             section = "obs"
         elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -54,6 +60,17 @@ def read_macro(path, name):
             section = None
         elif words[0] == "USE" and section == "pin":
             macro["pins"][pin]["use"] = words[1]
+        elif words[0] == "DIRECTION" and section == "pin":
+            macro["pins"][pin]["direction"] = words[1]
+        elif words[0] == "ANTENNAMODEL" and section == "pin":
+            macro["pins"][pin]["model"] = words[1] == "OXIDE1"
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and section == "pin":
+            match = AREA.match(line.strip())
+            entry = macro["pins"][pin]
+            if not match or (words[0] == "ANTENNAGATEAREA" and not entry["model"]):
+                entry["unread"].append(line.strip())
+            else:
+                entry["gate" if match.group(1) == "GATE" else "diff"].append(float(match.group(2)))
         elif words[0] == "LAYER":
             layer = words[1]
             if section == "obs":
@@ -63,17 +80,61 @@ def read_macro(path, name):
     return macro
 
 
+def read_antenna(path):
+    """Gate and diffusion area that each signal pin reaches in the layout."""
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            table[words[0]] = {"direction": words[1], "gate": float(words[2]), "diff": float(words[3])}
+    return table
+
+
+def antenna_problems(pins, table):
+    """Every signal pin carries the layout's areas: gate on inputs, diffusion on
+    outputs and on inputs with a diode."""
+    missing, wrong, unread = [], [], []
+    signal = sorted(name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND"))
+    for name in signal:
+        pin, area = pins[name], table.get(name)
+        unread.extend(f"{name}: {line}" for line in pin["unread"])
+        if area is None:
+            wrong.append(f"{name} not in the layout's table")
+            continue
+        needs = [("gate", "ANTENNAGATEAREA")] if pin["direction"] == "INPUT" else []
+        if pin["direction"] != "INPUT" or area["diff"] > 0:
+            needs.append(("diff", "ANTENNADIFFAREA"))
+        absent = [keyword for side, keyword in needs if not pin[side]]
+        if absent:
+            missing.append(name)
+            continue
+        for side, keyword in needs:
+            if abs(max(pin[side]) - area[side]) > TOLERANCE:
+                wrong.append(f"{name} {keyword} {max(pin[side]):g} for {area[side]:g}")
+    problems = []
+    if missing:
+        problems.append(f"antenna values missing on {len(missing)} of {len(signal)} signal pins "
+                        f"({', '.join(missing[:5])})")
+    if wrong:
+        problems.append(f"antenna values differ from the layout on {len(wrong)} pins ({', '.join(wrong[:5])})")
+    if unread:
+        problems.append(f"{len(unread)} antenna lines not in LEF 5.8 form ({unread[0]})")
+    return problems, signal
+
+
 def main():
     parser = argparse.ArgumentParser(description="abstract of a block against its database")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--facts", required=True, help="the block's database figures")
     parser.add_argument("--tap-layer", required=True, help="layer of the supply taps")
+    parser.add_argument("--antenna", required=True, help="the layout's antenna areas by pin")
     args = parser.parse_args()
 
     try:
         facts = read_facts(args.facts)
         macro = read_macro(args.lef, args.design)
+        table = read_antenna(args.antenna)
     except (OSError, ValueError, IndexError) as error:
         fail(f"input unread: {error}")
     if not macro.get("found"):
@@ -104,11 +165,14 @@ def main():
         problems.append("no supply pins in the database")
     if not macro["obstructions"]:
         problems.append("no obstructions")
+    antenna, signal = antenna_problems(macro["pins"], table)
+    problems.extend(antenna)
     if problems:
         fail("; ".join(problems))
     width, height = macro["size"]
     print(f"handoff lef: PASS ({args.design} {width:g} x {height:g} um, {len(macro['pins'])} pins, "
-          f"{' and '.join(taps)} supply taps on {args.tap_layer}, obstructions on {len(macro['obstructions'])} layers)")
+          f"{' and '.join(taps)} supply taps on {args.tap_layer}, obstructions on {len(macro['obstructions'])} layers, "
+          f"antenna areas on all {len(signal)} signal pins)")
 
 
 if __name__ == "__main__":

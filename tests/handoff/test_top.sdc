@@ -6,7 +6,7 @@ set_clock_uncertainty 0.1 [all_clocks]
 # registers see no crossing
 set_clock_groups -asynchronous -group core_clk -group apb_clk
 
-set_input_delay 1.0 -clock core_clk [get_ports d]
+set_input_delay 1.0 -clock core_clk [get_ports {d fe_first fe_middle fe_last}]
 set_false_path -from [get_ports rst_n]
 set_output_delay 1.0 -clock core_clk [get_ports q_core*]
 set_output_delay 1.0 -clock apb_clk [get_ports q_apb*]

@@ -1,13 +1,14 @@
-module handoff_test_top (clk, apb_pclk, rst_n, d, q_core, q_apb);
+module handoff_test_top (clk, apb_pclk, rst_n, d, fe_first, fe_middle, fe_last, q_core, q_apb);
   input clk;
   input apb_pclk;
   input rst_n;
   input d;
+  input fe_first;
+  input fe_middle;
+  input fe_last;
   output [3:0] q_core;
   output [1:0] q_apb;
 
-  wire fe_bit;
-  wire fe_last;
   wire command_sync;
   wire ready;
   wire select;
@@ -17,20 +18,22 @@ module handoff_test_top (clk, apb_pclk, rst_n, d, q_core, q_apb);
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire [24:0] scan_out;
+  wire [2044:0] fe_open;
 
   sg13g2_tielo tie_low (.L_LO(low));
 
   // launch
-  sg13g2_dfrbp_1 launch_fe_first (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(fe_bit));
-  sg13g2_dfrbp_1 launch_fe_last (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(fe_last));
   sg13g2_dfrbp_1 launch_fcmd_sync (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(command_sync));
   sg13g2_dfrbp_1 launch_ser_ready (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(ready));
   sg13g2_dfrbp_1 launch_apb_psel (.CLK(apb_pclk), .D(d), .RESET_B(rst_n), .Q(select));
 
+  // Three front-end bits come straight from ports on the north edge, as the
+  // matrix's column lines do, and the others stay open. No input is tied to
+  // a constant, since the router takes a constant net for a supply.
   rdo_top u_block (
     .clk(clk),
     .rst_n(rst_n),
-    .fe_data({fe_last, 2046'b0, fe_bit}),
+    .fe_data({fe_last, fe_open[2044:1020], fe_middle, fe_open[1019:0], fe_first}),
     .fcmd_sync(command_sync),
     .fcmd_code({low, low, low}),
     .ser_data(ser_data),
@@ -42,13 +45,13 @@ module handoff_test_top (clk, apb_pclk, rst_n, d, q_core, q_apb);
     .apb_penable(low),
     .apb_pwrite(low),
     .apb_paddr({low, low, low, low, low, low, low, low, low, low, low, low}),
-    .apb_pwdata(32'b0),
+    .apb_pwdata({low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low}),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(),
     .test_mode(low),
     .scan_en(low),
-    .scan_in(25'b0),
+    .scan_in({low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low}),
     .scan_out(scan_out)
   );
 

@@ -7,6 +7,7 @@ import klayout.db as kdb
 # that the check must give:
 #   gds  the block's GDS has one Metal2 shape more than the copy in the top
 #   lef  the abstract has one of the two VDD taps that the database has
+#   antenna  the abstract's output b has lost its diffusion area
 #   ir   the result table gives another worst drop than the voltages
 METAL2 = (10, 0)
 TOPMETAL2 = "TopMetal2"
@@ -56,6 +57,50 @@ END LIBRARY
 """)
     (out / "lef.facts").write_text(f"design top\ndie 0 0 50 30\nports 1\n"
                                    f"supply VDD {TOPMETAL2} 5 0 10 3\nsupply VDD {TOPMETAL2} 30 0 35 3\n")
+    (out / "lef.antenna").write_text("# pin direction gate_area_um2 diffusion_area_um2 diodes\n")
+
+
+def write_antenna(out):
+    (out / "antenna.lef").write_text(f"""VERSION 5.8 ;
+MACRO top
+  CLASS BLOCK ;
+  SIZE 50 BY 30 ;
+  PIN a
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT 20 0 20.2 0.72 ;
+    END
+  END a
+  PIN b
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 22 0 22.2 0.72 ;
+    END
+  END b
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER {TOPMETAL2} ;
+        RECT 5 0 10 3 ;
+    END
+  END VDD
+  OBS
+    LAYER Metal1 ;
+     RECT 0 0 50 30 ;
+  END
+END top
+END LIBRARY
+""")
+    (out / "antenna.facts").write_text(f"design top\ndie 0 0 50 30\nports 3\nsupply VDD {TOPMETAL2} 5 0 10 3\n")
+    (out / "antenna.antenna").write_text("# pin direction gate_area_um2 diffusion_area_um2 diodes\n"
+                                         "a INPUT 0.180700 0.000000 0\nb OUTPUT 0.000000 0.708600 0\n")
 
 
 def write_ir(out):
@@ -79,6 +124,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_gds(out)
     write_lef(out)
+    write_antenna(out)
     write_ir(out)
 
 
