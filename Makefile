@@ -252,7 +252,10 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/stamps/finish.sha
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_VIEWS)/$(PART).lef
 
-check-top: $(TOP_BUILD)/6_final.def
+# a functional change checks its own final layout
+CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
+
+check-top: $(CHECK_TOP_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
 	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
@@ -271,9 +274,11 @@ check-top-bad: $(TOP_BUILD)/6_final.def
 
 # hold repair buffers of the routed top, at most 2% of cell area
 .PHONY: hold-buffers
-hold-buffers: $(PART_BUILD)/5_route.def $(TOP_BUILD)/5_route.def
+HOLD_TOP_DEF ?= $(TOP_BUILD)/5_route.def
+
+hold-buffers: $(PART_BUILD)/5_route.def $(HOLD_TOP_DEF)
 	$(PYTHON) scripts/hold_buffers.py --def $(PART_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
-	$(PYTHON) scripts/hold_buffers.py --def $(TOP_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
+	$(PYTHON) scripts/hold_buffers.py --def $(HOLD_TOP_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 
 # the same layout against a limit below its share must fail
 .PHONY: hold-buffers-bad
@@ -320,3 +325,5 @@ include flat.mk
 include ir.mk
 include handoff.mk
 include pictures.mk
+include eco_sim.mk
+include density.mk

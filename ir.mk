@@ -11,7 +11,7 @@ IR_TOGGLE := 0.5
 IR_TAPS := 6
 
 # the workload's bench, and the register whose mean picks its window
-IR_BENCH_FILES := tb/rdo_tb.f
+IR_BENCH_FILES ?= tb/rdo_tb.f
 IR_BENCH_TOP := rdo_tb
 IR_BENCH_SCOPE := rdo_tb.dut
 IR_OCCUPANCY := u_derandomizer.occupancy

@@ -1,6 +1,7 @@
 include tools/simulation.mk
 
-SCAN_BUILD := $(BUILD_ROOT)/scan_sim
+SCAN_NAME ?= scan_sim
+SCAN_BUILD = $(BUILD_ROOT)/$(SCAN_NAME)
 SCAN_DIR := $(CURDIR)/tests/scan
 FOUR_STATE_DIR := $(CURDIR)/tests/four_state
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,6 +17,10 @@ SCAN_SIM_OPTIONS = $(SIM_NETLIST_OPTIONS) +seed=$(SIM_SEED)
 routed_database = $(firstword $(shell ls -t $(call PNR_RESULTS,$(1))/6_final.odb $(call PNR_RESULTS,$(1))/5_route.odb 2>/dev/null))
 stitch_log = $(BUILD_ROOT)/$(1)/logs/ihp-sg13g2/$(1)/base/3_3_place_gp.log
 
+# the top's database and RTL, which a functional change replaces
+SCAN_TOP_DB ?= $(call routed_database,$(TOP))
+FOUR_STATE_RTL ?= $(RTL_FILES)
+
 # $(call sim_verdict,NAME,LOG,PASS_LINE): the run's errors and one verdict
 # line; a run that ends without its pass line fails
 define sim_verdict
@@ -29,11 +34,11 @@ endef
 scan-chains:
 	@rm -rf $(SCAN_BUILD)/chains && mkdir -p $(SCAN_BUILD)/chains $(SCAN_BUILD)/logs
 	@test -n "$(call routed_database,$(PART))" || (echo "scan-shift: FAIL (no routed database of $(PART))"; exit 1)
-	@test -n "$(call routed_database,$(TOP))" || (echo "scan-shift: FAIL (no routed database of $(TOP))"; exit 1)
+	@test -n "$(SCAN_TOP_DB)" || (echo "scan-shift: FAIL (no routed database of $(TOP))"; exit 1)
 	@NETLIST_DB=$(call routed_database,$(PART)) NETLIST_FILE=$(SCAN_BUILD)/chains/$(PART).v \
-	  $(call pnr_script,scan_sim,$(SCAN_DIR)/write_netlist.tcl,netlist_$(PART))
-	@NETLIST_DB=$(call routed_database,$(TOP)) NETLIST_FILE=$(SCAN_BUILD)/chains/$(TOP).v \
-	  $(call pnr_script,scan_sim,$(SCAN_DIR)/write_netlist.tcl,netlist_$(TOP))
+	  $(call pnr_script,$(SCAN_NAME),$(SCAN_DIR)/write_netlist.tcl,netlist_$(PART))
+	@NETLIST_DB=$(SCAN_TOP_DB) NETLIST_FILE=$(SCAN_BUILD)/chains/$(TOP).v \
+	  $(call pnr_script,$(SCAN_NAME),$(SCAN_DIR)/write_netlist.tcl,netlist_$(TOP))
 	@$(PYTHON) $(SCAN_DIR)/scan_chains.py --top $(TOP) \
 	  --netlist $(SCAN_BUILD)/chains/$(TOP).v --netlist $(SCAN_BUILD)/chains/$(PART).v \
 	  $(foreach model,$(filter-out %_udp.v %_behavioral_bm_bist.v,$(SIM_CELL_MODELS)),--cells $(model)) \
@@ -99,7 +104,7 @@ four-state: four-state-rtl four-state-netlist
 
 four-state-rtl:
 	@mkdir -p $(FOUR_STATE_BUILD) $(SCAN_BUILD)/logs
-	@$(call four_state_list,$(FOUR_STATE_BUILD)/rtl.f,$(RTL_FILES))
+	@$(call four_state_list,$(FOUR_STATE_BUILD)/rtl.f,$(FOUR_STATE_RTL))
 	@$(call simulate,$(FOUR_STATE_BUILD)/rtl.f,four_state_tb,$(FOUR_STATE_RTL_LOG),); status=$$?; \
 	grep -E '^four-state:' $(FOUR_STATE_RTL_LOG); \
 	$(call sim_verdict,four-state RTL,$(FOUR_STATE_RTL_LOG),FOUR-STATE PASS)
@@ -111,11 +116,11 @@ four-state-rtl:
 four-state-netlists:
 	@rm -rf $(FOUR_STATE_NETLISTS) && mkdir -p $(FOUR_STATE_NETLISTS) $(SCAN_BUILD)/logs
 	@test -n "$(call routed_database,$(PART))" || (echo "four-state: FAIL (no routed database of $(PART))"; exit 1)
-	@test -n "$(call routed_database,$(TOP))" || (echo "four-state: FAIL (no routed database of $(TOP))"; exit 1)
+	@test -n "$(SCAN_TOP_DB)" || (echo "four-state: FAIL (no routed database of $(TOP))"; exit 1)
 	@NETLIST_DB=$(call routed_database,$(PART)) NETLIST_FILE=$(FOUR_STATE_NETLISTS)/$(PART).v \
-	  $(call pnr_script,scan_sim,$(SCAN_DIR)/write_netlist.tcl,four_state_netlist_$(PART))
-	@NETLIST_DB=$(call routed_database,$(TOP)) NETLIST_FILE=$(FOUR_STATE_NETLISTS)/$(TOP).v \
-	  $(call pnr_script,scan_sim,$(SCAN_DIR)/write_netlist.tcl,four_state_netlist_$(TOP))
+	  $(call pnr_script,$(SCAN_NAME),$(SCAN_DIR)/write_netlist.tcl,four_state_netlist_$(PART))
+	@NETLIST_DB=$(SCAN_TOP_DB) NETLIST_FILE=$(FOUR_STATE_NETLISTS)/$(TOP).v \
+	  $(call pnr_script,$(SCAN_NAME),$(SCAN_DIR)/write_netlist.tcl,four_state_netlist_$(TOP))
 	@$(PYTHON) $(FOUR_STATE_DIR)/reset_registers.py --top $(TOP) \
 	  --netlist $(FOUR_STATE_NETLISTS)/$(TOP).v --netlist $(FOUR_STATE_NETLISTS)/$(PART).v \
 	  $(foreach model,$(filter-out %_udp.v %_behavioral_bm_bist.v,$(SIM_CELL_MODELS)),--cells $(model)) \
