@@ -105,8 +105,11 @@ Target                  What it checks
 ``flat-timing``         Both levels' final netlists and parasitics linked
                         flat, the partitions under their instance paths, in
                         every mode at the slow and fast corners with the top's
-                        constraints: no negative setup or hold slack and no
-                        net without parasitics.
+                        constraints: no negative setup or hold slack, no
+                        net without parasitics, and no unconstrained
+                        endpoint but the ports that the interface leaves
+                        unread (the sign-off configuration's
+                        ``unread_input`` list).
 ``clock-tree``          Core clock latency at every register and macro clock
                         pin of both levels at the slow corner in functional
                         mode: skew at most 0.8 ns over the registers and
@@ -131,7 +134,19 @@ Target                  What it checks
                         they run side by side for over 50 um.
 ``scan-shift``          As described above, on the final netlists.
 ``four-state``          As described above.
-``handoff``             Every hand-off view is written and not empty.
+``handoff``             Every hand-off view is written and not empty, and
+                        every signal pin of the abstract carries the layout's
+                        antenna areas.
+``handoff-readback``    Each view read by a tool that uses it, the netlists
+                        against their databases and parasitics, and the
+                        abstract in a routed test top (integration notes,
+                        "Hand-off views").
+``gds-repeat``          Each level's GDS streamed again from its final
+                        database equals the flow's byte for byte.
+``density``             Density of every metal layer over both levels, as
+                        the kit's density rules count it; it fails only when
+                        the measurement cannot run (integration notes,
+                        "Metal fill and density").
 ======================  =====================================================
 
 The flow's constraints set no slew limit of their own on clock paths, so
