@@ -325,5 +325,6 @@ include flat.mk
 include ir.mk
 include handoff.mk
 include pictures.mk
+include eco.mk
 include eco_sim.mk
 include density.mk
