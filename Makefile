@@ -328,3 +328,4 @@ include pictures.mk
 include eco.mk
 include eco_sim.mk
 include density.mk
+include eco_checks.mk
