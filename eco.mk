@@ -191,3 +191,17 @@ $(ECO_RESULTS)/1_synth.odb: $(ECO_SYNTH)/$(TOP).v
 
 eco-equivalence: $(ECO_BUILD)/6_final.def $(ECO_RESULTS)/1_synth.odb
 	$(call equivalence_rtl,$(TOP),$(ECO_RTL_DIR),$(ECO_SYNTH),$(ECO_RESULTS)/1_synth.odb,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/equivalence)
+
+# the ECO's GDS streamed once more from its final database must equal the
+# flow's byte for byte
+ECO_GDS_REPEAT := $(ECO_BUILD)/gds_repeat
+
+.PHONY: eco-gds-repeat
+eco-gds-repeat: private BUILD_ROOT := $(ECO_ROOT)
+eco-gds-repeat: $(ECO_BUILD)/6_final.def
+	@rm -rf $(ECO_GDS_REPEAT) && mkdir -p $(ECO_GDS_REPEAT)
+	@$(call gds_stream,$(TOP),$(ECO_GDS_REPEAT)/$(TOP).gds)
+	@$(PYTHON) scripts/gds_fixed_time.py $(ECO_GDS_REPEAT)/$(TOP).gds
+	@sha256sum $(ECO_RESULTS)/6_final.gds $(ECO_GDS_REPEAT)/$(TOP).gds | tee $(ECO_GDS_REPEAT)/sums.txt
+	@cmp -s $(ECO_RESULTS)/6_final.gds $(ECO_GDS_REPEAT)/$(TOP).gds && echo "eco-gds-repeat: PASS" \
+	  || { echo "eco-gds-repeat: FAIL (a second stream differs)"; exit 1; }

@@ -130,3 +130,17 @@ eco-checks-bad: eco-source
 	else echo "layout changed under the checks: failed for another reason (see $(ECO_CHECKS_BAD)/layout.log)"; fi; \
 	if [ $$rejected -eq 3 ]; then echo "eco-checks-bad: PASS"; \
 	else echo "eco-checks-bad: FAIL ($$rejected of 3 broken inputs rejected)"; exit 1; fi
+
+# The hand-off of release 1.1 comes from the ECO's database, with the IR
+# maps from the patched bench's activity.
+ECO_HANDOFF_VARIABLES = HANDOFF_TOP_DIR=$(ECO_RESULTS) IR_BENCH_FILES=$(ECO_BENCH_LIST)
+
+.PHONY: eco-handoff eco-handoff-readback eco-density
+eco-handoff: $(ECO_BENCH_LIST)
+	$(ECO_CHECK_MAKE) handoff $(ECO_HANDOFF_VARIABLES)
+
+eco-handoff-readback: $(ECO_BENCH_LIST)
+	$(ECO_CHECK_MAKE) handoff-readback $(ECO_HANDOFF_VARIABLES)
+
+eco-density:
+	$(ECO_CHECK_MAKE) density DENSITY_TOP_GDS=$(ECO_RESULTS)/6_final.gds

@@ -9,7 +9,9 @@ reading of the plan; rows L1 and up were found while the specification
 was written. Rows O1 and up concern the redraw at the 66% outline: O1 to
 O4 were found when it was planned, O5 to O8 while it was built, and O9
 and up by a reader who had no part in it, given the requirements and the
-changed chapters, who checked them against the layouts.
+changed chapters, who checked them against the layouts. Rows E1 to E3 come
+from a reading of the plan of release 1.1, the CRC over the trailer made as
+an ECO, by a reader who had no part in that plan.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,42 @@ changed chapters, who checked them against the layouts.
      - low
      - The comment is corrected and names the dropped strap.
      - the grid check of the top's floorplan.
+   * - E1
+     - The ECO removes the old select gates of the write word's bits 7:0,
+       and may take fill cells out beside the packer. A frozen table that
+       keeps placement fails on each removed cell, while one without
+       placement shows nothing about the cells left alone.
+     - medium
+     - Placement is kept. The ECO's netlist step prints every cell that it
+       removes (51 gates of the old cones and 7 repair cells that then
+       drove nothing), ``make eco-except`` writes them under ``except``
+       with the reason, and the goal on removed cells is their count, 58.
+       The 272 fill cells taken out are printed and counted in a comment,
+       since sign-off's frozen check counts no fill and refuses a name
+       that matches no change.
+     - the ECO's sign-off run, frozen check and goals (record "ECO 01").
+   * - E2
+     - A NOT_FILLED event with L1 ID 5 and BCID 100 has trailer CRC 0x37
+       in release 1.0 and 0x66 in 1.1. With ID unchanged and the old rule
+       in the interface chapter, a receiver built from the repository
+       rejects every event of 1.1 and cannot tell which rule applies.
+     - medium
+     - ID's low byte becomes 0x02 in the same change, and the interface
+       chapter gives both rules, each with its release.
+     - the patched bench's registers run, which reads ID as 0x52444F02,
+       and ``make eco-bench-bad``, where each release's bench rejects the
+       other's RTL on ID; interface chapter, section "Trailer".
+   * - E3
+     - RTL, model and bench change together. If RTL and model share the
+       reading "the 40-bit update over the trailer with its CRC field
+       zero" (0x35 for the event of E2), bench, mutants and equivalence
+       all pass while the part disagrees with the rule.
+     - medium
+     - Known answers computed outside the project's code stand in
+       ``tests/cases/crc``: 0xF4 over "123456789", and the event of E2
+       with trailer 0xC000000166. The model's change is written from the
+       rule apart from the RTL's, and the bench sees one event of each
+       kind.
+     - ``make eco-known-answers`` and ``eco-known-answers-bad`` (the
+       release 1.0 model and the zeroed-field reading are rejected on the
+       trailer), both in CI; the patched bench's count of events by kind.
