@@ -62,7 +62,12 @@ index, which is the order of a 256-input find-first, but no loop is wider
 than 16 bits.
 
 The packer writes the header, one hit word per hit and the trailer with
-the CRC-8 into the derandomizer. L1 accepts enter a 16-entry event-order
+the CRC-8 into the derandomizer. In release 1.1 the trailer's CRC is a
+second update behind the running CRC in the same cycle: the running CRC
+over the header and the hit words takes the trailer's bits 39:8, about
+ten XOR2 levels deep from the write-word and CRC registers into the write
+word. Release 1.0 wrote the running CRC itself. The change was made as an
+ECO on the routed top (record "ECO 01"). L1 accepts enter a 16-entry event-order
 queue, whose entries hold the L1 ID, the expected BCID, the LOST flag and
 either a slot number, a busy mark or a not-filled mark. The packer takes
 the entries in order, so that every queued accept gives one header and one
