@@ -35,3 +35,21 @@ rdo_top,setup_slack_ns,0.848077
 rdo_top,synth_cells,18642
 rdo_top,timed_endpoints,82600
 rdo_top,wire_length_um,3.55495e+06
+rdo_top-eco,bench_cycles,51714
+rdo_top-eco,bench_l1_sustained_khz,1000
+rdo_top-eco,bench_workload_end_ns,205288
+rdo_top-eco,bench_workload_start_ns,5313
+rdo_top-eco,cell_area_um2,665542
+rdo_top-eco,core_area_um2,5.9862e+06
+rdo_top-eco,die_area_um2,6.03432e+06
+rdo_top-eco,excepted_endpoints,24428
+rdo_top-eco,exceptions,17
+rdo_top-eco,hold_slack_ns,0.044657
+rdo_top-eco,max_delays_ns,6.25
+rdo_top-eco,multicycles,10
+rdo_top-eco,period_ns,6.25
+rdo_top-eco,power_mw,170.081
+rdo_top-eco,setup_slack_ns,0.81927
+rdo_top-eco,synth_cells,18734
+rdo_top-eco,timed_endpoints,82600
+rdo_top-eco,wire_length_um,3.57602e+06
