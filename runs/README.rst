@@ -94,3 +94,11 @@ figure groups with the partition's levels (after P10 on that GDS)
 recorded its figures in ``runs/signoff.csv`` with P9's. M2 is the release
 run of release 1.0: ``make signoff`` in a clean clone, then ``signoff run
 --release`` at both levels (record "Release 1.0").
+
+M3 is the release run of release 1.0.1 at commit bec85a6, on release
+1.0's layouts: ``make signoff`` in a clean clone with the locked files
+beside it, then ``signoff run --release`` at both levels (record
+"Release 1.0.1"). E1 is the ECO of release 1.1 on the routed top (record
+"ECO 01"): its partial sign-off runs, the recorded figures in
+``runs/signoff.csv`` under ``rdo_top-eco``, and DRC and LVS of its GDS
+in a run of their own.

@@ -6,13 +6,15 @@ The hand-off of ``rdo_top`` is built by ``make handoff`` into
 files: the merged GDS, the abstract, a timing model a corner, the final
 netlists and parasitics of both levels, the partition's timing models,
 constraints a mode and corner for each level, and static IR-drop maps of
-both rails and loads for the top and the partition. ``MANIFEST.txt`` gives
+both rails and loads for the top and the partition, and a netlist a level
+with supply pins for the chip's LVS. ``MANIFEST.txt`` gives
 the sha256 of every file and the commit that made it. ``make
 handoff-readback`` then reads each view once with a tool that uses it.
 
-This record is the release run's (record "Release 1.0"): ``make signoff``
-in a clean clone of commit 0eca5bb built the hand-off from the layouts it
-had just signed off and read it back, at eight threads.
+This record is the release run's (record "Release 1.0.1"): ``make
+signoff`` in a clean clone of commit bec85a6 built the hand-off from the
+layouts it had just signed off and read it back, at eight threads. The
+layouts are those of release 1.0.
 
 Run
 ---
@@ -20,10 +22,11 @@ Run
 ==============================  ============  ===========================================
 Target                          Time          Verdict
 ==============================  ============  ===========================================
-``make handoff``                3 min 44 s    PASS, every view made anew
-``make handoff-readback``       10 min 19 s   PASS, 3 macro sessions, 18 constraint pairs
+``make handoff``                3 min 53 s    PASS, 49 files, every view made anew
+``make handoff-readback``       9 min 57 s    PASS, 3 macro sessions, 18 constraint pairs,
+                                              4 netlists, a routed test top
 ``make handoff-bad``            1 s           PASS, every broken case rejected
-``make handoff-readback-bad``   47 s          PASS, both faults named
+``make handoff-readback-bad``   1 min 16 s    PASS, every fault named
 ==============================  ============  ===========================================
 
 The IR analysis with its workload simulations takes about two and a half
@@ -42,23 +45,53 @@ flow's merge joined. The merge also left 8,910 repeated shapes in 144
 cells, which do not change the geometry.
 
 The abstract was read by OpenROAD in a wrapper (``tests/handoff``) that
-places ``rdo_top`` as a fixed macro with eleven registers and a tie cell
-around it: 4640 x 1300.5 um, 2233 pins, six VDD and six VSS taps on
-TopMetal2, obstructions on seven layers. Placement of the wrapper was
-legal at every corner.
+places ``rdo_top`` as a fixed macro with registers and a tie cell around
+it: 4640 x 1300.5 um, 2233 pins, six VDD and six VSS taps on TopMetal2,
+obstructions on seven layers. Placement of the wrapper was legal at every
+corner.
+
+The router then routed the wrapper in detail at the slow corner, with
+three nets to north front-end pins, 89 south signal pin shapes and
+TopMetal2 straps from all twelve supply taps to one rail a net: every
+pin shape was reached, with a DRC count of 0 and no wiring fault. Its
+antenna check, with the abstract's areas, found two violations on wires
+of the wrapper and none after its cure. It found no area on exactly the
+130 inputs whose area the abstract gives as 0, since their nets reach
+nothing inside.
+
+Netlists
+--------
+
+Each hand-off netlist was compared with a dump of its database, instance
+by instance and pin by pin, and matched. The timer read each level's
+parasitics on its timing netlist and matched every net and pin.
+
+==================  =========  ======  ===========  ============  ================
+Netlist             Instances  Diodes  Delay cells  Ports         Left out (fill)
+==================  =========  ======  ===========  ============  ================
+``rdo_top.v``       28,330     529     2,458        2,231         42,985
+``rdo_top.lvs.v``   28,330     529     2,458        2,233         42,985
+``rdo_partition.v`` 18,171     80      325          891           30,651
+==================  =========  ======  ===========  ============  ================
+
+The diodes are the instances that the flow's own netlists leave out, and
+whose absence left 2,623 unmatched names when the top's parasitics were
+read on the flow's netlist.
 
 Timing models
 -------------
 
 Each corner's model was timed in the wrapper with ideal clocks and the
-estimated wires of placement. Delay and slack in ns:
+estimated wires of placement. Delay and slack in ns (the wrapper's
+front-end launch registers of release 1.0 are ports of the wrapper now,
+so its slack differs from release 1.0's record):
 
 ======  ===============  ==============  ===============  ==============  ============  ===========
 Corner  clk to ser_data  ser_data setup  fcmd_sync setup  fcmd_sync hold  Worst setup   Worst hold
 ======  ===============  ==============  ===============  ==============  ============  ===========
-slow    1.347            4.880           3.864            1.070           2.821         0.512
-typ     0.779            5.419           4.641            0.663           3.783         0.271
-fast    0.492            5.722           5.145            0.437           4.146         0.142
+slow    1.413            4.824           3.857            1.079           3.267         0.529
+typ     0.829            5.376           4.647            0.660           3.837         0.280
+fast    0.521            5.692           5.145            0.433           4.190         0.148
 ======  ===============  ==============  ===============  ==============  ============  ===========
 
 The clock-to-output delay falls from slow to fast, so each model carries
@@ -77,12 +110,12 @@ the reference register and a number cannot carry.
 ==================  ======  ===========  ==========  ==========  ======================
 Level               Corner  Worst setup  Worst hold  Inputs off  Outputs pessimistic by
 ==================  ======  ===========  ==========  ==========  ======================
-``rdo_top``         slow    0.860        0.194       0.001       0.055 to 0.222
-``rdo_top``         typ     1.565        0.101       0.000       0.035 to 0.146
+``rdo_top``         slow    0.861        0.194       0.001       0.055 to 0.222
+``rdo_top``         typ     1.566        0.101       0.000       0.035 to 0.146
 ``rdo_top``         fast    1.964        0.046       0.000       0.025 to 0.101
-``rdo_partition``   slow    0.521        0.313       0.000       0.092
-``rdo_partition``   typ     1.167        0.175       0.000       0.061
-``rdo_partition``   fast    1.564        0.094       0.000       0.043
+``rdo_partition``   slow    0.521        0.316       0.000       0.092
+``rdo_partition``   typ     1.167        0.176       0.000       0.061
+``rdo_partition``   fast    1.564        0.095       0.000       0.043
 ==================  ======  ===========  ==========  ==========  ======================
 
 Figures are in ns, worst over the three modes. ``check_setup`` gives the
@@ -123,12 +156,12 @@ north edge, farthest from the taps on the south edge.
 Not checked
 -----------
 
-- The wrapper is placed but not routed, so access to the block's pins
-  under the abstract's obstructions is untried.
-- The merged GDS was compared with its parts, not run through DRC or LVS.
-- The final netlists leave out the antenna diodes that the parasitics
-  name (521 instances at the top, 80 in the partition), so each read of a
-  netlist with its parasitics warns of them and loses their pin loads.
+- The wrapper reaches a few pins of each group, not every pin.
+- The merged GDS was compared with its parts, not run through DRC or LVS,
+  and the LVS netlists were not run through LVS.
+- Flat timing (``make flat-timing``) still reads the flow's netlists,
+  which leave out the diodes, and so loses their pin loads (about 1 fF
+  each).
 - The constraints' clock arrivals come from the flow's extraction, not from
   sign-off's extraction at each corner's RC.
 - Flat timing of the two netlists with the partition's parasitics was not

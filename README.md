@@ -17,16 +17,26 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Release 1.0 is commit 0eca5bb (record `runs/release-1.0.rst`). Its
-figures below come from the release run, a `make signoff` in a clean
-clone of that commit with an empty build folder, and the runs are listed
-in `runs/README.rst`. The redraw at the 66% outline is described in
-`runs/redraw-01-outline.rst`.
+Release 1.0.1 is commit bec85a6 (record `runs/release-1.0.1.rst`). Its
+layouts are release 1.0's (commit 0eca5bb, record `runs/release-1.0.rst`),
+byte for byte, and its hand-off views agree with them: netlists with the
+antenna diodes and a netlist a level for LVS, antenna areas on every pin
+of the abstract, GDS with fixed dates, and a routed read-back. Its
+figures below come from its release run, a `make signoff` in a clean
+clone of that commit with an empty build folder and the locked files
+beside it, and the runs are listed in `runs/README.rst`.
 
-Both levels are signed off. In the release run the partition's and the
-top's whole `signoff run` each gave SIGNOFF PASS, all 25 steps of `make
-signoff` passed, and `signoff run --release` then gave SIGNOFF PASS at
-both levels. `signoff/pending` is empty.
+Both levels are signed off. In the release run of 1.0.1 the partition's
+and the top's whole `signoff run` each gave SIGNOFF PASS, all 29 steps of
+`make signoff` passed, and `signoff run --release` then gave SIGNOFF
+PASS at both levels. `signoff/pending` is empty.
+
+Release 1.1 changes the event's CRC to cover the trailer and ID to
+0x52444F02, as an ECO on the routed top of release 1.0.1 (record
+`runs/eco-01-crc-trailer.rst`, patches in `eco/`). Its release run is
+not finished at this commit: the ECO'd top passed every sign-off group in
+the project's tree (DRC and LVS in one run, the rest in another), and
+the project's checks on it pass.
 
 Both levels stand at the outline that 66% utilization gives: the block
 is 4,640 x 1,300.5 um (6.034 mm2, goal at most 6.05 mm2) and each
@@ -49,8 +59,9 @@ top), the H-tree, the front-end band, routing, an ECO stage at both
 levels, GDS, DRC and LVS of the merged GDS, the project's checks (flat
 timing, skew and insertion delay over both levels, hold buffers, IR drop
 for both loads, TopMetal2 spacing, the floorplan and band, scan shift,
-four-state simulation of RTL and netlists), the hand-off views with their
-read-back, and the integration notes.
+four-state simulation of RTL and netlists, GDS that repeats byte for
+byte, metal density), the hand-off views with their read-back in a routed
+test top, and the integration notes, fill and density among them.
 
 Open: the mutant survivors listed below, which no test can reach through
 the block's ports.
@@ -109,6 +120,10 @@ is the project's sign-off.
     make scan-shift    # scan shift simulation of the final netlists
     make four-state    # four-state simulation of the RTL and the final netlists
     make pictures      # placement by unit, the south strip and the front-end band
+    make density       # metal density of both levels against the kit's rules
+    make gds-repeat    # each level's GDS streamed again must equal the flow's
+    make eco-layout    # release 1.1: the CRC change as an ECO on the routed top
+    make eco-checks    # the project's checks on the ECO'd top
 
 The hand-off views and what each serves in integration are described in
 `doc/integration.rst`.
