@@ -67,6 +67,19 @@ M2         both, clean clone of    make        +0.848     0          +0.045    -
                                    --release
                                    (PASS at
                                    both)
+M3         both, clean clone of    make        +0.848     0          +0.045    --          0      663,835       release-1.0.1
+           bec85a6 (release        signoff     (top)                 (top)                        (top cells)
+           1.0.1)                  (29 steps
+                                   pass) and
+                                   --release
+                                   (PASS at
+                                   both)
+E1         top ECO, 2227757        sign-off    +0.819     0          +0.045    --          0      665,542       eco-01-crc-trailer
+                                   groups
+                                   (PASS;
+                                   decks in
+                                   a run of
+                                   their own)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
