@@ -5,7 +5,13 @@ These notes are for the chip team that places dormagen-rdo under the
 sensor matrix. Ports, registers and formats are in the chapter
 "Interface", the floorplan and clocking in the specification, and the
 scan chains and MBIST in the chapter "Test". Figures below come from the
-final layouts of release 1.0 and the hand-off built from them.
+final layouts of release 1.0.1, which are those of release 1.0, and the
+hand-off built from them. Release 1.1 changes the event's CRC by an ECO
+on the routed top, which keeps the outline, pins, taps, clock tree and
+every placed cell. Its hand-off is built from the ECO'd top, and the
+figures that it moves are given in the record "ECO 01" (0.002% more IR
+drop on VDD, 0.06 mW more power); the clock arrivals below are unchanged
+to the picosecond.
 
 Outline and pins
 ----------------
