@@ -7,8 +7,8 @@ sensor matrix. Ports, registers and formats are in the chapter
 scan chains and MBIST in the chapter "Test". Figures below come from the
 final layouts of release 1.0.1, which are those of release 1.0, and the
 hand-off built from them. Release 1.1 changes the event's CRC by an ECO
-on the routed top, which keeps the outline, pins, taps, clock tree and
-every placed cell. Its hand-off is built from the ECO'd top, and the
+on the routed top, which keeps the outline, pins, taps and clock tree,
+and leaves every cell that it does not remove in its place. Its hand-off is built from the ECO'd top, and the
 figures that it moves are given in the record "ECO 01". The IR drop on
 VDD is 1.392% against 1.390% and the power 170.08 against 170.02 mW, and
 the clock arrivals below are unchanged to the picosecond.
