@@ -154,7 +154,7 @@ signoff:
 	$(call run_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
 	$(call run_step,four-state-bad,$(MAKE) --no-print-directory four-state-bad)
 	$(call run_step,handoff-bad,$(MAKE) --no-print-directory handoff-bad)
-	$(call run_step,handoff-readback-bad,$(MAKE) --no-print-directory handoff-readback-bad)
+	$(call run_step,handoff-readback-bad,$(MAKE) --no-print-directory eco-handoff-readback-bad)
 	$(call run_step,gds-repeat-bad,$(MAKE) --no-print-directory gds-repeat-bad)
 	$(call run_step,density-bad,$(MAKE) --no-print-directory density-bad)
 	$(call run_step,$(TOP)-eco.checks-bad,$(MAKE) --no-print-directory eco-checks-bad)

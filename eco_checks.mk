@@ -144,3 +144,8 @@ eco-handoff-readback: $(ECO_BENCH_LIST)
 
 eco-density:
 	$(ECO_CHECK_MAKE) density DENSITY_TOP_GDS=$(ECO_RESULTS)/6_final.gds
+
+# the read-back's bad cases compare the netlists with the ECO's database
+.PHONY: eco-handoff-readback-bad
+eco-handoff-readback-bad: $(ECO_BENCH_LIST)
+	$(ECO_CHECK_MAKE) handoff-readback-bad $(ECO_HANDOFF_VARIABLES)
