@@ -17,26 +17,32 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
+Release 1.1 changes the event's CRC-8 to cover the header, the hit
+words and the trailer's bits 39:8, and ID to 0x52444F02
+(`doc/interface.rst` gives both releases' rules). The change was made as
+an ECO on the routed top of release 1.0.1 (record
+`runs/eco-01-crc-trailer.rst`, patches and their targets in `eco/`): 197
+cells added and 58 removed, no cell moved, the clock tree, pins and
+outline frozen. The partition is release 1.0.1's. A first release run in
+a clean clone of commit 5a88840 gave SIGNOFF PASS for the ECO'd top's
+whole sign-off (frozen, equivalence to the patched RTL, the patched bench
+on RTL and netlist, DRC and LVS among its 32 checks) and passed 27 of the
+28 steps of `make signoff`; the one failure, a bad case of the hand-off
+read-back run against the base top's database, is mended in commit
+97281e5, whose release run is not finished at this commit. Until it is,
+release 1.0.1 stays the released block.
+
 Release 1.0.1 is commit bec85a6 (record `runs/release-1.0.1.rst`). Its
-layouts are release 1.0's (commit 0eca5bb, record `runs/release-1.0.rst`),
-byte for byte, and its hand-off views agree with them: netlists with the
-antenna diodes and a netlist a level for LVS, antenna areas on every pin
-of the abstract, GDS with fixed dates, and a routed read-back. Its
-figures below come from its release run, a `make signoff` in a clean
-clone of that commit with an empty build folder and the locked files
-beside it, and the runs are listed in `runs/README.rst`.
+layouts are release 1.0's (commit 0eca5bb, record `runs/release-1.0.rst`)
+byte for byte, with hand-off views that agree with them: netlists with
+the antenna diodes and a netlist a level for LVS, antenna areas on every
+pin of the abstract, GDS with fixed dates, and a routed read-back. Its
+release run gave SIGNOFF PASS at both levels. The base RTL, bench and
+scripts stay as they are, so that `make` still rebuilds release 1.0.1's
+databases, on which the ECO starts.
 
-Both levels are signed off. In the release run of 1.0.1 the partition's
-and the top's whole `signoff run` each gave SIGNOFF PASS, all 29 steps of
-`make signoff` passed, and `signoff run --release` then gave SIGNOFF
-PASS at both levels. `signoff/pending` is empty.
-
-Release 1.1 changes the event's CRC to cover the trailer and ID to
-0x52444F02, as an ECO on the routed top of release 1.0.1 (record
-`runs/eco-01-crc-trailer.rst`, patches in `eco/`). Its release run is
-not finished at this commit: the ECO'd top passed every sign-off group in
-the project's tree (DRC and LVS in one run, the rest in another), and
-the project's checks on it pass.
+The figures below come from the release runs and name them; the runs are
+listed in `runs/README.rst`. `signoff/pending` is empty.
 
 Both levels stand at the outline that 66% utilization gives: the block
 is 4,640 x 1,300.5 um (6.034 mm2, goal at most 6.05 mm2) and each
@@ -68,23 +74,23 @@ the block's ports.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (release) |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (release runs) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | specification |
-| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | release |
-| Utilization, partition / strip | 66% | 67.1% / 66.3% | `make check-partition`, `check-top` (release) |
-| Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release |
-| Top timing, every mode, both corners | closed | setup +0.848 ns, hold +0.045 ns | release |
+| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | release runs |
+| Utilization, partition / strip | 66% | 67.1% / 66.3% (1.1: 66.4%) | `make check-partition`, `check-top` (release runs) |
+| Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release runs |
+| Top timing, every mode, both corners | closed | setup +0.848 ns, hold +0.045 ns (ECO'd top: +0.819, +0.045) | release runs |
 | Front-end hold at the partitions, fast | closed | +0.15 ns | S6 layout |
-| Flat timing over both levels | closed | setup +0.487 ns, hold +0.045 ns | `make flat-timing` (release) |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.317 / 2.307 ns | `make clock-tree` (release) |
-| Hold buffers | under 2% of each level's cell area | top 1.51%, partition 1.82% | `make hold-buffers` (release) |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.390%, VSS 1.106% (workload) | `make ir-drop` (release) |
-| TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release) |
-| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release |
-| Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release) |
-| DRC / LVS | clean | 0 / pass at both levels | release |
-| MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 28 / 18 | release |
+| Flat timing over both levels | closed | setup +0.488 ns, hold +0.045 ns | `make eco-checks` (ECO'd top, run at 5a88840) |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | `make eco-checks` (ECO'd top, run at 5a88840) |
+| Hold buffers | under 2% of each level's cell area | top 1.50%, partition 1.82% | `make eco-checks` (ECO'd top, run at 5a88840) |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.392%, VSS 1.109% (workload) | `make eco-checks` (ECO'd top, run at 5a88840) |
+| TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release runs) |
+| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release runs |
+| Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release runs) |
+| DRC / LVS | clean | 0 / pass at both levels | release runs |
+| MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release runs |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release runs |
 
 Mutant survivors, each of which no test reaches through the ports (the
 chapter "Test" and commit 907c348 give the tests that caught the rest):
