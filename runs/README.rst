@@ -74,6 +74,13 @@ M3         both, clean clone of    make        +0.848     0          +0.045    -
                                    --release
                                    (PASS at
                                    both)
+M4         partition and ECO'd     make        +0.819     0          +0.045    --          0      665,542       release-1.1
+           top, clean clone of     signoff     (top)                 (top)                        (top cells)
+           97281e5 (release 1.1)   (28 steps
+                                   pass) and
+                                   --release
+                                   (PASS at
+                                   both)
 E1         top ECO, 2227757        sign-off    +0.819     0          +0.045    --          0      665,542       eco-01-crc-trailer
                                    groups
                                    (PASS;
@@ -114,4 +121,9 @@ beside it, then ``signoff run --release`` at both levels (record
 "Release 1.0.1"). E1 is the ECO of release 1.1 on the routed top (record
 "ECO 01"): its partial sign-off runs, the recorded figures in
 ``runs/signoff.csv`` under ``rdo_top-eco``, and DRC and LVS of its GDS
-in a run of their own.
+in a run of their own. M4 is the release run of release 1.1 at commit
+97281e5: ``make signoff`` in a clean clone, which builds the partition,
+the base top and the ECO'd top and signs off the partition and the ECO'd
+top whole, then ``signoff run --release`` on both (record "Release
+1.1"). A first release run at 5a88840 failed one bad case of the
+hand-off read-back, as that record says.

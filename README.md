@@ -17,20 +17,19 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Release 1.1 changes the event's CRC-8 to cover the header, the hit
-words and the trailer's bits 39:8, and ID to 0x52444F02
-(`doc/interface.rst` gives both releases' rules). The change was made as
-an ECO on the routed top of release 1.0.1 (record
-`runs/eco-01-crc-trailer.rst`, patches and their targets in `eco/`): 197
-cells added and 58 removed, no cell moved, the clock tree, pins and
-outline frozen. The partition is release 1.0.1's. A first release run in
-a clean clone of commit 5a88840 gave SIGNOFF PASS for the ECO'd top's
-whole sign-off (frozen, equivalence to the patched RTL, the patched bench
-on RTL and netlist, DRC and LVS among its 32 checks) and passed 27 of the
-28 steps of `make signoff`; the one failure, a bad case of the hand-off
-read-back run against the base top's database, is mended in commit
-97281e5, whose release run is not finished at this commit. Until it is,
-release 1.0.1 stays the released block.
+Release 1.1 is commit 97281e5 (record `runs/release-1.1.rst`). The
+event's CRC-8 covers the header, the hit words and the trailer's bits
+39:8, and ID reads 0x52444F02 (`doc/interface.rst` gives both releases'
+rules). The change was made as an ECO on the routed top of release 1.0.1
+(record `runs/eco-01-crc-trailer.rst`, patches and their targets in
+`eco/`): 197 cells added and 58 removed, no cell moved, the clock tree,
+pins and outline frozen. The partition is release 1.0.1's. In a clean
+clone of 97281e5 with an empty build folder and the locked files beside
+it, all 28 steps of `make signoff` passed, the ECO'd top's whole `signoff
+run` gave SIGNOFF PASS (frozen, equivalence to the patched RTL, the
+patched bench on RTL and netlist, DRC and LVS among its 32 checks), and
+`signoff run --release` then gave SIGNOFF PASS on the partition and the
+ECO'd top. The hand-off of release 1.1 comes from the ECO'd database.
 
 Release 1.0.1 is commit bec85a6 (record `runs/release-1.0.1.rst`). Its
 layouts are release 1.0's (commit 0eca5bb, record `runs/release-1.0.rst`)
@@ -79,18 +78,18 @@ the block's ports.
 | Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | release runs |
 | Utilization, partition / strip | 66% | 67.1% / 66.3% (1.1: 66.4%) | `make check-partition`, `check-top` (release runs) |
 | Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release runs |
-| Top timing, every mode, both corners | closed | setup +0.848 ns, hold +0.045 ns (ECO'd top: +0.819, +0.045) | release runs |
+| Top timing, every mode, both corners | closed | setup +0.819 ns, hold +0.045 ns (1.0.1: +0.848, +0.045) | release 1.1 |
 | Front-end hold at the partitions, fast | closed | +0.15 ns | S6 layout |
-| Flat timing over both levels | closed | setup +0.488 ns, hold +0.045 ns | `make eco-checks` (ECO'd top, run at 5a88840) |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | `make eco-checks` (ECO'd top, run at 5a88840) |
-| Hold buffers | under 2% of each level's cell area | top 1.50%, partition 1.82% | `make eco-checks` (ECO'd top, run at 5a88840) |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.392%, VSS 1.109% (workload) | `make eco-checks` (ECO'd top, run at 5a88840) |
+| Flat timing over both levels | closed | setup +0.488 ns, hold +0.045 ns | `make eco-checks` (release 1.1) |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | `make eco-checks` (release 1.1) |
+| Hold buffers | under 2% of each level's cell area | top 1.50%, partition 1.82% | `make eco-checks` (release 1.1) |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.392%, VSS 1.109% (workload) | `make eco-checks` (release 1.1) |
 | TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release runs) |
 | Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release runs |
 | Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release runs) |
 | DRC / LVS | clean | 0 / pass at both levels | release runs |
 | MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release runs |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release runs |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release 1.1 |
 
 Mutant survivors, each of which no test reaches through the ports (the
 chapter "Test" and commit 907c348 give the tests that caught the rest):
