@@ -1,9 +1,11 @@
+# Flat timing reads the hand-off's netlists, which hold every instance with a
+# signal pin, antenna diodes too, and the hand-off's parasitics, so make the
+# hand-off of the layouts to be timed first.
 FLAT_NAME ?= flat
 FLAT_DIR = $(BUILD_ROOT)/$(FLAT_NAME)
-FLAT_TOP_DIR ?= $(call PNR_RESULTS,$(TOP))
-FLAT_PART_DIR ?= $(call PNR_RESULTS,$(PART))
-FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/6_final.spef
-FLAT_PART_SPEF ?= $(FLAT_PART_DIR)/6_final.spef
+FLAT_NETLIST_DIR ?= $(HANDOFF_DIR)
+FLAT_TOP_SPEF ?= $(FLAT_NETLIST_DIR)/$(TOP).spef
+FLAT_PART_SPEF ?= $(FLAT_NETLIST_DIR)/$(PART).spef
 FLAT_SDC ?= $(SDC_$(TOP))
 FLAT_PART_INSTANCES ?= u_partition0 u_partition1 u_partition2 u_partition3
 FLAT_MODES ?= func shift capture
@@ -25,7 +27,7 @@ FLAT_UNREAD = $(FLAT_DIR)/unread_ports.txt
 FLAT_UNREAD_DROP ?=
 
 FLAT_ENV = FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP) FLAT_UNREAD=$(FLAT_UNREAD) \
-	FLAT_NETLISTS="$(FLAT_PART_DIR)/6_final.v $(FLAT_TOP_DIR)/6_final.v" \
+	FLAT_NETLISTS="$(FLAT_NETLIST_DIR)/$(PART).v $(FLAT_NETLIST_DIR)/$(TOP).v" \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	FLAT_PART_INSTANCES="$(FLAT_PART_INSTANCES)" FLAT_PART_MACROS="$(MACROS_$(PART))" \
 	FLAT_MACROS="$(FLAT_MACROS)" FLAT_SDC=$(FLAT_SDC) \
@@ -99,7 +101,7 @@ flat-timing-bad:
 	@rm -rf $(BUILD_ROOT)/flat/flat-timing-bad
 	$(call flat_bad,flat-timing,tight_period,: FAIL .setup,FLAT_SDC=$(FLAT_BAD_CASES)/tight_period.sdc FLAT_MODES=func FLAT_CORNERS=slow)
 	$(call flat_bad,flat-timing,partition_unannotated,FAIL .*[1-9][0-9]* unannotated,FLAT_PART_INSTANCES="u_partition0 u_partition1 u_partition3" FLAT_MODES=func FLAT_CORNERS=slow)
-	$(call flat_bad,flat-timing,no_results,FAIL .missing,FLAT_TOP_DIR=$(BUILD_ROOT)/flat/flat-timing-bad/none FLAT_MODES=func FLAT_CORNERS=fast)
+	$(call flat_bad,flat-timing,no_results,FAIL .missing,FLAT_NETLIST_DIR=$(BUILD_ROOT)/flat/flat-timing-bad/none FLAT_MODES=func FLAT_CORNERS=fast)
 	$(call flat_bad,flat-timing,unread_port_missing,FAIL .*1 unconstrained endpoints outside the unread ports: apb_paddr.1.,FLAT_UNREAD_DROP=apb_paddr[1] FLAT_MODES=func FLAT_CORNERS=fast)
 	$(call flat_bad,flat-timing,broken_parasitics,did not finish,FLAT_TOP_SPEF=$(FLAT_BAD_CASES)/broken.spef FLAT_MODES=capture FLAT_CORNERS=slow)
 	$(call flat_bad_verdict,flat-timing-bad)

@@ -35,8 +35,6 @@ foreach netlist $netlists {
 link_design $::env(FLAT_TOP)
 
 # parasitics
-# The final netlists leave out the diodes, which the parasitics still name,
-# so the pin load of each diode (about 1 fF) is lost.
 read_spef $top_spef
 foreach instance $::env(FLAT_PART_INSTANCES) {
   read_spef -path $instance $partition_spef
@@ -143,6 +141,31 @@ if {$check eq "timing"} {
       lappend stray $endpoint
     }
   }
+
+  # front-end hold
+  set front_end_ports [get_ports -quiet fe_data*]
+  set front_end_hold none
+  set front_end_misses {}
+  if {[llength $front_end_ports]} {
+    set path_end [lindex [find_timing_paths -from $front_end_ports -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end ne ""} {
+      set front_end_hold [format "%s ns %s -> %s" [ns [$path_end slack]] \
+        [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
+    }
+    foreach path_end [find_timing_paths -from $front_end_ports -path_delay min -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+      lappend front_end_misses "[get_full_name [$path_end pin]] [ns [$path_end slack]]"
+    }
+  }
+  set channel [open $out_dir/front_end_hold_${mode}_${corner}.txt w]
+  puts $channel "worst front-end hold: $front_end_hold"
+  puts $channel "front-end hold misses: [llength $front_end_misses]"
+  foreach miss $front_end_misses {
+    puts $channel "  $miss"
+  }
+  close $channel
+  puts "front-end hold worst: $front_end_hold"
+  puts "front-end hold misses: [llength $front_end_misses]"
 
   # report
   set channel [open $report w]
