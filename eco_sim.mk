@@ -106,8 +106,14 @@ eco-units: eco-source
 # Each release's bench must reject the other release's RTL: the registers
 # run on ID and the sizes run on the trailers. The patched unit benches
 # must reject the RTL of release 1.0. The registers run, held to the kinds
-# of event that the stalls run must give, must fail on exactly those two.
+# of event that the stalls run must give, must fail on exactly those three.
+# The stalls run on a model whose OCCUPANCY stops at 1024 must fail on the
+# two reads of a full derandomizer alone, one in each step that fills it.
 ECO_KINDS_BAD := $(ECO_SIM)/kinds_bad
+ECO_OCCUPANCY_BAD := $(ECO_SIM)/occupancy_1024
+ECO_OCCUPANCY_PATCH := $(CURDIR)/tests/cases/occupancy_bad/limit_1024.patch
+ECO_OCCUPANCY_ERROR := read of 038 gave 00000403, expected 00000400
+ECO_OCCUPANCY_STEPS := a trailer that waits for room|a header that waits for room
 ECO_BAD_CASES := bench-1.1-on-rtl-1.0 bench-1.0-on-rtl-1.1
 ECO_BAD_RTL_bench-1.1-on-rtl-1.0 := $(CURDIR)
 ECO_BAD_BENCH_bench-1.1-on-rtl-1.0 := $(ECO_SRC)
@@ -139,8 +145,25 @@ eco-bench-bad: eco-source
 	$(call eco_bench_list,$(ECO_KINDS_BAD)/bench.f,$(ECO_SRC),$(ECO_KINDS_BAD)); \
 	log=$(ECO_KINDS_BAD)/registers.log; total=$$((total + 1)); \
 	$(call simulate,$(ECO_KINDS_BAD)/bench.f,rdo_tb,$$log,+test=registers); \
-	if grep -q '^BENCH FAIL' $$log && [ $$(grep -c '^ERROR' $$log) -eq 2 ] \
-	  && grep -q "no event of the kind 'FULL'" $$log && grep -q "no event of the kind 'trailer waited for room'" $$log; then \
+	if grep -q '^BENCH FAIL' $$log && [ $$(grep -c '^ERROR' $$log) -eq 3 ] \
+	  && grep -q "no event of the kind 'FULL'" $$log && grep -q "no event of the kind 'trailer waited for room'" $$log \
+	  && grep -q "no event of the kind 'header waited for room'" $$log; then \
 	  echo "kinds of the stalls run in the registers run: rejected"; rejected=$$((rejected + 1)); \
 	else echo "kinds of the stalls run in the registers run: not rejected as expected (see $$log)"; fi; \
+	rm -rf $(ECO_OCCUPANCY_BAD) && mkdir -p $(ECO_OCCUPANCY_BAD) && cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_OCCUPANCY_BAD)/; \
+	log=$(ECO_OCCUPANCY_BAD)/stalls.log; total=$$((total + 1)); \
+	if patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_OCCUPANCY_BAD) -i $(ECO_OCCUPANCY_PATCH) \
+	  > $(ECO_OCCUPANCY_BAD)/patch.log 2>&1; then \
+	  $(call eco_bench_list,$(ECO_OCCUPANCY_BAD)/bench.f,$(ECO_SRC),$(ECO_OCCUPANCY_BAD)); \
+	  $(call simulate,$(ECO_OCCUPANCY_BAD)/bench.f,rdo_tb,$$log,+test=stalls); \
+	  awk '/^ *[0-9.]+ ns [a-z]/ { sub(/^ *[0-9.]+ ns /, ""); sub(/:.*/, ""); step = $$0 } \
+	    /^ERROR/ { sub(/^ERROR .* cycle [0-9]+: /, ""); print step "|" $$0 }' $$log > $(ECO_OCCUPANCY_BAD)/errors.txt; \
+	  printf '%s\n' "$(ECO_OCCUPANCY_STEPS)" | tr '|' '\n' | sed 's/$$/|$(ECO_OCCUPANCY_ERROR)/' \
+	    > $(ECO_OCCUPANCY_BAD)/expected.txt; \
+	  if grep -q '^BENCH FAIL' $$log && cmp -s $(ECO_OCCUPANCY_BAD)/errors.txt $(ECO_OCCUPANCY_BAD)/expected.txt; then \
+	    echo "stalls run on an OCCUPANCY limit of 1024: rejected, $$(grep -c '^ERROR' $$log) errors, first: $$(grep -m 1 '^ERROR' $$log)"; \
+	    rejected=$$((rejected + 1)); \
+	  else cat $(ECO_OCCUPANCY_BAD)/errors.txt; \
+	    echo "stalls run on an OCCUPANCY limit of 1024: not rejected as expected (see $$log)"; fi; \
+	else cat $(ECO_OCCUPANCY_BAD)/patch.log; echo "stalls run on an OCCUPANCY limit of 1024: limit_1024.patch does not apply"; fi; \
 	if [ $$rejected -eq $$total ]; then echo "eco-bench-bad: PASS"; else echo "eco-bench-bad: FAIL"; exit 1; fi

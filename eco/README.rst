@@ -26,11 +26,13 @@ Patch            Content
 ``model.patch``  the reference model: ``trailer_word`` takes the CRC of the
                  header and the hit words and continues it over the
                  trailer's bits 39:8 (``crc8_trailer``), events of
-                 undefined crossings are checked by the same rule, and
-                 ``ID_VALUE`` is 0x52444F02
-``tb.patch``     the testbench (event kinds, the waiting trailer, ID), and
-                 the unit benches of the event packer, the top's registers
-                 and the top
+                 undefined crossings are checked by the same rule,
+                 ``ID_VALUE`` is 0x52444F02, ``OCCUPANCY`` reads at most
+                 1027 and exactly 1027 while the packer waits for room,
+                 and the words expected for a watched event are kept
+``tb.patch``     the testbench (event kinds, the waiting trailer and
+                 header, ID), and the unit benches of the event packer,
+                 the top's registers and the top
 ===============  ==========================================================
 
 The model's change was written from the rule alone, apart from the RTL's,
@@ -84,14 +86,27 @@ NOT_FILLED                 NOT_FILLED                                  resets
 BUSY                       BUSY                                        burst
 trailer waited for room    a header as the last word of a full         stalls
                            derandomizer
+header waited for room     a trailer as the last word of a full        stalls
+                           derandomizer, and the next event as the
+                           model expects it, word by word
 =========================  ==========================================  ==========
 
-The trailer's wait is set up in the stalls run. With the serializer
-stopped the derandomizer holds 1027 words (1024 in its memories and three
-at its output), so events of two words leave a header as the last word and
-its trailer waiting for room. The packer's other waits come before a
-header. OCCUPANCY is read there without the model, whose bound of 1024
-leaves out the output words. The registers run reads ID as 0x52444F02.
+Both waits are set up in the stalls run. With the serializer stopped the
+derandomizer holds 1027 words (1024 in its memories and three at its
+output). Events of two words then leave a header as the last word and its
+trailer waiting for room. One event with a hit word ahead of them leaves a
+trailer last, and the next header waits. The words of that event are
+compared at the serializer with the words that the model expects.
+
+In both steps STATUS is read at least 1024 cycles after the last accept
+and the last transfer, and shows the packer busy with entries queued. The
+model takes this as a packer that waits for room and expects
+``OCCUPANCY`` to read 1027 until the next transfer. Elsewhere it allows up
+to 1027. The 1024 cycles are a margin for events with few hit words and
+are not derived from the packer's timing. A packer that is still busy
+with room after them would make the model expect 1027 wrongly, which
+fails the run and cannot hide a fault. The registers run reads ID as
+0x52444F02.
 
 Targets
 -------
@@ -120,9 +135,14 @@ Target                      Action
                             bench on the other release's RTL, which must
                             fail on ID and on the trailers, the patched
                             unit benches on the RTL of release 1.0, which
-                            must fail, and the registers run held to the
+                            must fail, the registers run held to the
                             kinds of the stalls run, which must fail on
-                            FULL and on the waiting trailer alone
+                            FULL and on the two waits alone, and the
+                            stalls run on a model whose ``OCCUPANCY``
+                            stops at 1024
+                            (``tests/cases/occupancy_bad``), which must
+                            fail on the two reads of a full derandomizer
+                            alone
 ``eco-units``               the patched unit benches on the patched RTL
 ==========================  ===============================================
 

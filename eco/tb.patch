@@ -1,7 +1,7 @@
 diff -ruN a/tb/rdo_tb.sv b/tb/rdo_tb.sv
 --- a/tb/rdo_tb.sv
 +++ b/tb/rdo_tb.sv
-@@ -124,7 +124,81 @@
+@@ -124,7 +124,84 @@
      $display("%t %s", $realtime, text);
    endtask
  
@@ -13,7 +13,8 @@ diff -ruN a/tb/rdo_tb.sv b/tb/rdo_tb.sv
 +  localparam int KIND_NOT_FILLED = 4;
 +  localparam int KIND_BUSY = 5;
 +  localparam int KIND_TRAILER_WAITED = 6;
-+  localparam int KINDS = 7;
++  localparam int KIND_HEADER_WAITED = 7;
++  localparam int KINDS = 8;
 +
 +  int kinds_seen[KINDS];
 +  int event_hit_words = 0;
@@ -26,7 +27,8 @@ diff -ruN a/tb/rdo_tb.sv b/tb/rdo_tb.sv
 +      KIND_FULL: return "FULL";
 +      KIND_NOT_FILLED: return "NOT_FILLED";
 +      KIND_BUSY: return "BUSY";
-+      default: return "trailer waited for room";
++      KIND_TRAILER_WAITED: return "trailer waited for room";
++      default: return "header waited for room";
 +    endcase
 +  endfunction
 +
@@ -44,6 +46,7 @@ diff -ruN a/tb/rdo_tb.sv b/tb/rdo_tb.sv
 +      "stalls": begin
 +        kinds[KIND_FULL] = 1'b1;
 +        kinds[KIND_TRAILER_WAITED] = 1'b1;
++        kinds[KIND_HEADER_WAITED] = 1'b1;
 +      end
 +      default: ;
 +    endcase
@@ -83,7 +86,7 @@ diff -ruN a/tb/rdo_tb.sv b/tb/rdo_tb.sv
      $display("FIGURE cycles %0d", cycle);
      if (model != null)
        $display("events checked %0d, complete %0d, errors %0d", model.events_checked, model.events_complete,
-@@ -341,6 +415,10 @@
+@@ -341,6 +418,13 @@
      endcase
    end
  
@@ -91,14 +94,20 @@ diff -ruN a/tb/rdo_tb.sv b/tb/rdo_tb.sv
 +  longint waited_index = -1;
 +  logic [39:0] waited_word = '0;
 +
++  // the event that starts with the next word, up to its trailer
++  logic [39:0] watched_seen[$];
++
    bit last_valid = 1'b0;
    bit last_ready = 1'b0;
    logic [39:0] last_data = '0;
-@@ -364,6 +442,8 @@
+@@ -364,6 +448,11 @@
            fail($sformatf("ser_valid high %0d cycles after a transfer", cycle - last_transfer));
          if (ser_valid === 1'b1 && ser_ready) begin
            last_transfer = cycle;
 +          if (model.received == waited_index) waited_word = ser_data;
++          if (model.watch_index >= 0 && model.received >= model.watch_index
++              && (watched_seen.size() == 0 || watched_seen[$][39:38] != 2'b11))
++            watched_seen.push_back(ser_data);
 +          count_kind(ser_data);
            model.receive(ser_data, cycle);
          end
@@ -115,23 +124,24 @@ diff -ruN a/tb/rdo_tb_tests.svh b/tb/rdo_tb_tests.svh
    expect_register(REG_CONTROL, 32'h0);
    expect_register(REG_LATENCY, 32'd128);
    expect_register(REG_MAX_HITS, 32'd256);
-@@ -717,6 +717,8 @@
+@@ -717,7 +717,9 @@
    logic [31:0] occupancy;
    logic [31:0] status;
    longint base;
-+  bit error_seen;
-+  bit completed;
-   deadline_ns = 300_000.0;
+-  deadline_ns = 300_000.0;
++  pixel_words_t pattern;
++  longint number;
++  deadline_ns = 400_000.0;
    power_on();
    start_crossings();
-@@ -748,6 +750,34 @@
+   hit_mode = HITS_WORKLOAD;
+@@ -748,6 +750,75 @@
    model.check_fill_decisions(base, occupancy);
    check_counters();
  
 +  // With the serializer stopped the derandomizer holds 1027 words, its 1024
 +  // and three at the output, so events of two words leave a header last and
-+  // its trailer waiting for room. OCCUPANCY is read past the model, whose
-+  // bound of 1024 leaves out the output.
++  // its trailer waiting for room.
 +  step("a trailer that waits for room: the serializer stopped and events of two words");
 +  hit_mode = HITS_NONE;
 +  ready_mode = READY_LOW;
@@ -141,12 +151,11 @@ diff -ruN a/tb/rdo_tb_tests.svh b/tb/rdo_tb_tests.svh
 +    commands.push_back(CMD_L1A);
 +    wait_crossings(2);
 +  end
-+  repeat (100) @(posedge clk);
++  repeat (ROOM_WAIT_CYCLES + 100) @(posedge clk);
 +  read_register(REG_STATUS, status);
 +  if (status[STATUS_PACKER_IDLE] || status[STATUS_QUEUE_EMPTY])
 +    fail($sformatf("STATUS %08h with events waiting for a full derandomizer", status));
-+  apb_transfer(1'b0, REG_OCCUPANCY, 32'h0, 1'b0, occupancy, error_seen, completed);
-+  if (!completed || error_seen) fail("read of OCCUPANCY failed");
++  read_register(REG_OCCUPANCY, occupancy);
 +  waited_index = base + occupancy - 1;
 +  ready_mode = READY_HIGH;
 +  drain();
@@ -154,6 +163,49 @@ diff -ruN a/tb/rdo_tb_tests.svh b/tb/rdo_tb_tests.svh
 +  else fail($sformatf("word %0d, the last of a full derandomizer, is %010h and not a header", waited_index,
 +                      waited_word));
 +  waited_index = -1;
++  check_counters();
++
++  // An event of three words ahead of them leaves a trailer last, so the next
++  // header waits for room.
++  step("a header that waits for room: one event with a hit word, then events of two words");
++  hit_mode = HITS_NONE;
++  ready_mode = READY_LOW;
++  wait_crossings(2);
++  base = model.received;
++  pattern_hits(pattern, 1);
++  send_pattern(pattern, number);
++  trigger_crossing(number);
++  repeat (540) begin
++    commands.push_back(CMD_L1A);
++    wait_crossings(2);
++  end
++  repeat (ROOM_WAIT_CYCLES + 100) @(posedge clk);
++  read_register(REG_STATUS, status);
++  if (status[STATUS_PACKER_IDLE] || status[STATUS_QUEUE_EMPTY])
++    fail($sformatf("STATUS %08h with events waiting for a full derandomizer", status));
++  read_register(REG_OCCUPANCY, occupancy);
++  waited_index = base + occupancy - 1;
++  watched_seen.delete();
++  model.watch_index = base + occupancy;
++  ready_mode = READY_HIGH;
++  drain();
++  if (waited_word[39:38] != 2'b11)
++    fail($sformatf("word %0d, the last of a full derandomizer, is %010h and not a trailer", waited_index,
++                   waited_word));
++  else if (watched_seen.size() == 0 || watched_seen.size() != model.watched.size())
++    fail($sformatf("the event after word %0d has %0d words at the serializer and %0d in the model", waited_index,
++                   watched_seen.size(), model.watched.size()));
++  else begin
++    int mismatches = 0;
++    foreach (watched_seen[i]) begin
++      $display("header waited for room: word %0d seen %010h, expected %010h", i, watched_seen[i], model.watched[i]);
++      if (watched_seen[i] !== model.watched[i]) mismatches++;
++    end
++    if (mismatches > 0) fail($sformatf("%0d words of the event whose header waited differ", mismatches));
++    else kinds_seen[KIND_HEADER_WAITED]++;
++  end
++  waited_index = -1;
++  model.watch_index = -1;
 +  check_counters();
 +
    step("random stalls of the serializer");
