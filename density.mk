@@ -1,9 +1,9 @@
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-# Metal density of both levels against the kit's density rules. The block
-# has no metal fill, and the chip fills it, so a value outside the kit's
-# limits is reported with its layer's verdict and does not fail. Only a
-# measurement that cannot run fails.
+# Density of Activ, GatPoly and the metals of both levels against the kit's
+# density rules. The block has no fill, and the chip fills it, so a value
+# outside the kit's limits is reported with its layer's verdict and does not
+# fail. Only a measurement that cannot run fails.
 DENSITY_DIR := $(BUILD_ROOT)/density
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
 DENSITY_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
@@ -36,31 +36,45 @@ density:
 	$(call density_run,$(DENSITY_DIR),$(PART),$(DENSITY_PART_GDS),$(MACROS_$(PART)))
 	@echo "density: both levels measured at $$(head -n 1 $(DENSITY_DIR)/made.txt)"
 
-# The generated block has one window of Metal3 below the kit's minimum and
+# The generated block has one Activ window above the kit's maximum, GatPoly
+# below its global minimum and one Metal3 window below the minimum, and
 # nothing else outside the limits, and it must be reported with exactly
-# that. The same block without TopMetal2 must not be measured.
+# that. The same block without TopMetal2 or without Activ must not be
+# measured.
 DENSITY_BAD_DIR := $(DENSITY_DIR)/bad
-DENSITY_BAD_FINDING := outside: Metal3 window (0.000, 0.000)-(800.000, 800.000) 20.00% below M3Fil.h 25.00%
-DENSITY_BAD_VERDICTS := within the kit's limits as drawn: Metal1, Metal2, Metal4, Metal5, TopMetal1, TopMetal2; needs fill: Metal3)
-DENSITY_BAD_MISSING := density: FAIL (not measured: no TopMetal2 (134/0) in $(DENSITY_BAD_DIR)/no_tm2.gds)
+DENSITY_BAD_FINDINGS := \
+  'outside: Activ window (800.000, 0.000)-(1600.000, 800.000) 67.50% above AFil.g3 65.00%' \
+  'outside: GatPoly global 12.00% below GFil.g 15.00%' \
+  'outside: Metal3 window (0.000, 0.000)-(800.000, 800.000) 20.00% below M3Fil.h 25.00%'
+DENSITY_BAD_VERDICTS := over the kit's maximum: Activ; needs fill: GatPoly, Metal3; within the kit's limits as drawn: Metal1, Metal2, Metal4, Metal5, TopMetal1, TopMetal2)
+
+# $(call density_missing,CASE,LAYER,DRAWING): the case without the layer is
+# refused for its drawing
+define density_missing
+	@$(DENSITY_CHECK) $(DENSITY_BAD_DIR)/$(1).gds --report $(DENSITY_BAD_DIR)/$(1).txt \
+	  --csv $(DENSITY_BAD_DIR)/$(1).csv > $(DENSITY_BAD_DIR)/$(1).log 2>&1; status=$$?; \
+	cat $(DENSITY_BAD_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(DENSITY_BAD_DIR)/$(1).log)" = \
+	  "density: FAIL (not measured: no $(2) $(3) in $(DENSITY_BAD_DIR)/$(1).gds)" ]; then \
+	  echo "missing $(2): rejected"; \
+	else echo "density-bad: FAIL (a layout without $(2) was not rejected for it, exit $$status)"; exit 1; fi
+endef
 
 density-bad:
 	@rm -rf $(DENSITY_BAD_DIR) && mkdir -p $(DENSITY_BAD_DIR)
 	@$(KLAYOUT_PYTHON) tests/cases/density_bad/make_gds.py --out $(DENSITY_BAD_DIR)/low.gds \
 	  && $(KLAYOUT_PYTHON) tests/cases/density_bad/make_gds.py --out $(DENSITY_BAD_DIR)/no_tm2.gds --without TopMetal2 \
+	  && $(KLAYOUT_PYTHON) tests/cases/density_bad/make_gds.py --out $(DENSITY_BAD_DIR)/no_activ.gds --without Activ \
 	  || { echo "density-bad: FAIL (cases not generated)"; exit 1; }
 	@$(DENSITY_CHECK) $(DENSITY_BAD_DIR)/low.gds --report $(DENSITY_BAD_DIR)/low.txt --csv $(DENSITY_BAD_DIR)/low.csv \
 	  > $(DENSITY_BAD_DIR)/low.log 2>&1; status=$$?; cat $(DENSITY_BAD_DIR)/low.log; \
 	grep '^outside: ' $(DENSITY_BAD_DIR)/low.txt > $(DENSITY_BAD_DIR)/low.found; \
-	echo '$(DENSITY_BAD_FINDING)' > $(DENSITY_BAD_DIR)/low.expected; \
+	printf '%s\n' $(DENSITY_BAD_FINDINGS) > $(DENSITY_BAD_DIR)/low.expected; \
 	if [ $$status -eq 0 ] && cmp -s $(DENSITY_BAD_DIR)/low.found $(DENSITY_BAD_DIR)/low.expected \
 	  && tail -n 1 $(DENSITY_BAD_DIR)/low.log | grep -qF "$(DENSITY_BAD_VERDICTS)"; then \
-	  echo "low window: reported"; \
-	else echo "density-bad: FAIL (the low Metal3 window alone was not reported, exit $$status)"; exit 1; fi
-	@$(DENSITY_CHECK) $(DENSITY_BAD_DIR)/no_tm2.gds --report $(DENSITY_BAD_DIR)/no_tm2.txt \
-	  --csv $(DENSITY_BAD_DIR)/no_tm2.csv > $(DENSITY_BAD_DIR)/no_tm2.log 2>&1; status=$$?; \
-	cat $(DENSITY_BAD_DIR)/no_tm2.log; \
-	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(DENSITY_BAD_DIR)/no_tm2.log)" = "$(DENSITY_BAD_MISSING)" ]; then \
-	  echo "missing layer: rejected"; \
-	else echo "density-bad: FAIL (a layout without TopMetal2 was not rejected for it, exit $$status)"; exit 1; fi
+	  echo "outside values: reported"; \
+	else echo "density-bad: FAIL (the Activ window, the GatPoly figure and the Metal3 window alone were not reported, exit $$status)"; \
+	  diff $(DENSITY_BAD_DIR)/low.expected $(DENSITY_BAD_DIR)/low.found; exit 1; fi
+	$(call density_missing,no_tm2,TopMetal2,(134/0))
+	$(call density_missing,no_activ,Activ,(1/0))
 	@echo "density-bad: PASS"

@@ -11,16 +11,22 @@ from concurrent.futures import ProcessPoolExecutor
 
 NAME = "density"
 
-# layer, name in the kit's deck, global rules, windowed rules
+# layer, its name in the kit's density deck, global rules and windowed rules
+# as (minimum rule, value key, maximum rule, value key)
 LAYERS = [
-    ("Metal1", "metal1", ("M1.j", "M1_j", "M1.k", "M1_k"), ("M1Fil.h", "M1Fil.k")),
-    ("Metal2", "metal2", ("M2.j", "Mn_j", "M2.k", "Mn_k"), ("M2Fil.h", "M2Fil.k")),
-    ("Metal3", "metal3", ("M3.j", "Mn_j", "M3.k", "Mn_k"), ("M3Fil.h", "M3Fil.k")),
-    ("Metal4", "metal4", ("M4.j", "Mn_j", "M4.k", "Mn_k"), ("M4Fil.h", "M4Fil.k")),
-    ("Metal5", "metal5", ("M5.j", "Mn_j", "M5.k", "Mn_k"), ("M5Fil.h", "M5Fil.k")),
+    ("Activ", "activ", ("AFil.g", "AFil_g", "AFil.g1", "AFil_g1"), ("AFil.g2", "AFil_g2", "AFil.g3", "AFil_g3")),
+    ("GatPoly", "poly", ("GFil.g", "GFil_g", None, None), None),
+    ("Metal1", "metal1", ("M1.j", "M1_j", "M1.k", "M1_k"), ("M1Fil.h", "MFil_h", "M1Fil.k", "MFil_k")),
+    ("Metal2", "metal2", ("M2.j", "Mn_j", "M2.k", "Mn_k"), ("M2Fil.h", "MFil_h", "M2Fil.k", "MFil_k")),
+    ("Metal3", "metal3", ("M3.j", "Mn_j", "M3.k", "Mn_k"), ("M3Fil.h", "MFil_h", "M3Fil.k", "MFil_k")),
+    ("Metal4", "metal4", ("M4.j", "Mn_j", "M4.k", "Mn_k"), ("M4Fil.h", "MFil_h", "M4Fil.k", "MFil_k")),
+    ("Metal5", "metal5", ("M5.j", "Mn_j", "M5.k", "Mn_k"), ("M5Fil.h", "MFil_h", "M5Fil.k", "MFil_k")),
     ("TopMetal1", "topmetal1", ("TM1.c", "TM1_c", "TM1.d", "TM1_d"), None),
     ("TopMetal2", "topmetal2", ("TM2.c", "TM2_c", "TM2.d", "TM2_d"), None),
 ]
+
+# A layer without a window rule is given the metals' windows, for information.
+INFORMATION_GRID = "met"
 
 # outline layers in the deck's order of preference
 OUTLINES = [("prBoundary", "prboundary_drw"), ("EdgeSeal boundary", "edgeseal_bound")]
@@ -40,6 +46,33 @@ def deck_layer(text, name):
     if not found:
         raise Unmeasured(f"the density deck defines no layer {name}")
     return int(found.group(1)), int(found.group(2))
+
+
+# The layer as the deck composes it, for example
+# activ_drw.join(activ_filler).join(activ_mask), read as steps from left to
+# right. The first term must be the drawing.
+def deck_composition(text, layer, name):
+    found = re.search(rf"^{name} = (\w+)((?:\.(?:join|not)\(\w+\))*)$", text, re.M)
+    if not found or not found.group(1).endswith("_drw"):
+        raise Unmeasured(f"the density deck composes {layer} otherwise than from its drawing")
+    base = found.group(1)[:-len("_drw")]
+    parts = [("join", "drawing", deck_layer(text, found.group(1)))]
+    for step, term in re.findall(r"\.(join|not)\((\w+)\)", found.group(2)):
+        if not term.startswith(base + "_"):
+            raise Unmeasured(f"the density deck counts {term} in {layer}")
+        parts.append((step, term[len(base) + 1:], deck_layer(text, term)))
+    return parts
+
+
+# the window grid that the deck's window rules use on a layer, if any
+def deck_grid(text, name):
+    listed = re.search(r"^mets_lay = \[([a-z0-9, ]+)\]$", text, re.M)
+    if listed and name in [item.strip() for item in listed.group(1).split(",")]:
+        name = "met_lay"
+    grids = set(re.findall(rf"\b{name}\.with_density_backup\([^,]+,\s*(\w+)_tile_size,", text))
+    if len(grids) > 1:
+        raise Unmeasured(f"the density deck gives {name} windows of {len(grids)} sizes")
+    return grids.pop() if grids else None
 
 
 def read_rules(deck_path):
@@ -66,38 +99,40 @@ def read_rules(deck_path):
             raise Unmeasured(f"no value for {key}")
         return float(number)
 
-    step = re.search(r"^met_step = ([0-9.]+) \* met_size$", text, re.M)
-    windowed = re.search(r"^mets_lay = \[([a-z0-9, ]+)\]$", text, re.M)
-    if not step or not windowed:
-        raise Unmeasured("the density deck gives no window step or no layers for its windows")
-    size = value("MFil_h_w")
-    window = {
-        "size": size,
-        "step": float(step.group(1)) * size,
-        "min": value("MFil_h"),
-        "max": value("MFil_k"),
-        "layers": [name.strip() for name in windowed.group(1).split(",")],
-    }
-    if not 0 < window["step"] <= window["size"]:
-        raise Unmeasured(f"window {window['size']} um with step {window['step']} um")
+    grids = {}
+
+    def grid(prefix):
+        if prefix not in grids:
+            size_name = re.search(rf"^{prefix}_size = (\w+)\.um$", text, re.M)
+            step = re.search(rf"^{prefix}_step = ([0-9.]+) \* {prefix}_size$", text, re.M)
+            size_key = size_name and re.search(rf"^{size_name.group(1)} = drc_rules\['(\w+)'\]\.to_f$", text, re.M)
+            if not step or not size_key:
+                raise Unmeasured(f"the density deck gives no size or no step for its {prefix} windows")
+            size = value(size_key.group(1))
+            grids[prefix] = {"size": size, "step": float(step.group(1)) * size}
+            if not 0 < grids[prefix]["step"] <= size:
+                raise Unmeasured(f"window {size} um with step {grids[prefix]['step']} um")
+        return grids[prefix]
 
     layers = []
     for layer, deck_name, (low_rule, low_key, high_rule, high_key), window_rules in LAYERS:
-        composed = rf"^{deck_name} = {deck_name}_drw\.join\({deck_name}_filler\)\.not\({deck_name}_slit\)$"
-        if not re.search(composed, text, re.M):
-            raise Unmeasured(f"the density deck composes {layer} otherwise than drawing + filler - slit")
-        if (window_rules is not None) != (deck_name in window["layers"]):
+        prefix = deck_grid(text, deck_name)
+        if (window_rules is not None) != (prefix is not None):
             raise Unmeasured(f"the density deck's windows for {layer} differ from this script's")
+        window = dict(grid(prefix or INFORMATION_GRID))
+        if window_rules:
+            window_low_rule, window_low_key, window_high_rule, window_high_key = window_rules
+            window.update(low_rule=window_low_rule, low=value(window_low_key),
+                          high_rule=window_high_rule, high=value(window_high_key))
         layers.append({
             "name": layer,
-            "drawing": deck_layer(text, f"{deck_name}_drw"),
-            "filler": deck_layer(text, f"{deck_name}_filler"),
-            "slit": deck_layer(text, f"{deck_name}_slit"),
-            "global": (low_rule, value(low_key), high_rule, value(high_key)),
-            "window": window_rules,
+            "parts": deck_composition(text, layer, deck_name),
+            "global": (low_rule, value(low_key), high_rule, value(high_key) if high_key else None),
+            "window": window,
+            "ruled": window_rules is not None,
         })
     outlines = [(label, deck_layer(text, name)) for label, name in OUTLINES]
-    return layers, window, outlines
+    return layers, outlines
 
 
 # Windows are placed as the deck places them: a grid of the given size and
@@ -159,27 +194,29 @@ def shapes(layout, top, layer, store):
 def measure_layer(path, layer, outline, boxes, footprints, absent, threads):
     import klayout.db as kdb
 
-    layout, top = load(path, [layer["drawing"], layer["filler"], layer["slit"]])
+    layout, top = load(path, [source for _, _, source in layer["parts"]])
     store = kdb.DeepShapeStore()
     store.threads = threads
-    metal = shapes(layout, top, layer["drawing"], store)
-    drawn = f"{layer['name']} ({layer['drawing'][0]}/{layer['drawing'][1]})"
-    if metal is None and not absent:
+    (_, _, drawing), *others = layer["parts"]
+    counted = shapes(layout, top, drawing, store)
+    drawn = f"{layer['name']} ({drawing[0]}/{drawing[1]})"
+    if counted is None and not absent:
         raise Unmeasured(f"no {drawn} in {path}")
-    if metal is not None and absent:
+    if counted is not None and absent:
         raise Unmeasured(f"{drawn} was given as absent but is drawn in {path}")
-    if metal is None:
-        metal = kdb.Region()
-    filler = shapes(layout, top, layer["filler"], store)
-    slit = shapes(layout, top, layer["slit"], store)
-    if filler is not None:
-        metal = metal + filler
-    if slit is not None:
-        metal = metal - slit
-    metal.merge()
+    if counted is None:
+        counted = kdb.Region()
+    present = []
+    for step, purpose, source in others:
+        region = shapes(layout, top, source, store)
+        if region is None:
+            continue
+        present.append(purpose)
+        counted = counted + region if step == "join" else counted - region
+    counted.merge()
 
     flat = kdb.Region()
-    flat.insert(metal)
+    flat.insert(counted)
     flat.merged_semantics = False
 
     dbu = layout.dbu
@@ -189,8 +226,7 @@ def measure_layer(path, layer, outline, boxes, footprints, absent, threads):
     inside = flat.area(frame.bbox())
     result = {
         "outside": (total - inside) * dbu * dbu,
-        "filler": filler is not None,
-        "slit": slit is not None,
+        "present": present,
         "global": total / frame_area,
         "windows": [],
     }
@@ -234,13 +270,33 @@ def place(box):
 def judge(value, low, high):
     if value < low:
         return "below"
-    if value > high:
+    if high is not None and value > high:
         return "above"
     return None
 
 
+def recipe_text(parts):
+    (_, first, _), *others = parts
+    return first + "".join(f" {'+' if step == 'join' else '-'} {purpose}" for step, purpose, _ in others)
+
+
+# consecutive layers that share a key, as (key, names)
+def runs(layers, key):
+    grouped = []
+    for layer in layers:
+        if grouped and grouped[-1][0] == key(layer):
+            grouped[-1][1].append(layer["name"])
+        else:
+            grouped.append((key(layer), [layer["name"]]))
+    return grouped
+
+
+def span(names):
+    return f"{names[0]} to {names[-1]}" if len(names) > 2 else " and ".join(names)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="metal density over a block, by the kit's density rules")
+    parser = argparse.ArgumentParser(description="layer density over a block, by the kit's density rules")
     parser.add_argument("gds")
     parser.add_argument("--deck", required=True, help="the kit's density rule deck")
     parser.add_argument("--report", required=True)
@@ -256,7 +312,7 @@ def main():
     try:
         if not os.path.isfile(args.gds) or os.path.getsize(args.gds) == 0:
             raise Unmeasured(f"no layout {args.gds}")
-        layers, window, outline_layers = read_rules(args.deck)
+        layers, outline_layers = read_rules(args.deck)
         unknown = set(args.absent) - {layer["name"] for layer in layers}
         if unknown:
             raise Unmeasured(f"no layer {', '.join(sorted(unknown))} to leave out")
@@ -280,7 +336,7 @@ def main():
         if outline.empty() or outline.area() == 0:
             raise Unmeasured(f"{args.gds} has no outline")
         outline = (outline.left, outline.bottom, outline.right, outline.top)
-        boxes = windows(outline, window)
+        boxes = [windows(outline, layer["window"]) for layer in layers]
         footprints = instances(layout, top, args.footprint)
         design = top.name
         del layout
@@ -289,53 +345,66 @@ def main():
         inner = max(1, args.threads // workers)
         context = multiprocessing.get_context("spawn")
         with ProcessPoolExecutor(max_workers=workers, mp_context=context) as pool:
-            jobs = [pool.submit(measure_layer, args.gds, layer, outline, boxes, footprints,
-                                 layer["name"] in args.absent, inner) for layer in layers]
+            jobs = [pool.submit(measure_layer, args.gds, layer, outline, layer_boxes, footprints,
+                                 layer["name"] in args.absent, inner) for layer, layer_boxes in zip(layers, boxes)]
             results = [job.result() for job in jobs]
     except Exception as error:
         verdict(False, f"not measured: {error}")
 
     width, height = outline[2] - outline[0], outline[3] - outline[1]
+    recipes = []
+    for recipe, names in runs(layers, lambda layer: recipe_text(layer["parts"])):
+        recipes.append(f"{span(names)} {recipe}")
     lines = [
-        f"# metal density of {design} in {args.gds}",
+        f"# density of {design} in {args.gds}",
         f"# outline {place(outline)} um ({source}), {width * height:.3f} um2",
-        f"# metal = drawing + filler - slit; windows {window['size']:.0f} x {window['size']:.0f} um "
-        f"at a step of {window['step']:.0f} um, {len(boxes)} windows, "
-        f"{percent(window['min'])} to {percent(window['max'])} on Metal1 to Metal5",
-        "",
+        f"# counted as the deck counts them: {', '.join(recipes)}",
     ]
+    grids = {}
+    for layer, layer_boxes in zip(layers, boxes):
+        grid = grids.setdefault((layer["window"]["size"], layer["window"]["step"]), [len(layer_boxes), []])
+        if layer["ruled"]:
+            grid[1].append(layer)
+    for (size, step), (count, ruled) in grids.items():
+        limits = [f"{span(names)} {percent(low)} to {percent(high)}"
+                  for (low, high), names in runs(ruled, lambda layer: (layer["window"]["low"], layer["window"]["high"]))]
+        lines.append(f"# windows {size:.0f} x {size:.0f} um at a step of {step:.0f} um, {count} windows: "
+                     f"{', '.join(limits) or 'no window rule'}")
+    lines.append("")
+
     table = [["layer", "global", "global rules", "lowest window", "at", "highest window", "at",
               "window rules", "verdict"]]
     rows = []
     findings = []
     verdicts = {}
-    for layer, result in zip(layers, results):
+    for layer, layer_boxes, result in zip(layers, boxes, results):
         name = layer["name"]
         low_rule, low, high_rule, high = layer["global"]
         densities = result["windows"]
-        lowest = min(range(len(boxes)), key=lambda index: densities[index])
-        highest = max(range(len(boxes)), key=lambda index: densities[index])
+        lowest = min(range(len(layer_boxes)), key=lambda index: densities[index])
+        highest = max(range(len(layer_boxes)), key=lambda index: densities[index])
 
         outside = []
         side = judge(result["global"], low, high)
         if side:
             rule, limit = (low_rule, low) if side == "below" else (high_rule, high)
             outside.append((side, f"{name} global {percent(result['global'])} {side} {rule} {percent(limit)}"))
+        global_rules = f"{low_rule} {percent(low)}" + (f", {high_rule} {percent(high)}" if high_rule else "")
         rows.append([design, name, "global", *[f"{value:.3f}" for value in outline],
-                     f"{100 * result['global']:.3f}", low_rule, f"{100 * low:.2f}", high_rule, f"{100 * high:.2f}",
-                     "no" if side else "yes"])
+                     f"{100 * result['global']:.3f}", low_rule, f"{100 * low:.2f}", high_rule or "",
+                     "" if high is None else f"{100 * high:.2f}", "no" if side else "yes"])
 
-        if layer["window"]:
-            low_window, high_window = layer["window"]
-            window_rules = f"{low_window} {percent(window['min'])}, {high_window} {percent(window['max'])}"
-            limits = [low_window, f"{100 * window['min']:.2f}", high_window, f"{100 * window['max']:.2f}"]
+        window = layer["window"]
+        if layer["ruled"]:
+            window_rules = f"{window['low_rule']} {percent(window['low'])}, {window['high_rule']} {percent(window['high'])}"
+            limits = [window["low_rule"], f"{100 * window['low']:.2f}", window["high_rule"], f"{100 * window['high']:.2f}"]
         else:
             window_rules = "no window rule"
             limits = ["", "", "", ""]
-        for box, density in zip(boxes, densities):
-            side = judge(density, window["min"], window["max"]) if layer["window"] else None
+        for box, density in zip(layer_boxes, densities):
+            side = judge(density, window["low"], window["high"]) if layer["ruled"] else None
             if side:
-                rule, limit = (low_window, window["min"]) if side == "below" else (high_window, window["max"])
+                rule, limit = (window["low_rule"], window["low"]) if side == "below" else (window["high_rule"], window["high"])
                 outside.append((side, f"{name} window {place(box)} {percent(density)} {side} {rule} {percent(limit)}"))
             rows.append([design, name, "window", *[f"{value:.3f}" for value in box], f"{100 * density:.3f}",
                          *limits, "no" if side else "yes"])
@@ -348,9 +417,9 @@ def main():
         else:
             verdicts[name] = "within the kit's limits as drawn"
         findings.extend(line for _, line in outside)
-        table.append([name, percent(result["global"]), f"{low_rule} {percent(low)}, {high_rule} {percent(high)}",
-                      percent(densities[lowest]), place(boxes[lowest]), percent(densities[highest]),
-                      place(boxes[highest]), window_rules, verdicts[name]])
+        table.append([name, percent(result["global"]), global_rules,
+                      percent(densities[lowest]), place(layer_boxes[lowest]), percent(densities[highest]),
+                      place(layer_boxes[highest]), window_rules, verdicts[name]])
 
     widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
     for row in table:
@@ -373,9 +442,8 @@ def main():
 
     notes = [f"{name} is not drawn in this layout and counts as empty" for name in args.absent]
     for layer, result in zip(layers, results):
-        parts = [name for name, present in (("filler", result["filler"]), ("slit", result["slit"])) if present]
-        if parts:
-            notes.append(f"{layer['name']} has {' and '.join(parts)} shapes, counted as the deck counts them")
+        if result["present"]:
+            notes.append(f"{layer['name']} has {' and '.join(result['present'])} shapes, counted as the deck counts them")
         if result["outside"] > 0:
             notes.append(f"{layer['name']} has {result['outside']:.3f} um2 outside the outline, "
                          "counted in the global figure as the deck counts it")
