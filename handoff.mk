@@ -507,3 +507,39 @@ handoff-readback-bad:
 	done; \
 	if [ $$status -ne 0 ] && [ $$found -eq 8 ] && [ $$(wc -l < $$problems) -eq 6 ]; then echo "handoff-readback-bad: PASS"; \
 	else echo "handoff-readback-bad: FAIL (the broken hand-off was not rejected for exactly its five faults)"; exit 1; fi
+
+# A copy of the hand-off whose abstract gives one front-end pin a second
+# port 20 um inside the block, under the obstructions of every layer, must be
+# rejected by the routed test top for that port alone. The route closes on
+# the port at the edge with no DRC violation or wiring fault and leaves the
+# inner port bare. A single-port pin cannot serve: the router stops with an
+# error where it finds no way into a pin, and reaches a pin under the
+# obstructions of a routing layer through a short.
+HANDOFF_READBACK_PIN_BAD_DIR = $(HANDOFF_WORK)/readback_pin_bad
+
+.PHONY: handoff-readback-pin-bad
+handoff-readback-pin-bad:
+	@rm -rf $(HANDOFF_READBACK_PIN_BAD_DIR) && mkdir -p $(HANDOFF_READBACK_PIN_BAD_DIR)/sdc $(HANDOFF_READBACK_PIN_BAD_DIR)/ir
+	@for file in $(HANDOFF_FILES); do ln -s $(HANDOFF_DIR)/$$file $(HANDOFF_READBACK_PIN_BAD_DIR)/$$file; done
+	@rm $(HANDOFF_READBACK_PIN_BAD_DIR)/$(TOP).lef
+	@$(PYTHON) tests/cases/handoff_bad/inner_port.py --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --lef-out $(HANDOFF_READBACK_PIN_BAD_DIR)/$(TOP).lef --pin '$(HANDOFF_BAD_PIN)' \
+	  > $(HANDOFF_READBACK_PIN_BAD_DIR)/broken.txt \
+	  || { echo "handoff-readback-pin-bad: FAIL (case not made)"; exit 1; }
+	@cat $(HANDOFF_READBACK_PIN_BAD_DIR)/broken.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-readback \
+	  HANDOFF_DIR=$(HANDOFF_READBACK_PIN_BAD_DIR) HANDOFF_READBACK_LEVELS=$(TOP) HANDOFF_READBACK_MODES=func \
+	  HANDOFF_READBACK_CORNERS=slow > $(HANDOFF_READBACK_PIN_BAD_DIR)/readback.log 2>&1; status=$$?; \
+	route=$(HANDOFF_READBACK_PIN_BAD_DIR)/work/readback/logs/route.log; \
+	problems=$(HANDOFF_READBACK_PIN_BAD_DIR)/problems.txt; \
+	grep '^handoff-readback problem: ' $(HANDOFF_READBACK_PIN_BAD_DIR)/readback.log > $$problems; cat $$problems; \
+	grep '^handoff-readback: ' $(HANDOFF_READBACK_PIN_BAD_DIR)/readback.log; \
+	grep -E '^route (drc|wiring faults|unreached|time):' $$route; \
+	found=0; for expected in '^route drc: 0$$' '^route wiring faults: 0$$' \
+	  '^route unreached: $(subst [,\[,$(subst ],\],$(HANDOFF_BAD_PIN))) \('; do \
+	  [ $$(grep -cE "$$expected" $$route) -eq 1 ] && found=$$((found + 1)) || echo "not found once in the route: $$expected"; \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq 3 ] && [ $$(grep -c '^route unreached: ' $$route) -eq 1 ] \
+	  && [ $$(wc -l < $$problems) -eq 1 ] && grep -qF 'route: pins not reached: 1 ($(HANDOFF_BAD_PIN) (' $$problems; then \
+	  echo "handoff-readback-pin-bad: PASS"; \
+	else echo "handoff-readback-pin-bad: FAIL (the hand-off was not rejected for the bare port alone)"; exit 1; fi
