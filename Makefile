@@ -257,7 +257,7 @@ CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 
 check-top: $(CHECK_TOP_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
-	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef)) $(foreach item,$(CHECK_TOP_SET),--set $(item))
 
 # a copy of the final top with a port buffer off its pin, a strip register
 # in the band and a port joined straight to its partition pin must fail
@@ -272,20 +272,40 @@ check-top-bad: $(TOP_BUILD)/6_final.def
 	  && grep -q '^FAIL band cells: 1 other' $(TOP_BUILD)/band_bad/check.log; then echo "check-top-bad: PASS"; \
 	else echo "check-top-bad: FAIL (the broken band was not rejected)"; exit 1; fi
 
-# hold repair buffers of the routed top, at most 2% of cell area
+# Hold padding at each level and over the block, at most 2% of cell area.
+# The rule is in the chapter on tests.
 .PHONY: hold-buffers
-HOLD_TOP_DEF ?= $(TOP_BUILD)/5_route.def
+HOLD_TOP_DEF ?= $(TOP_BUILD)/6_final.def
+HOLD_PART_DEF ?= $(PART_BUILD)/6_final.def
+HOLD_DIR := $(BUILD_ROOT)/hold_padding
+HOLD_PADDING = $(PYTHON) scripts/hold_padding.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
 
-hold-buffers: $(PART_BUILD)/5_route.def $(HOLD_TOP_DEF)
-	$(PYTHON) scripts/hold_buffers.py --def $(PART_BUILD)/5_route.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
-	$(PYTHON) scripts/hold_buffers.py --def $(HOLD_TOP_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 2.0
+hold-buffers: $(HOLD_PART_DEF) $(HOLD_TOP_DEF)
+	@mkdir -p $(HOLD_DIR)
+	$(HOLD_PADDING) --level $(PART)=$(HOLD_PART_DEF):4 --level $(TOP)=$(HOLD_TOP_DEF) --report $(HOLD_DIR)/report.txt
 
-# the same layout against a limit below its share must fail
+# Two copies of the partition's layout must fail: one with 100 buffers whose
+# names start with eco_ and that no step of the flow explains, and one with 50
+# delay cells placed by hand. The count by name alone passed both.
+HOLD_BAD_DIR := $(HOLD_DIR)/bad
+HOLD_BAD_CASES := eco_buffers hand_delays
+HOLD_BAD_eco_buffers := --master sg13g2_buf_1 --name 'eco_hold_buf_{}' --count 100
+HOLD_BAD_hand_delays := --master sg13g2_dlygate4sd3_1 --name 'u_delay_{}' --count 50
+
 .PHONY: hold-buffers-bad
-hold-buffers-bad: $(TOP_BUILD)/5_route.def
-	@if $(PYTHON) scripts/hold_buffers.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --limit 0.01; \
-	then echo "hold-buffers-bad: FAIL (a limit of 0.01% passed)"; exit 1; \
-	else echo "hold-buffers-bad: PASS"; fi
+hold-buffers-bad: $(HOLD_PART_DEF) $(HOLD_TOP_DEF)
+	@rm -rf $(HOLD_BAD_DIR) && mkdir -p $(HOLD_BAD_DIR)
+	@rejected=0; \
+	$(foreach case,$(HOLD_BAD_CASES),log=$(HOLD_BAD_DIR)/$(case).log; \
+	  $(PYTHON) tests/cases/hold_bad/add_cells.py --def $(HOLD_PART_DEF) --out $(HOLD_BAD_DIR)/$(case).def \
+	    $(HOLD_BAD_$(case)) > $$log 2>&1 || { cat $$log; echo "hold-buffers-bad: FAIL ($(case) not made)"; exit 1; }; \
+	  $(HOLD_PADDING) --level $(PART)=$(HOLD_BAD_DIR)/$(case).def:4 --level $(TOP)=$(HOLD_TOP_DEF) >> $$log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^(PASS|FAIL) hold padding' $$log | tail -n 1); \
+	  if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^FAIL hold padding over the limit: $(PART) '; then \
+	    echo "$(case): rejected, $$verdict"; rejected=$$((rejected + 1)); \
+	  else echo "$(case): not rejected ($${verdict:-no verdict, exit $$status})"; fi;) \
+	if [ $$rejected -eq $(words $(HOLD_BAD_CASES)) ]; then echo "hold-buffers-bad: PASS"; \
+	else echo "hold-buffers-bad: FAIL"; exit 1; fi
 
 picture-top: $(TOP_BUILD)/6_final.def
 	DEF_FILE=$< IMAGE_FILE=$(TOP_BUILD)/layout.png LEF_FILES="$(TOP_LEFS)" \
@@ -326,6 +346,8 @@ include ir.mk
 include handoff.mk
 include pictures.mk
 include eco.mk
+include eco2.mk
 include eco_sim.mk
 include density.mk
 include eco_checks.mk
+include fill_timing.mk

@@ -1,12 +1,16 @@
-# checks of the ECO'd top with the released partition, under build/eco
-ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_LAYOUT := $(foreach file,odb v spef gds,$(ECO_RESULTS)/6_final.$(file)) $(ECO_BUILD)/6_final.def
+# checks of the released top with the released partition: the top of
+# release 1.1.1 is the second ECO's, on the first ECO's routed top
+RELEASE_BUILD := $(ECO2_BUILD)
+RELEASE_RESULTS := $(ECO2_RESULTS)
+ECO_CHECKS := $(RELEASE_BUILD)/checks
+ECO_LAYOUT := $(foreach file,odb v spef gds,$(RELEASE_RESULTS)/6_final.$(file)) $(RELEASE_BUILD)/6_final.def
 ECO_LAYOUT_SUMS := $(ECO_CHECKS)/layout.sha
 
 # The ECO's layout and the released partition are taken as they stand. The
 # DEFs that check-top and hold-buffers name have rules, and -o keeps make
 # from reaching the ECO's steps or the partition's stamps through them.
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.def -o $(PART_BUILD)/5_route.def
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.def \
+	-o $(PART_BUILD)/5_route.def -o $(PART_BUILD)/6_final.def
 
 # the patched bench's file list, with its paths pointed into the copy
 ECO_BENCH_LIST := $(ECO_CHECKS)/rdo_tb.f
@@ -39,16 +43,17 @@ endef
 # checks, their targets and settings
 ECO_CHECK_NAMES := flat-timing clock-tree hold-buffers check-top tm2-spacing scan-shift four-state ir-drop
 
-ECO_CHECK_flat-timing := flat-timing FLAT_NAME=eco/flat FLAT_TOP_DIR=$(ECO_RESULTS)
-ECO_CHECK_clock-tree := clock-tree FLAT_NAME=eco/flat FLAT_TOP_DIR=$(ECO_RESULTS)
-ECO_CHECK_hold-buffers := hold-buffers HOLD_TOP_DEF=$(ECO_BUILD)/6_final.def
-ECO_CHECK_check-top := check-top CHECK_TOP_DEF=$(ECO_BUILD)/6_final.def
+ECO_FLAT_FILES = $(foreach level,$(TOP) $(PART),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef)
+ECO_CHECK_flat-timing = $(ECO_FLAT_FILES) flat-timing FLAT_NAME=eco/flat $(ECO_HANDOFF_VARIABLES)
+ECO_CHECK_clock-tree = $(ECO_FLAT_FILES) clock-tree FLAT_NAME=eco/flat $(ECO_HANDOFF_VARIABLES)
+ECO_CHECK_hold-buffers := hold-buffers HOLD_TOP_DEF=$(RELEASE_BUILD)/6_final.def
+ECO_CHECK_check-top := check-top CHECK_TOP_DEF=$(RELEASE_BUILD)/6_final.def CHECK_TOP_SET=BAND_BUFFER=$(ECO2_TO)
 ECO_CHECK_tm2-spacing := tm2-spacing TM2_DIR=$(ECO_CHECKS)/tm2 \
-	TM2_GDS="$(ECO_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.gds"
-ECO_CHECK_scan-shift := scan-shift SCAN_NAME=eco/scan_sim SCAN_TOP_DB=$(ECO_RESULTS)/6_final.odb
-ECO_CHECK_four-state = four-state SCAN_NAME=eco/scan_sim SCAN_TOP_DB=$(ECO_RESULTS)/6_final.odb \
+	TM2_GDS="$(RELEASE_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.gds"
+ECO_CHECK_scan-shift := scan-shift SCAN_NAME=eco/scan_sim SCAN_TOP_DB=$(RELEASE_RESULTS)/6_final.odb
+ECO_CHECK_four-state = four-state SCAN_NAME=eco/scan_sim SCAN_TOP_DB=$(RELEASE_RESULTS)/6_final.odb \
 	FOUR_STATE_RTL="$(call eco_rtl,$(ECO_SRC))"
-ECO_CHECK_ir-drop := $(ECO_BENCH_LIST) ir-drop IR_NAME=eco/ir IR_TOP_DIR=$(ECO_RESULTS) \
+ECO_CHECK_ir-drop := $(ECO_BENCH_LIST) ir-drop IR_NAME=eco/ir IR_TOP_DIR=$(RELEASE_RESULTS) \
 	IR_BENCH_FILES=$(ECO_BENCH_LIST)
 
 # The verdict of a check is the last line of its output that gives one, and
@@ -56,7 +61,7 @@ ECO_CHECK_ir-drop := $(ECO_BENCH_LIST) ir-drop IR_NAME=eco/ir IR_TOP_DIR=$(ECO_R
 # the floorplan check end in their script's own lines.
 ECO_VERDICT_flat-timing := ^flat-timing: (PASS|FAIL)
 ECO_VERDICT_clock-tree := ^clock-tree: (PASS|FAIL)
-ECO_VERDICT_hold-buffers := ^(PASS|FAIL) hold buffers
+ECO_VERDICT_hold-buffers := ^(PASS|FAIL) hold padding
 ECO_VERDICT_check-top := ^[0-9]+ failed
 ECO_VERDICT_tm2-spacing := ^tm2-spacing: (PASS|FAIL)
 ECO_VERDICT_scan-shift := ^scan-shift: (PASS|FAIL)
@@ -65,7 +70,7 @@ ECO_VERDICT_ir-drop := ^(ir-drop|eco bench list): (PASS|FAIL)
 
 ECO_PASS_flat-timing := ^flat-timing: PASS
 ECO_PASS_clock-tree := ^clock-tree: PASS
-ECO_PASS_hold-buffers := ^PASS hold buffers
+ECO_PASS_hold-buffers := ^PASS hold padding
 ECO_PASS_check-top := ^0 failed
 ECO_PASS_tm2-spacing := ^tm2-spacing: PASS
 ECO_PASS_scan-shift := ^scan-shift: PASS
@@ -114,7 +119,7 @@ eco-checks-bad: eco-source
 	  echo "bench list of the copy as written: not rejected"; \
 	else echo "bench list of the copy as written: rejected"; rejected=$$((rejected + 1)); fi; \
 	log=$(ECO_CHECKS_BAD)/four_state.log; \
-	$(ECO_CHECK_MAKE) four-state SCAN_NAME=eco/checks/bad/scan_sim SCAN_TOP_DB=$(ECO_RESULTS)/6_final.odb \
+	$(ECO_CHECK_MAKE) four-state SCAN_NAME=eco/checks/bad/scan_sim SCAN_TOP_DB=$(RELEASE_RESULTS)/6_final.odb \
 	  FOUR_STATE_RTL="$(RTL_FILES)" > $$log 2>&1 < /dev/null; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^four-state netlist: PASS' $$log && grep -q '^four-state: FAIL (digest ' $$log; then \
 	  echo "four-state with the RTL of release 1.0: rejected, $$(grep '^four-state: FAIL' $$log)"; \
@@ -124,7 +129,7 @@ eco-checks-bad: eco-source
 	sha256sum $(ECO_LAYOUT) | sed '1{s/^0/1/;t;s/^./0/}' > $$sums; \
 	if ( $(call eco_layout_same,$$sums) ) > $(ECO_CHECKS_BAD)/layout.log 2>&1; then \
 	  echo "layout changed under the checks: not rejected"; \
-	elif grep -q "^eco-checks: FAIL (the ECO's layout changed during the checks: $(ECO_RESULTS)/6_final.odb)" \
+	elif grep -q "^eco-checks: FAIL (the ECO's layout changed during the checks: $(RELEASE_RESULTS)/6_final.odb)" \
 	  $(ECO_CHECKS_BAD)/layout.log; then \
 	  echo "layout changed under the checks: rejected"; rejected=$$((rejected + 1)); \
 	else echo "layout changed under the checks: failed for another reason (see $(ECO_CHECKS_BAD)/layout.log)"; fi; \
@@ -133,7 +138,7 @@ eco-checks-bad: eco-source
 
 # The hand-off of release 1.1 comes from the ECO's database, with the IR
 # maps from the patched bench's activity.
-ECO_HANDOFF_VARIABLES = HANDOFF_TOP_DIR=$(ECO_RESULTS) IR_BENCH_FILES=$(ECO_BENCH_LIST)
+ECO_HANDOFF_VARIABLES = HANDOFF_TOP_DIR=$(RELEASE_RESULTS) IR_BENCH_FILES=$(ECO_BENCH_LIST)
 
 .PHONY: eco-handoff eco-handoff-readback eco-density
 eco-handoff: $(ECO_BENCH_LIST)
@@ -143,9 +148,13 @@ eco-handoff-readback: $(ECO_BENCH_LIST)
 	$(ECO_CHECK_MAKE) handoff-readback $(ECO_HANDOFF_VARIABLES)
 
 eco-density:
-	$(ECO_CHECK_MAKE) density DENSITY_TOP_GDS=$(ECO_RESULTS)/6_final.gds
+	$(ECO_CHECK_MAKE) density DENSITY_TOP_GDS=$(RELEASE_RESULTS)/6_final.gds DENSITY_DIR=$(RELEASE_BUILD)/density
 
 # the read-back's bad cases compare the netlists with the ECO's database
 .PHONY: eco-handoff-readback-bad
 eco-handoff-readback-bad: $(ECO_BENCH_LIST)
 	$(ECO_CHECK_MAKE) handoff-readback-bad $(ECO_HANDOFF_VARIABLES)
+
+.PHONY: eco-handoff-readback-pin-bad
+eco-handoff-readback-pin-bad: $(ECO_BENCH_LIST)
+	$(ECO_CHECK_MAKE) handoff-readback-pin-bad $(ECO_HANDOFF_VARIABLES)

@@ -922,9 +922,16 @@ def main():
     parser.add_argument("--no-chains", action="store_true", help="before stitching: chains are not judged")
     parser.add_argument("--top", action="store_true", help="the top level: partitions, banks and the south strip")
     parser.add_argument("--max-chain", type=int, help="longest chain allowed, the partition's chain length")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting that a later ECO changed, over the flow's")
     args = parser.parse_args()
 
     config = read_config(args.config)
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if name not in config:
+            parser.error(f"--set {item}: no setting {name} in {args.config}")
+        config[name] = value
     layers, macros = read_lefs(args.lef)
     design = read_def(args.def_file)
     unknown = sorted({c["master"] for c in design["components"].values()} - set(macros))
