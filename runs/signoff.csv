@@ -53,3 +53,21 @@ rdo_top-eco,setup_slack_ns,0.81927
 rdo_top-eco,synth_cells,18734
 rdo_top-eco,timed_endpoints,82600
 rdo_top-eco,wire_length_um,3.57602e+06
+rdo_top-eco2,bench_cycles,51714
+rdo_top-eco2,bench_l1_sustained_khz,1000
+rdo_top-eco2,bench_workload_end_ns,205288
+rdo_top-eco2,bench_workload_start_ns,5313
+rdo_top-eco2,cell_area_um2,651607
+rdo_top-eco2,core_area_um2,5.9862e+06
+rdo_top-eco2,die_area_um2,6.03432e+06
+rdo_top-eco2,excepted_endpoints,24428
+rdo_top-eco2,exceptions,17
+rdo_top-eco2,hold_slack_ns,0.044657
+rdo_top-eco2,max_delays_ns,6.25
+rdo_top-eco2,multicycles,10
+rdo_top-eco2,period_ns,6.25
+rdo_top-eco2,power_mw,169.733
+rdo_top-eco2,setup_slack_ns,0.81927
+rdo_top-eco2,synth_cells,18734
+rdo_top-eco2,timed_endpoints,82600
+rdo_top-eco2,wire_length_um,3.57031e+06
