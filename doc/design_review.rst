@@ -11,7 +11,9 @@ O4 were found when it was planned, O5 to O8 while it was built, and O9
 and up by a reader who had no part in it, given the requirements and the
 changed chapters, who checked them against the layouts. Rows E1 to E3 come
 from a reading of the plan of release 1.1, the CRC over the trailer made as
-an ECO, by a reader who had no part in that plan.
+an ECO, by a reader who had no part in that plan. Rows H1 to H6 come
+from a reading of release 1.1 as released, and are corrected in release
+1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +362,58 @@ an ECO, by a reader who had no part in that plan.
      - ``make eco-known-answers`` and ``eco-known-answers-bad`` (the
        release 1.0 model and the zeroed-field reading are rejected on the
        trailer), both in CI; the patched bench's count of events by kind.
+   * - H1
+     - The hold-buffer check counted cells named ``hold`` and a number. The
+       band's 1,920 delay cells, which serve front-end hold, and any hold
+       buffer that an ECO names otherwise were not counted: release 1.1's
+       top held 3.64% of hold padding by what the cells do, and the block
+       2.41%.
+     - high
+     - Hold padding is counted by what each cell does, at each level and
+       over the block (chapter "Test", section "Hold padding"). The band's
+       cells become the smallest buffer by a second ECO, since the
+       partitions' own hold buffers meet front-end hold without them.
+     - ``make hold-buffers`` and ``hold-buffers-bad`` (buffers named
+       ``eco_hold_buf_N`` and delay cells placed by hand);
+       ``make band-swap-timing``; the ECO's sign-off (record "ECO 02").
+   * - H2
+     - The model bounded OCCUPANCY at 1,024 while the interface gives
+       1,027, and the step that fills the derandomizer read it without the
+       model's check.
+     - medium
+     - The model takes the interface's bound and expects 1,027 when the
+       derandomizer is full; both full steps read it through the model.
+     - the stalls run, and ``make eco-bench-bad`` with a model bound of
+       1,024.
+   * - H3
+     - No test made the packer wait for room before a header, the one
+       branch at the top that coverage left.
+     - medium
+     - A step of the stalls run fills the derandomizer so that a header
+       waits, and compares the waiting event word by word.
+     - the stalls run; branch coverage at the top, 407 of 407.
+   * - H4
+     - The chip's LVS had only Verilog netlists; the kit's KLayout deck
+       reads SPICE.
+     - medium
+     - A SPICE netlist of each level with supplies, referring to the
+       kit's subcircuits by name and to the partition as a subcircuit.
+     - ``make lvs-kit`` and ``lvs-kit-bad`` (two connections swapped).
+   * - H5
+     - Fill figures covered the metals only, though the kit's deck reads
+       Activ below AFil.g, and the effect of fill on timing was not known.
+     - medium
+     - ``make density`` measures Activ and GatPoly; the integration notes
+       say where front-end fill must go. Both levels are timed with the
+       platform's metal fill on copies of their databases.
+     - ``make density`` and ``density-bad``; ``make fill-timing`` and
+       ``fill-timing-bad``.
+   * - H6
+     - Flat timing read the flow's netlists without the antenna diodes,
+       and the routed read-back's pin-reach check had never been seen to
+       fail by itself.
+     - low
+     - Flat timing reads the hand-off netlists and their parasitics. A
+       test top with one port that the router cannot reach, and no short,
+       fails the read-back on that port alone.
+     - ``make flat-timing``; ``make handoff-readback-pin-bad``.

@@ -6,12 +6,14 @@ sensor matrix. Ports, registers and formats are in the chapter
 "Interface", the floorplan and clocking in the specification, and the
 scan chains and MBIST in the chapter "Test". Figures below come from the
 final layouts of release 1.0.1, which are those of release 1.0, and the
-hand-off built from them. Release 1.1 changes the event's CRC by an ECO
-on the routed top, which keeps the outline, pins, taps and clock tree,
-and leaves every cell that it does not remove in its place. Its hand-off is built from the ECO'd top, and the
-figures that it moves are given in the record "ECO 01". The IR drop on
-VDD is 1.392% against 1.390% and the power 170.08 against 170.02 mW, and
-the clock arrivals below are unchanged to the picosecond.
+hand-off built from them, unless a section names a later release.
+Release 1.1 changes the event's CRC by an ECO on the routed top (record
+"ECO 01"), and release 1.1.1 resizes the front-end band's cells to the
+smallest buffer by a second ECO on that top (record "ECO 02"). Both keep
+the outline, pins, taps and clock tree, and the hand-off of release 1.1.1
+is built from the second ECO's top. Over the three releases the clock
+arrivals below are unchanged to the picosecond, and the IR drop and power
+move as the records give.
 
 Outline and pins
 ----------------
@@ -61,73 +63,116 @@ Rail      Tap centres (x, um), each 20 um wide from y = 0 to 15 um
 
 The block's own static drop, from the taps to the worst cell pin of both
 levels, is at most 2% of 1.2 V at 1.25 times its heavier load (the
-project's ``make ir-drop`` reads 1.390% on VDD and 1.106% on VSS). The chip's grid must
-therefore hold every tap within its own budget of the supply at the full
-load, about 170 mW (sign-off's workload power of release 1.0), which is about 142 mA a rail, or
+project's ``make eco-checks`` reads 1.289% on VDD and 1.054% on VSS on the
+layouts of release 1.1.1). The chip's grid must therefore hold every tap
+within its own budget of the supply at the full load, about 170 mW
+(sign-off's workload power: 169.73 mW in release 1.1.1, 170.02 mW in
+release 1.0), which is about 142 mA a rail, or
 24 mA a tap when the taps share it evenly. Each tap must be joined
 over its whole 20 um width from TopMetal2, since a tap's current feeds a
 TopMetal1 piece of that width inside the block.
 
-Metal fill and density
-----------------------
+Fill and density
+----------------
 
-The block is delivered without metal fill. Its GDS holds no
-Metal(n):filler shapes and no fill-exclusion marker (Metal(n):nofill or
-NoMetFiller), and sign-off's DRC does not check density, so the chip's fill
-must cover the block. The kit's density rules are:
+The block is delivered without fill on any layer. Its GDS, the SRAM
+macros' own layout included, holds no filler shapes (Activ:filler,
+GatPoly:filler, Metal(n):filler), no Activ:mask and no fill-exclusion
+marker (Activ:nofill, GatPoly:nofill, Metal(n):nofill or NoMetFiller).
+Sign-off's DRC does not check density, so the chip's fill must cover the
+block. The kit's density rules (SG13G2 Layout Rules, sections 5.6 and
+5.9 for the front-end layers) are:
 
-==========================  =========================================  =========
+==========================  =========================================  ===========
 Rules                       Applies to                                 Limits
-==========================  =========================================  =========
+==========================  =========================================  ===========
+AFil.g, AFil.g1             Activ over the whole chip                  35 to 55%
+AFil.g2, AFil.g3            Activ in every 800 x 800 um window,        25 to 65%
+                            stepped by 400 um
+GFil.g                      GatPoly over the whole chip                at least 15%
 M1.j, M1.k, Mn.j, Mn.k      Metal1 to Metal5 over the whole chip       35 to 60%
 M1Fil.h to M5Fil.h,         Metal1 to Metal5 in every 800 x 800 um     25 to 75%
 M1Fil.k to M5Fil.k          window, stepped by 400 um
 TM1.c, TM1.d, TM2.c, TM2.d  TopMetal1 and TopMetal2 over the whole     25 to 70%
                             chip
-==========================  =========================================  =========
+==========================  =========================================  ===========
+
+Activ counts its drawing, filler and mask shapes, GatPoly its drawing and
+filler shapes, and each metal its drawing and filler shapes less slits.
+The kit sets no maximum and no window rule for GatPoly.
 
 ``make density`` measures each layer of both levels' final GDS as the
-kit's density deck counts it (drawing and filler, less slit), over the
-outline and in the deck's windows. These start at the south-west corner,
-with an extra row and column flush with the north and east edges. Each
-layer is reported as within the kit's limits as drawn or as needing fill,
-and every window goes into a table in ``build/density``. The target fails
-only when the measurement cannot run, for a missing layer, a rule or window
-that cannot be read or a layout that cannot be read. A value outside the
-kit's limits does not fail it, because the fill that brings the value in is
-the chip's. ``make density-bad`` requires a generated block with one Metal3
-window at 20% to be reported with exactly that window, and a layout without
-TopMetal2 to be refused.
+kit's density deck counts it, over the outline and in the deck's
+windows. These start at the south-west corner, with an extra row and
+column flush with the north and east edges. Each layer is reported as
+within the kit's limits as drawn or as needing fill, and every window goes
+into a table in ``build/density``; ``make eco-density`` measures the
+released top in the same way. The target fails only when the measurement
+cannot run, for a missing layer, a rule or window that cannot be read or a
+layout that cannot be read. A value outside the kit's limits does not fail
+it, because the fill that brings the value in is the chip's. ``make
+density-bad`` requires a generated block to be reported with exactly its
+three values outside the limits (an Activ window at 67.5%, GatPoly at 12%
+and a Metal3 window at 20%), and the same block without TopMetal2 or
+without Activ to be refused. On the top of release 1.1 the kit's own
+density deck, run once by hand, flagged the same 111 values as ``make
+density``, each within 0.005%.
 
-The figures below are from ``make density`` at commit bd87319, on the top's
-GDS with the partitions and SRAM macros inside and on the partition's own
-GDS. A window is named by its south-west corner (x, y in um). TopMetal1 and
-TopMetal2 have no window rule, so their windows are given for information.
-The partition draws no TopMetal2 of its own, since the straps over it are
-the top's.
+The figures below are from ``make eco-density`` in the release run of
+release 1.1.1, on the released top's GDS with the partitions and SRAM
+macros inside and on the partition's own GDS. A window is named by its
+south-west corner (x, y in um). GatPoly, TopMetal1 and TopMetal2 have no
+window rule, so their windows are given for information. The partition
+draws no TopMetal2 of its own, since the straps over it are the top's.
 
 =========  ======  =======================  =======================  =========  ================================
 Layer      Top     Lowest window            Highest window           Partition  Top's verdict
 =========  ======  =======================  =======================  =========  ================================
-Metal1     29.49%  28.01% at (800, 500.5)   34.01% at (3600, 400)    30.20%     needs fill
-Metal2     16.72%  13.95% at (2000, 0)      24.66% at (3600, 400)    18.27%     needs fill
-Metal3     23.41%  19.67% at (3200, 500.5)  30.34% at (3600, 0)      23.55%     needs fill
-Metal4     20.76%  18.36% at (2000, 0)      30.36% at (3600, 400)    23.53%     needs fill
-Metal5     15.33%  10.53% at (3200, 500.5)  22.01% at (2400, 0)      13.16%     needs fill
+Activ      33.77%  32.81% at (800, 500.5)   35.89% at (2400, 0)      34.52%     needs fill
+GatPoly    21.17%  19.36% at (3840, 400)    22.24% at (2800, 0)      21.78%     within the kit's limits as drawn
+Metal1     29.42%  27.89% at (800, 500.5)   34.01% at (3600, 400)    30.20%     needs fill
+Metal2     16.71%  13.98% at (2000, 0)      24.66% at (3600, 400)    18.27%     needs fill
+Metal3     23.44%  19.67% at (3200, 500.5)  30.35% at (3600, 0)      23.55%     needs fill
+Metal4     20.77%  18.38% at (2000, 0)      30.36% at (3600, 400)    23.53%     needs fill
+Metal5     15.35%  10.53% at (3200, 500.5)  21.99% at (2400, 0)      13.16%     needs fill
 TopMetal1  13.07%  12.43% at (3840, 0)      13.97% at (2400, 500.5)  13.10%     needs fill
 TopMetal2  30.89%  29.21% at (3840, 0)      33.75% at (2400, 400)    none       within the kit's limits as drawn
 =========  ======  =======================  =======================  =========  ================================
 
-Every layer but TopMetal2 needs fill over the block. Metal2 and Metal5 are
-below 25% in all 33 windows of the top, Metal3 and Metal4 in 19 each, and
-Metal1 meets the window minimum everywhere but not the global one. The
-global rules hold for the whole chip, so the fill over the block must bring
-Metal1 to Metal5 to at least 35% and TopMetal1 to at least 25%, unless the
-rest of the chip has density to spare. No window comes near a maximum. The densest parts of
-the block are the SRAM macros, at 39% on Metal1, 37% on Metal2, 40% on
-Metal3 and 47% on Metal4 over a macro's outline, and the TopMetal2 supply
-straps, so fill aimed at no more than 60% per window keeps every layer
-within M1.k, Mn.k, MFil.k, TM1.d and TM2.d.
+GatPoly needs no fill over the block. Activ meets AFil.g2 and AFil.g3 in
+every window as drawn but is below AFil.g over the top and over each
+partition: the block needs about 74,300 um2 more Activ to reach 35% on its
+own area. The rows of standard cells and the SRAM macros leave no room for
+the kit's 3.4 um Activ filler squares (AFil.c, AFil.c1, AFil.d), so the
+chip's front-end fill goes into the block's open areas: the channels
+between the partitions (x = 1,160 to 1,180, 2,310 to 2,330 and 3,460 to
+3,480 um), the margins west and east of the partitions (x = 0 to 30 and
+4,610 to 4,640 um), the bands below and above the partitions, the two gaps
+between the derandomizer banks and the 7.56 um gaps between the paired
+macros of each partition. The kit's own filler, run once by hand on copies
+of the partition and of the top with the partitions masked, placed Activ
+filler only there and brought the top of release 1.1.1 to 34.96% Activ
+(windows 34.11% to 36.24%), about 2,100 um2 short of AFil.g, so the rest
+of the chip must be at 35% or above and make up the difference. The
+kit's filler works on the flat layout and had taken over 26 GB after six
+minutes on the whole top, so this fill is best run by region. The SRAM
+macros need no front-end keep-out: neither the kit's rules nor the
+macros' datasheets exclude them from Activ or GatPoly fill, but their
+abstracts show no Activ or GatPoly, so the front-end fill must be computed
+on the merged GDS. A GatPoly:nofill shape may be at most 400 x 400 um
+(GFil.i), so one shape cannot cover a macro.
+
+Every metal layer but TopMetal2 needs fill over the block. Metal2 and
+Metal5 are below 25% in all 33 windows of the top, Metal3 and Metal4 in 19
+each, and Metal1 meets the window minimum everywhere but not the global
+one. The global rules hold for the whole chip, so the fill over the block
+must bring Metal1 to Metal5 to at least 35% and TopMetal1 to at least 25%,
+unless the rest of the chip has density to spare. No window comes near a
+maximum. The densest parts of the block are the SRAM macros, at 39% on
+Metal1, 37% on Metal2, 40% on Metal3 and 47% on Metal4 over a macro's
+outline, and the TopMetal2 supply straps, so fill aimed at no more than
+60% per window keeps every layer within M1.k, Mn.k, MFil.k, TM1.d and
+TM2.d.
 
 The SRAM macros must stay free of fill on Metal1 to Metal4. They need none
 there, and fill would add coupling to their own wiring that the kit's
@@ -150,9 +195,50 @@ the fill, which keeps TM2Fil.c's 3 um from it as from any TopMetal2. The
 partitions need no treatment of their own either, since the top's figures
 over each partition are the partition's own on Metal1 to TopMetal1.
 
+Timing with fill
+----------------
+
 The hand-off's parasitics and timing models are extracted without fill.
 Fill over the block adds capacitance to its nets, so the chip's timing of
-the block must come from an extraction with the fill in place.
+the block must come from an extraction with the fill in place. ``make
+fill-timing`` shows what the flow platform's metal fill costs: on a copy of
+each level's final database it inserts the fill (Metal1 to TopMetal2, the
+partition without TopMetal2, which the top fills over it), extracts the
+copy before fill, with fill, and with every fill shape taken as a grounded
+wire, and times each extraction in every mode at both corners with the
+capacitance scaled as sign-off scales it. The extractor sees the fill in
+the database, and the grounded reading bounds its effect from above. The
+run fails if either fill reading adds less than 0.1% of the capacitance,
+if a session does not finish, or if any slack after fill is negative;
+``make fill-timing-bad`` shows a fill that the extraction does not see and
+sessions that cannot finish refused.
+
+The figures below are from ``make fill-timing`` on the layouts of release
+1.1.1 (worst slack over the three modes, in ns, and the capacitance over
+the extracted nets, unscaled):
+
+=========  =========  ==========  =====================  ===================  =================
+Level      Fill       Shapes      Capacitance            Setup, slow          Hold, fast
+=========  =========  ==========  =====================  ===================  =================
+Partition  none       --          279.44 pF              +0.241               +0.080
+Partition  platform   46,034      +5.62 pF (+2.01%)      +0.156               +0.080
+Partition  grounded   46,034      +8.64 pF (+3.09%)      +0.121               +0.081
+Top        none       --          692.78 pF              +0.773               +0.043
+Top        platform   110,318     +8.68 pF (+1.25%)      +0.748               +0.044
+Top        grounded   110,318     +12.59 pF (+1.82%)     +0.742               +0.044
+=========  =========  ==========  =====================  ===================  =================
+
+Before fill this extraction reads setup 0.029 ns (partition) and 0.046 ns
+(top) below sign-off's own, whose extraction gives 1 to 3% less
+capacitance; hold agrees within 0.002 ns. The fill costs the partition
+0.085 ns of setup on its worst path (the register bus decode across the
+macro stack, ``u_regs.addr_q[5]`` to ``config_word[21]``) and the top
+0.025 ns, and moves hold by at most 0.002 ns.
+
+The platform's fill is sparser than the kit's density rules ask for, so
+the chip's own fill will cost more. The partition's setup margin is the one
+to watch. The top is timed with the partition's timing views, which have
+no fill.
 
 Clock insertion delay
 ---------------------
@@ -261,7 +347,7 @@ Netlists and antenna areas
 
 Both netlists of a level are written by the router from the level's final
 database. They hold every instance that has a signal pin, the antenna
-diodes, the tie cells and the band's delay cells among them, and leave out
+diodes, the tie cells and the band's buffers among them, and leave out
 the fill cells, which have supply pins only. Neither level has decap or tap
 cells.
 

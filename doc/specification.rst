@@ -282,10 +282,12 @@ derandomizer banks     two pairs along the south   pins face north; the middle o
 
 Each ``fe_data`` port stands directly above its partition's pin. Sign-off
 holds every switching port of a level to a buffer in that level's own
-netlist, so each of the 1,920 bits that a partition reads passes a delay
-cell (``sg13g2_dlygate4sd2_1``) fixed in the band straight under its port
-and over its partition pin, even bits in the lower row and odd bits in the
-upper one. The 128 bits that no partition reads (bits 1:0 of each pixel
+netlist, so each of the 1,920 bits that a partition reads passes a buffer
+(``sg13g2_buf_1``) fixed in the band straight under its port and over its
+partition pin, even bits in the lower row and odd bits in the upper one.
+The flow places a delay cell there (``sg13g2_dlygate4sd2_1``), as releases
+up to 1.1 kept it, and the second ECO of release 1.1.1 resizes it within
+its outline (run record "ECO 02: band buffers"). The 128 bits that no partition reads (bits 1:0 of each pixel
 word) get no cell: the top ties their partition pins low with a tie cell
 in the band under each pin, and leaves those ports unread. Every read bit
 thus passes two cells, the band's and the partition's input buffer. The
@@ -410,8 +412,10 @@ moves by up to 0.13 ns with small changes elsewhere and the placement
 estimates read the H-tree's long wires about 0.5 ns slower than routing
 gives them (run record "Redraw at the 66% outline"). With one buffer the
 partitions' registers are clocked 0.17 ns before the top's mean at the
-slow corner, hold buffers take 1.5% of the top's cell area, and the
-band's delay cells keep the front-end hold.
+slow corner and hold buffers take 1.5% of the top's cell area. The
+front-end hold is kept by the partitions' own hold buffers on their
+input paths, which take 0 ns at the partitions' pins, so the band needs no
+delay of its own.
 
 The targets over both levels at the slow corner are 0.8 ns of skew and
 5.1 ns of insertion delay. ``make clock-tree`` measures them at every

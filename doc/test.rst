@@ -92,6 +92,32 @@ reset pin of one top register and of one partition register tied off, and
 one ``ser_data`` register tied low, which only the digest shows), and
 passes when every copy is rejected.
 
+Full derandomizer
+-----------------
+
+Two steps of the stalls run stop the serializer until the derandomizer
+holds its 1,027 words, 1,024 in its memories and three at its output.
+With events of two words, a header is the last word that fits, and its
+trailer waits for room. With one event of three words ahead of them, a
+trailer is the last word, and the next header waits, which is the packer's
+only wait before a header and which no other run reaches. In each case
+STATUS is read at least 1,024 cycles after the last accept and the last
+transfer, and must show the packer busy with entries queued. The model
+then expects OCCUPANCY to read exactly 1,027 until the next transfer, and
+at most 1,027 elsewhere. Once the serializer resumes, the words of the
+event whose header waited are compared one by one with the model's words
+for it. ``make eco-bench-bad`` runs the stalls run on a model that limits
+OCCUPANCY to 1,024, which must fail on the two reads of a full
+derandomizer and on nothing else.
+
+The 1,024 cycles are a margin, not derived from the packer's timing: a
+packer that still had room and were busy that late would make the model
+expect 1,027 wrongly, which fails a run and cannot hide a fault. The
+model's check of the fill decisions counts the free words of the memories
+as 1,024 less the words written, while the packer counts the memories
+alone, so an event that is not FULL with room within three words of its
+need would be reported falsely; no run has met that case.
+
 Checks on the final layouts
 ---------------------------
 
@@ -102,20 +128,24 @@ on a broken input and passes only when the check rejects it.
 ======================  =====================================================
 Target                  What it checks
 ======================  =====================================================
-``flat-timing``         Both levels' final netlists and parasitics linked
-                        flat, the partitions under their instance paths, in
-                        every mode at the slow and fast corners with the top's
+``flat-timing``         Both levels' hand-off netlists, antenna diodes
+                        included, and their parasitics linked flat, the
+                        partitions under their instance paths, in every mode
+                        at the slow and fast corners with the top's
                         constraints: no negative setup or hold slack, no
                         net without parasitics, and no unconstrained
                         endpoint but the ports that the interface leaves
                         unread (the sign-off configuration's
-                        ``unread_input`` list).
+                        ``unread_input`` list). The worst front-end hold and
+                        every front-end endpoint that misses hold are
+                        reported for each mode and corner.
 ``clock-tree``          Core clock latency at every register and macro clock
                         pin of both levels at the slow corner in functional
                         mode: skew at most 0.8 ns over the registers and
                         insertion delay at most 5.1 ns.
-``hold-buffers``        Cells that hold repair added, as a share of each
-                        level's standard-cell area: under 2%.
+``hold-buffers``        Hold padding, by the rule below, as a share of the
+                        standard-cell area of each level and of the whole
+                        block (the top and four partitions): under 2%.
 ``check-partition``,    The floorplan of each final layout: utilization of
 ``check-top``           the core (the strip at the top), cells and macros over
                         its area with fill left out, at 66% within 3 points;
@@ -143,11 +173,77 @@ Target                  What it checks
                         "Hand-off views").
 ``gds-repeat``          Each level's GDS streamed again from its final
                         database equals the flow's byte for byte.
-``density``             Density of every metal layer over both levels, as
-                        the kit's density rules count it; it fails only when
-                        the measurement cannot run (integration notes,
-                        "Metal fill and density").
+``density``             Density of every metal layer, Activ and GatPoly over
+                        both levels, as the kit's density and fill rules
+                        count it; it fails only when the measurement cannot
+                        run (integration notes, "Fill and density").
+``fill-timing``         Both levels timed with the flow platform's metal fill
+                        on a copy of each final database: the extraction must
+                        see the fill, and no slack may be negative
+                        (integration notes, "Timing with fill").
+``lvs-kit``             Each level's GDS against its SPICE netlist in the
+                        kit's LVS deck (integration notes, "Netlists").
 ======================  =====================================================
+
+Routed read-back
+----------------
+
+``make handoff-readback-pin-bad`` shows that the routed read-back's
+pin-reach check fails by itself. The abstract of a copy of the hand-off
+gives ``fe_data[2047]``, whose net runs to a port of the test top, a
+second port on Metal2, 20 um inside the block under the obstructions of
+every layer. The router closes the net on the port at the edge, so the
+route has no DRC violation and no wiring fault, and the inner port is left
+bare. The target passes only when the read-back fails with that port as
+its single problem:
+
+.. code-block:: text
+
+   route unreached: fe_data[2047] (4609.82 1359.78 4610.02 1360.50)
+   route drc: 0
+   route wiring faults: 0
+
+A pin with a single port cannot make this case: where the router finds
+no way into a pin, or the pin lies outside the die or above Metal5,
+routing stops with an error, and a pin under the obstructions of a routing
+layer is reached through a short, which ``make handoff-readback-bad``
+reports as a DRC violation. The check counts every port shape of a pin,
+although the router needs only one, which holds for the abstract as
+delivered, where each signal pin has one shape.
+
+Hold padding
+------------
+
+Hold padding is counted by what a cell does, not by its name, at each
+level and over the whole block. It is
+
+- every cell that a hold repair inserted, in the flow or in an ECO, at its
+  full area. The flow's hold repair names its cells ``hold`` and a number,
+  and an ECO keeps that name behind its own prefix.
+- every delay cell (``sg13g2_dlygate*``). Where a buffer would stand
+  there anyway (a port buffer, a cell of the front-end band, or a buffer
+  that setup repair or the clock tree placed), the delay cell counts at its
+  area beyond the smallest buffer (``sg13g2_buf_1``, 7.26 um2); anywhere
+  else it counts at its full area.
+- every buffer that neither synthesis nor a known step of the flow
+  explains, at its full area. The steps are named by the cells they insert:
+  setup and design repair (``rebuffer``, ``split``, ``clone``, ``fanout``,
+  ``max_cap``, ``max_length``, ``load_slew``, ``wire``), the clock tree
+  (``clkbuf``, ``clkload``, ``htree``), port buffering (``input``,
+  ``output``, the scan ports' buffers) and the front-end band
+  (``fe_buffer``).
+
+The share is the padding over the standard-cell area without fill,
+macros and partitions. The block's share counts each partition four
+times. ``make hold-buffers-bad`` runs the count on two copies of the
+partition's layout, one with 100 buffers named ``eco_hold_buf_N`` and one
+with 50 ``sg13g2_dlygate4sd3_1`` cells named ``u_delay_N``, and passes
+only when both fail the partition's limit (2.03% and 2.05%). The count by
+name that release 1.1 used passed both.
+
+A name that a repair gives is taken as the record of which repair made the
+cell, so a hold buffer that were given a setup repair's name would not be
+counted.
 
 The flow's constraints set no slew limit of their own on clock paths, so
 no check measures the slew at the tree's pins beyond the Liberty limits

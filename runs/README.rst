@@ -87,6 +87,18 @@ E1         top ECO, 2227757        sign-off    +0.819     0          +0.045    -
                                    decks in
                                    a run of
                                    their own)
+B1         copy of release 1.1's   flat        --         --         +0.063    --          --     --            eco-02-band-buffers
+           top, band cells         timing,                               (front
+           swapped                 fast                                  end)
+E2         top ECO 02, layout      sign-off    +0.819     0          +0.045    --          0      651,607       eco-02-band-buffers
+           and bench of 7b0ad66    (FAIL on                                                       (cells)
+                                   equiv
+                                   alone,
+                                   figures
+                                   recorded)
+F1         both levels with        timing      +0.156     0          +0.044    --          --     --            integration notes,
+           metal fill, release     with fill   (part.)                                                          "Timing with fill"
+           1.1.1 layouts
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -127,3 +139,15 @@ the base top and the ECO'd top and signs off the partition and the ECO'd
 top whole, then ``signoff run --release`` on both (record "Release
 1.1"). A first release run at 5a88840 failed one bad case of the
 hand-off read-back, as that record says.
+
+B1 is ``make band-swap-timing``, the measurement on which ECO 02 rests:
+release 1.1's top with every band cell swapped for the smallest buffer in
+place, timed flat at the fast corner; its hold column gives the worst
+front-end hold, with no front-end miss in any mode. E2 is the whole
+sign-off of release 1.1.1's top, the second ECO's (record "ECO 02"): it
+passed every group but equiv, which passed alone on the same netlists,
+and recorded its figures under ``rdo_top-eco2``. F1 is ``make
+fill-timing`` on the layouts of release 1.1.1; its slack is the
+extraction's own after the platform's fill, worst over modes, with the
+partition's setup in the setup column and the top's hold in the hold
+column.
