@@ -350,4 +350,5 @@ include eco2.mk
 include eco_sim.mk
 include density.mk
 include eco_checks.mk
+include lvs.mk
 include fill_timing.mk

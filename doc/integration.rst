@@ -357,8 +357,34 @@ Netlist                    Pins                 Use
 ``rdo_top.v``,             signal pins          timing with the parasitics, and
 ``rdo_partition.v``                             gate-level simulation
 ``rdo_top.lvs.v``,         signal pins and      the chip's LVS against the merged
-``rdo_partition.lvs.v``    ``VDD``, ``VSS``     GDS
+``rdo_partition.lvs.v``    ``VDD``, ``VSS``     GDS, in LVS tools that read Verilog
+``rdo_top.cdl``,           signal pins and      the kit's KLayout LVS deck and other
+``rdo_partition.cdl``      ``VDD``, ``VSS``     LVS tools that read SPICE
 =========================  ===================  ==================================
+
+The SPICE netlists are written by ``make lvs-kit`` into ``build/lvs/LEVEL``
+from the same databases and hold the same instances. They name the kit's
+CDL subcircuits of the cells and SRAM macros without copying them, and the
+top names the partition as the subcircuit ``rdo_partition``, so a reader
+must include the kit's standard-cell CDL, the CDL of each SRAM macro and,
+for the top, the partition's netlist. The kit's two SRAM CDL files define
+42 of the same subcircuits, identical in both, which a reader that refuses
+a second definition must take once; the project's run includes the second
+file as a copy without them, made at run time.
+
+The kit's LVS deck cannot pass on either level as the kit is installed.
+Its extraction of the SRAM macros' own layout disagrees with the macros'
+CDL in two leaf cells (``RSC_IHPSG13_CDLYX1_DUMMY``, where the deck
+extracts a Metal1 resistor for the CDL's ``lvsres``, and
+``RSC_IHPSG13_WLDRVX8``, where it extracts neither NMOS), the same on the
+kit's own macro GDS alone, and the deck then compares nothing above the
+macros. ``make lvs-kit-blackbox`` runs a copy of the deck, made at run
+time, with one line added after its alignment that blanks the macros in
+both netlists, so that they are compared at their pins. The chip's LVS
+should treat the macros the same way and leave their inside to their
+provider. The runs of both decks on release 1.1.1 are in the record
+"Release 1.1.1".
+
 
 The flow's own final netlists leave out the antenna diodes that the
 parasitics and the GDS hold. The hand-off's netlists have them: 529 more

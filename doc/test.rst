@@ -182,7 +182,13 @@ Target                  What it checks
                         see the fill, and no slack may be negative
                         (integration notes, "Timing with fill").
 ``lvs-kit``             Each level's GDS against its SPICE netlist in the
-                        kit's LVS deck (integration notes, "Netlists").
+                        kit's LVS deck, and in ``lvs-kit-blackbox`` in a copy
+                        of the deck that blanks the SRAM macros (integration
+                        notes, "Netlists and antenna areas"). A run that
+                        stops or times out fails. ``lvs-kit-bad`` runs the
+                        blanking copy on the partition's netlist with the
+                        inputs of two inverters exchanged, which must be
+                        rejected in the partition itself, naming them.
 ======================  =====================================================
 
 Routed read-back
