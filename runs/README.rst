@@ -96,6 +96,13 @@ E2         top ECO 02, layout      sign-off    +0.819     0          +0.045    -
                                    alone,
                                    figures
                                    recorded)
+M5         partition and released  make        +0.819     0          +0.045    --          0      651,607       release-1.1.1
+           top, clean clone of     signoff     (top)                 (top)                        (top cells)
+           d8235ee (release        (33 steps
+           1.1.1)                  pass) and
+                                   --release
+                                   (PASS at
+                                   both)
 F1         both levels with        timing      +0.156     0          +0.044    --          --     --            integration notes,
            metal fill, release     with fill   (part.)                                                          "Timing with fill"
            1.1.1 layouts
@@ -150,4 +157,8 @@ and recorded its figures under ``rdo_top-eco2``. F1 is ``make
 fill-timing`` on the layouts of release 1.1.1; its slack is the
 extraction's own after the platform's fill, worst over modes, with the
 partition's setup in the setup column and the top's hold in the hold
-column.
+column. M5 is the release run of release 1.1.1 at commit d8235ee:
+``make signoff`` in a clean clone, which builds the partition, the base
+top and both ECOs' tops and signs off the partition and the second ECO's
+top whole, then ``signoff run --release`` on both (record "Release
+1.1.1").

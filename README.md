@@ -17,19 +17,38 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
+Release 1.1.1 is commit d8235ee (record `runs/release-1.1.1.rst`).
+Its top is release 1.1's with the front-end band's 1,920 delay cells
+resized to the smallest buffer by a second ECO on the routed top (record
+`runs/eco-02-band-buffers.rst`): the cells stay within their outlines, only
+their 3,840 nets are routed again, and netlist, logic, placement, clock
+tree, pins and outline are frozen against release 1.1 with the band's
+cells excepted. The partition's layout and the RTL are release 1.1's.
+Hold padding is now counted by what each cell does (`doc/test.rst`,
+section "Hold padding"), and the shares are under 2% at both levels and
+over the block. The 1.1 bench checks OCCUPANCY's 1,027 words through the
+model and takes the packer's wait before a header, so branch coverage at
+the top is 100%. Each level has a SPICE netlist for LVS, the density
+check measures Activ and GatPoly, both levels are timed with metal fill,
+and flat timing reads the hand-off netlists with their diodes.
+In a clean clone of d8235ee with an empty build folder and the locked
+files beside it, all 33 steps of `make signoff` passed, the released top's
+whole `signoff run` gave SIGNOFF PASS (frozen against release 1.1,
+equivalence, the extended bench on RTL and netlist, DRC and LVS among its
+32 checks), and `signoff run --release` then gave SIGNOFF PASS on the
+partition and the released top. The hand-off of release 1.1.1 comes from
+the second ECO's database. The kit's LVS deck on the SPICE netlists, which
+the kit's SRAM macros keep from passing, and the Activ density that the
+chip's fill must complete are open (below).
+
 Release 1.1 is commit 97281e5 (record `runs/release-1.1.rst`). The
 event's CRC-8 covers the header, the hit words and the trailer's bits
 39:8, and ID reads 0x52444F02 (`doc/interface.rst` gives both releases'
 rules). The change was made as an ECO on the routed top of release 1.0.1
 (record `runs/eco-01-crc-trailer.rst`, patches and their targets in
 `eco/`): 197 cells added and 58 removed, no cell moved, the clock tree,
-pins and outline frozen. The partition is release 1.0.1's. In a clean
-clone of 97281e5 with an empty build folder and the locked files beside
-it, all 28 steps of `make signoff` passed, the ECO'd top's whole `signoff
-run` gave SIGNOFF PASS (frozen, equivalence to the patched RTL, the
-patched bench on RTL and netlist, DRC and LVS among its 32 checks), and
-`signoff run --release` then gave SIGNOFF PASS on the partition and the
-ECO'd top. The hand-off of release 1.1 comes from the ECO'd database.
+pins and outline frozen. Its release run gave SIGNOFF PASS on the
+partition and the ECO'd top.
 
 Release 1.0.1 is commit bec85a6 (record `runs/release-1.0.1.rst`). Its
 layouts are release 1.0's (commit 0eca5bb, record `runs/release-1.0.rst`)
@@ -46,7 +65,7 @@ listed in `runs/README.rst`. `signoff/pending` is empty.
 Both levels stand at the outline that 66% utilization gives: the block
 is 4,640 x 1,300.5 um (6.034 mm2, goal at most 6.05 mm2) and each
 partition 1,130 x 976 um (1.103 mm2, goal at most 1.11 mm2). Every
-front-end bit that a partition reads passes a delay cell in a band of the
+front-end bit that a partition reads passes a buffer in a band of the
 top's own cells above the partitions, so sign-off's port-buffer check
 passes at the top.
 
@@ -57,39 +76,49 @@ the freeze on.
 
 Closed: the specification, the reference model, the RTL of every unit at
 full size, the self-checking testbench (12 runs, 100% of lines at both
-levels, 99.75% of branches at the top and 100% in the partition), the
+levels, 100% of branches at both), the
 interface with every place where requests meet, constraints for the three
 modes, scan (4 x 795 flops a partition, 9 chains of 701 or 702 in the
 top), the H-tree, the front-end band, routing, an ECO stage at both
-levels, GDS, DRC and LVS of the merged GDS, the project's checks (flat
-timing, skew and insertion delay over both levels, hold buffers, IR drop
-for both loads, TopMetal2 spacing, the floorplan and band, scan shift,
-four-state simulation of RTL and netlists, GDS that repeats byte for
-byte, metal density), the hand-off views with their read-back in a routed
-test top, and the integration notes, fill and density among them.
+levels, GDS, DRC and sign-off's LVS of the merged GDS, the project's checks
+(flat timing, skew and insertion delay over both levels, hold padding, IR
+drop for both loads, TopMetal2 spacing, the floorplan and band, scan
+shift, four-state simulation of RTL and netlists, GDS that repeats byte
+for byte, density of every layer, timing with metal fill), the hand-off
+views with their read-back in a routed test top, and the integration
+notes, fill and density among them.
 
 Open: the mutant survivors listed below, which no test can reach through
-the block's ports.
+the block's ports; the kit's LVS deck on the SPICE netlists, which cannot
+pass on either level as the kit is installed, because the kit's SRAM
+macros do not match their own CDL in it (a copy of the deck that blanks
+the macros stands in and matched the partition; the top's runs had not
+finished when this was written); and Activ, which is below the kit's 35%
+over the block and is left to the chip's fill (`doc/integration.rst`,
+section "Fill and density").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (release runs) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | specification |
 | Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | release runs |
-| Utilization, partition / strip | 66% | 67.1% / 66.3% (1.1: 66.4%) | `make check-partition`, `check-top` (release runs) |
+| Utilization, partition / strip | 66% | 67.1% / 64.9% (1.1: 66.4%) | `make check-partition`, `check-top` (release runs) |
 | Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release runs |
-| Top timing, every mode, both corners | closed | setup +0.819 ns, hold +0.045 ns (1.0.1: +0.848, +0.045) | release 1.1 |
-| Front-end hold at the partitions, fast | closed | +0.15 ns | S6 layout |
-| Flat timing over both levels | closed | setup +0.488 ns, hold +0.045 ns | `make eco-checks` (release 1.1) |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | `make eco-checks` (release 1.1) |
-| Hold buffers | under 2% of each level's cell area | top 1.50%, partition 1.82% | `make eco-checks` (release 1.1) |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.392%, VSS 1.109% (workload) | `make eco-checks` (release 1.1) |
+| Top timing, every mode, both corners | closed | setup +0.819 ns, hold +0.045 ns (1.1 the same) | release 1.1.1 |
+| Front-end hold, flat, fast | closed | +0.062 ns, no miss (1.1: +0.146 ns) | `make eco-checks` (release 1.1.1) |
+| Flat timing over both levels, hand-off netlists | closed | setup +0.483 ns, hold +0.045 ns (flow netlists: +0.488, +0.045) | `make eco-checks` (release 1.1.1) |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | `make eco-checks` (release 1.1.1) |
+| Hold padding, by the rule of `doc/test.rst` | under 2% of cell area | top 1.58%, partition 1.83%, block 1.75% (1.1: 3.64%, 1.83%, 2.41%) | `make eco-checks` (release 1.1.1) |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.289%, VSS 1.054% (workload) | `make eco-checks` (release 1.1.1) |
+| Slack with the platform's metal fill | closed | partition setup +0.156 ns, top +0.748 ns; hold unchanged | `make fill-timing` (run F1) |
 | TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release runs) |
 | Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release runs |
 | Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release runs) |
-| DRC / LVS | clean | 0 / pass at both levels | release runs |
+| DRC / LVS (sign-off) | clean | 0 / pass at both levels | release runs |
+| LVS in the kit's deck, SPICE netlists | pass | partition: fails inside the kit's SRAM, matches with the macros blanked; top: not finished | `make lvs-kit`, `lvs-kit-blackbox` (release 1.1.1) |
+| Activ density over the block | 35% with the chip's fill | 33.77% as drawn | `make eco-density` (release 1.1.1) |
 | MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release runs |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release 1.1 |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release 1.1.1 |
 
 Mutant survivors, each of which no test reaches through the ports (the
 chapter "Test" and commit 907c348 give the tests that caught the rest):
@@ -128,7 +157,12 @@ is the project's sign-off.
     make density       # metal density of both levels against the kit's rules
     make gds-repeat    # each level's GDS streamed again must equal the flow's
     make eco-layout    # release 1.1: the CRC change as an ECO on the routed top
-    make eco-checks    # the project's checks on the ECO'd top
+    make eco2-layout   # release 1.1.1: the band's buffers resized on release 1.1's top
+    make eco-checks    # the project's checks on the released top
+    make hold-buffers  # hold padding of each level and the block, by what each cell does
+    make band-swap-timing  # front-end hold with the band's delay cells swapped for buffers
+    make fill-timing   # both levels timed with metal fill on copies of their databases
+    make lvs-kit       # each level's GDS against its SPICE netlist in the kit's LVS deck
 
 The hand-off views and what each serves in integration are described in
 `doc/integration.rst`.
