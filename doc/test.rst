@@ -188,7 +188,10 @@ Target                  What it checks
                         stops or times out fails. ``lvs-kit-bad`` runs the
                         blanking copy on the partition's netlist with the
                         inputs of two inverters exchanged, which must be
-                        rejected in the partition itself, naming them.
+                        rejected in the partition itself, naming them. These
+                        run apart from ``make signoff``: each run takes half
+                        an hour on one core at the partition and hours at
+                        the top.
 ======================  =====================================================
 
 Routed read-back
