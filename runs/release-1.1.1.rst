@@ -224,8 +224,10 @@ What was not run
 - The fill cells that ECO 02 put in (2,048) are counted by the ECO's own
   log, not by sign-off, whose frozen check counts no fill.
 - CI (``make ci``) was run in clean clones of 7b0ad66 (32 steps, 20
-  minutes) and of d8235ee, the release commit (32 steps, 24 minutes at
-  four threads), not in this clone.
+  minutes), of d8235ee, the release commit (32 steps, 24 minutes at four
+  threads), and of 999da0e (32 steps, 21 minutes), not in this clone;
+  the commits after d8235ee change documents and the band's picture
+  only.
 
 Still open at the release: the mutant survivors that no test reaches
 through the block's ports, the kit's LVS deck on the SRAM macros, and the
