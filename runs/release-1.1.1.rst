@@ -194,12 +194,16 @@ partition, the deck's copy  33 min, 1.12 GB    PASS: 50 circuits, 398 devices, 2
 with the macros blanked                        18,171 instances, 1,460 pins matched
 ``lvs-kit-bad``, the same   32 min, 1.12 GB    PASS: the swapped netlist was rejected in the
 copy                                           partition, naming ``_11393_`` and ``_11395_``
-top, both decks             not finished       started at 09:50 side by side with a limit
-                                               of 12,000 s each; still running when this
-                                               record was written
+top, the kit's deck         132 min, 2.30 GB   FAIL: the same two cells of the SRAM macros
+                                               differ, so the macros, the partitions and
+                                               the top were not compared
+top, the deck's copy with   130 min, 2.30 GB   PASS: 61 circuits, 510 devices, 60,318
+the macros blanked                             nets, 46,640 instances, 3,885 pins matched
 ==========================  =================  ============================================
 
-The deck's first failure is the kit's own: the same two cells fail when
+``make lvs-kit`` thus ends in FAIL on both levels and ``make
+lvs-kit-blackbox`` in PASS on both. The deck's first failure is the kit's
+own: the same two cells fail when
 the deck runs on the kit's SRAM GDS against the kit's SRAM CDL alone.
 Each run spends most of its time in one step of the deck's netlist
 clean-up, whose time grows with the square of the number of fill cells,
