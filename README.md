@@ -114,7 +114,7 @@ section "Fill and density").
 | Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release runs |
 | Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release runs) |
 | DRC / LVS (sign-off) | clean | 0 / pass at both levels | release runs |
-| LVS in the kit's deck, SPICE netlists | pass | fails inside the kit's SRAM at both levels; with the macros blanked, both levels match `make lvs-kit`, `lvs-kit-blackbox` (release 1.1.1) |
+| LVS in the kit's deck, SPICE netlists | pass | fails inside the kit's SRAM at both levels; with the macros blanked, both levels match | `make lvs-kit`, `lvs-kit-blackbox` (release 1.1.1) |
 | Activ density over the block | 35% with the chip's fill | 33.77% as drawn | `make eco-density` (release 1.1.1) |
 | MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release runs |
 | Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release 1.1.1 |
