@@ -124,7 +124,84 @@ module rdo_tb;
     $display("%t %s", $realtime, text);
   endtask
 
+  // kinds of event seen at the serializer, each of which some test must give
+  localparam int KIND_HITS = 0;
+  localparam int KIND_NO_HITS = 1;
+  localparam int KIND_TRUNCATED = 2;
+  localparam int KIND_FULL = 3;
+  localparam int KIND_NOT_FILLED = 4;
+  localparam int KIND_BUSY = 5;
+  localparam int KIND_TRAILER_WAITED = 6;
+  localparam int KIND_HEADER_WAITED = 7;
+  localparam int KINDS = 8;
+
+  int kinds_seen[KINDS];
+  int event_hit_words = 0;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_HITS: return "with hits";
+      KIND_NO_HITS: return "without hits";
+      KIND_TRUNCATED: return "truncated";
+      KIND_FULL: return "FULL";
+      KIND_NOT_FILLED: return "NOT_FILLED";
+      KIND_BUSY: return "BUSY";
+      KIND_TRAILER_WAITED: return "trailer waited for room";
+      default: return "header waited for room";
+    endcase
+  endfunction
+
+  function automatic bit [KINDS-1:0] kinds_required(string name);
+    bit [KINDS-1:0] kinds = '0;
+    case (name)
+      "workload": kinds[KIND_HITS] = 1'b1;
+      "resets": kinds[KIND_NOT_FILLED] = 1'b1;
+      "burst": kinds[KIND_BUSY] = 1'b1;
+      "sizes": begin
+        kinds[KIND_HITS] = 1'b1;
+        kinds[KIND_NO_HITS] = 1'b1;
+        kinds[KIND_TRUNCATED] = 1'b1;
+      end
+      "stalls": begin
+        kinds[KIND_FULL] = 1'b1;
+        kinds[KIND_TRAILER_WAITED] = 1'b1;
+        kinds[KIND_HEADER_WAITED] = 1'b1;
+      end
+      default: ;
+    endcase
+    return kinds;
+  endfunction
+
+  function automatic void count_kind(logic [39:0] word);
+    logic [5:0] flags = word[13:8];
+    case (word[39:38])
+      2'b10: event_hit_words = 0;
+      2'b01: event_hit_words++;
+      2'b11: begin
+        if (event_hit_words > 0) kinds_seen[KIND_HITS]++;
+        if (word[37:29] == 0 && !flags[FLAG_NOT_FILLED] && !flags[FLAG_BUSY]) kinds_seen[KIND_NO_HITS]++;
+        if (flags[FLAG_TRUNCATED]) kinds_seen[KIND_TRUNCATED]++;
+        if (flags[FLAG_FULL]) kinds_seen[KIND_FULL]++;
+        if (flags[FLAG_NOT_FILLED]) kinds_seen[KIND_NOT_FILLED]++;
+        if (flags[FLAG_BUSY]) kinds_seen[KIND_BUSY]++;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_kinds();
+    bit [KINDS-1:0] required = kinds_required(test_name);
+    string text = "";
+    for (int kind = 0; kind < KINDS; kind++) begin
+      text = {text, $sformatf(", %s %0d", kind_name(kind), kinds_seen[kind])};
+      if (required[kind] && kinds_seen[kind] == 0)
+        fail($sformatf("test %s gave no event of the kind '%s'", test_name, kind_name(kind)));
+    end
+    $display("events by kind%s", text.substr(1, text.len() - 1));
+  endfunction
+
   task automatic finish_run();
+    check_kinds();
     $display("FIGURE cycles %0d", cycle);
     if (model != null)
       $display("events checked %0d, complete %0d, errors %0d", model.events_checked, model.events_complete,
@@ -341,6 +418,13 @@ module rdo_tb;
     endcase
   end
 
+  // the last word in a full derandomizer, once it reaches the serializer
+  longint waited_index = -1;
+  logic [39:0] waited_word = '0;
+
+  // the event that starts with the next word, up to its trailer
+  logic [39:0] watched_seen[$];
+
   bit last_valid = 1'b0;
   bit last_ready = 1'b0;
   logic [39:0] last_data = '0;
@@ -364,6 +448,11 @@ module rdo_tb;
           fail($sformatf("ser_valid high %0d cycles after a transfer", cycle - last_transfer));
         if (ser_valid === 1'b1 && ser_ready) begin
           last_transfer = cycle;
+          if (model.received == waited_index) waited_word = ser_data;
+          if (model.watch_index >= 0 && model.received >= model.watch_index
+              && (watched_seen.size() == 0 || watched_seen[$][39:38] != 2'b11))
+            watched_seen.push_back(ser_data);
+          count_kind(ser_data);
           model.receive(ser_data, cycle);
         end
         last_valid = ser_valid === 1'b1;

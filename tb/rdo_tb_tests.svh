@@ -316,7 +316,7 @@ task automatic run_registers();
   power_on();
 
   step("top reset values");
-  expect_register(REG_ID, ID_VALUE);
+  expect_register(REG_ID, 32'h52444F02);
   expect_register(REG_CONTROL, 32'h0);
   expect_register(REG_LATENCY, 32'd128);
   expect_register(REG_MAX_HITS, 32'd256);
@@ -717,7 +717,9 @@ task automatic run_stalls();
   logic [31:0] occupancy;
   logic [31:0] status;
   longint base;
-  deadline_ns = 300_000.0;
+  pixel_words_t pattern;
+  longint number;
+  deadline_ns = 400_000.0;
   power_on();
   start_crossings();
   hit_mode = HITS_WORKLOAD;
@@ -746,6 +748,75 @@ task automatic run_stalls();
   if (occupancy != model.received - base && occupancy != model.received - base - 1)
     fail($sformatf("OCCUPANCY %0d with %0d words waiting", occupancy, model.received - base));
   model.check_fill_decisions(base, occupancy);
+  check_counters();
+
+  // With the serializer stopped the derandomizer holds 1027 words, its 1024
+  // and three at the output, so events of two words leave a header last and
+  // its trailer waiting for room.
+  step("a trailer that waits for room: the serializer stopped and events of two words");
+  hit_mode = HITS_NONE;
+  ready_mode = READY_LOW;
+  wait_crossings(2);
+  base = model.received;
+  repeat (540) begin
+    commands.push_back(CMD_L1A);
+    wait_crossings(2);
+  end
+  repeat (ROOM_WAIT_CYCLES + 100) @(posedge clk);
+  read_register(REG_STATUS, status);
+  if (status[STATUS_PACKER_IDLE] || status[STATUS_QUEUE_EMPTY])
+    fail($sformatf("STATUS %08h with events waiting for a full derandomizer", status));
+  read_register(REG_OCCUPANCY, occupancy);
+  waited_index = base + occupancy - 1;
+  ready_mode = READY_HIGH;
+  drain();
+  if (waited_word[39:38] == 2'b10) kinds_seen[KIND_TRAILER_WAITED]++;
+  else fail($sformatf("word %0d, the last of a full derandomizer, is %010h and not a header", waited_index,
+                      waited_word));
+  waited_index = -1;
+  check_counters();
+
+  // An event of three words ahead of them leaves a trailer last, so the next
+  // header waits for room.
+  step("a header that waits for room: one event with a hit word, then events of two words");
+  hit_mode = HITS_NONE;
+  ready_mode = READY_LOW;
+  wait_crossings(2);
+  base = model.received;
+  pattern_hits(pattern, 1);
+  send_pattern(pattern, number);
+  trigger_crossing(number);
+  repeat (540) begin
+    commands.push_back(CMD_L1A);
+    wait_crossings(2);
+  end
+  repeat (ROOM_WAIT_CYCLES + 100) @(posedge clk);
+  read_register(REG_STATUS, status);
+  if (status[STATUS_PACKER_IDLE] || status[STATUS_QUEUE_EMPTY])
+    fail($sformatf("STATUS %08h with events waiting for a full derandomizer", status));
+  read_register(REG_OCCUPANCY, occupancy);
+  waited_index = base + occupancy - 1;
+  watched_seen.delete();
+  model.watch_index = base + occupancy;
+  ready_mode = READY_HIGH;
+  drain();
+  if (waited_word[39:38] != 2'b11)
+    fail($sformatf("word %0d, the last of a full derandomizer, is %010h and not a trailer", waited_index,
+                   waited_word));
+  else if (watched_seen.size() == 0 || watched_seen.size() != model.watched.size())
+    fail($sformatf("the event after word %0d has %0d words at the serializer and %0d in the model", waited_index,
+                   watched_seen.size(), model.watched.size()));
+  else begin
+    int mismatches = 0;
+    foreach (watched_seen[i]) begin
+      $display("header waited for room: word %0d seen %010h, expected %010h", i, watched_seen[i], model.watched[i]);
+      if (watched_seen[i] !== model.watched[i]) mismatches++;
+    end
+    if (mismatches > 0) fail($sformatf("%0d words of the event whose header waited differ", mismatches));
+    else kinds_seen[KIND_HEADER_WAITED]++;
+  end
+  waited_index = -1;
+  model.watch_index = -1;
   check_counters();
 
   step("random stalls of the serializer");

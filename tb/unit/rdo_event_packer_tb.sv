@@ -280,6 +280,7 @@ module rdo_event_packer_tb;
     event_t      expected;
     logic [39:0] header;
     logic [39:0] trailer;
+    logic [39:0] want;
     logic [5:0]  flags;
     logic [7:0]  crc;
     int          kept;
@@ -347,15 +348,19 @@ module rdo_event_packer_tb;
       end
     end
 
+    // the CRC ends with the trailer's bytes above its own field
+    want = {KIND_TRAILER, 9'(slot_event ? expected.hits : 0), 7'(slot_event ? expected.overflow : 0), 8'd0, flags,
+            8'd0};
     crc = 8'h00;
     for (int i = 0; i < words.size() - 1; i++) begin
       crc = crc_word(crc, words[i]);
     end
-    if (trailer != {KIND_TRAILER, 9'(slot_event ? expected.hits : 0), 7'(slot_event ? expected.overflow : 0),
-                    8'd0, flags, crc}) begin
-      $error("event %0d trailer %h, expected %h", events_checked, trailer,
-             {KIND_TRAILER, 9'(slot_event ? expected.hits : 0), 7'(slot_event ? expected.overflow : 0),
-              8'd0, flags, crc});
+    for (int b = 4; b >= 1; b--) begin
+      crc = crc_byte(crc, want[8*b +: 8]);
+    end
+    want[7:0] = crc;
+    if (trailer != want) begin
+      $error("event %0d trailer %h, expected %h", events_checked, trailer, want);
       errors++;
     end
 

@@ -157,6 +157,16 @@ module rdo_top_smoke_tb;
     return crc;
   endfunction
 
+  // the trailer's CRC takes its own bits 39:8 last
+  function automatic logic [39:0] trailer_word(input logic [7:0] crc, input logic [39:0] word);
+    logic feedback;
+    for (int i = 39; i >= 8; i--) begin
+      feedback = crc[7] ^ word[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return {word[39:8], crc};
+  endfunction
+
   logic [39:0] expected_words [$];
 
   task automatic expect_event(input int l1id, input int accept_crossing);
@@ -195,7 +205,7 @@ module rdo_top_smoke_tb;
         overflow += (column_hits > 8) ? 7 : column_hits - 1;
       end
     end
-    expected_words.push_back({KIND_TRAILER, 9'(count), 7'(overflow), 8'd0, flags, crc});
+    expected_words.push_back(trailer_word(crc, {KIND_TRAILER, 9'(count), 7'(overflow), 8'd0, flags, 8'd0}));
   endtask
 
   // serializer: print and compare every word
@@ -262,7 +272,7 @@ module rdo_top_smoke_tb;
     end
 
     apb_read(12'h000, data);
-    if (data !== ID_VALUE) begin
+    if (data !== 32'h52444F02) begin
       fail("ID register");
     end
     apb_write(12'h008, LATENCY);
