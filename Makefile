@@ -38,7 +38,7 @@ FLOW_COMMON := $(CURDIR)/flow/common
 PART := rdo_partition
 PART_BUILD := $(BUILD_ROOT)/$(PART)
 PART_FLOW := $(CURDIR)/flow/$(PART)
-PART_SETTINGS := $(CURDIR)/tools/tools.mk $(PART_FLOW)/config.mk
+PART_SETTINGS := $(CURDIR)/tools/tools.mk $(PART_FLOW)/config.mk $(PART_FLOW)/rc.tcl $(FLOW_COMMON)/via_rc.tcl
 PART_RESULTS := $(call PNR_RESULTS,$(PART))
 
 .PHONY: synth-partition floorplan-partition place-partition grt-partition route-partition
@@ -155,7 +155,7 @@ $(PART_VIEWS)/$(PART)_%.lib: $(PART_BUILD)/stamps/views.sha
 TOP := rdo_top
 TOP_BUILD := $(BUILD_ROOT)/$(TOP)
 TOP_FLOW := $(CURDIR)/flow/$(TOP)
-TOP_SETTINGS := $(CURDIR)/tools/tools.mk $(TOP_FLOW)/config.mk $(FLOW_COMMON)/rc.tcl
+TOP_SETTINGS := $(CURDIR)/tools/tools.mk $(TOP_FLOW)/config.mk $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/via_rc.tcl
 TOP_RESULTS := $(call PNR_RESULTS,$(TOP))
 
 # the partitions are black boxes with their own views
@@ -252,12 +252,11 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/stamps/finish.sha
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lef/$(m).lef) $(PART_VIEWS)/$(PART).lef
 
-# a functional change checks its own final layout
 CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 
 check-top: $(CHECK_TOP_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
-	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef)) $(foreach item,$(CHECK_TOP_SET),--set $(item))
+	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 # a copy of the final top with a port buffer off its pin, a strip register
 # in the band and a port joined straight to its partition pin must fail
@@ -345,10 +344,7 @@ include flat.mk
 include ir.mk
 include handoff.mk
 include pictures.mk
-include eco.mk
-include eco2.mk
-include eco_sim.mk
+include bench.mk
 include density.mk
-include eco_checks.mk
 include lvs.mk
 include fill_timing.mk

@@ -80,6 +80,9 @@ ci:
 	  -D partition_views=$(PART_VIEWS) --out $(CI_DIR)/top_function)
 	$(call signoff_step,$(PART).function,signoff/$(PART).toml --only lock$(comma)design$(comma)bench$(comma)coverage \
 	  --out $(CI_DIR)/partition_function)
+	$(call run_step,units,$(MAKE) --no-print-directory units)
+	$(call run_step,known-answers,$(MAKE) --no-print-directory known-answers)
+	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
 
 	$(call flow_step,$(PART),synth,synth-partition)
 	$(call flow_step,$(PART),floorplan,floorplan-partition)
@@ -95,14 +98,6 @@ ci:
 	$(call flow_step,$(TOP),route,route-top,$(PART))
 	$(call flow_step,$(TOP),finish,finish-top,$(PART))
 
-	$(call run_step,$(TOP)-eco.source,$(MAKE) --no-print-directory eco-source)
-	$(call run_step,$(TOP)-eco.known-answers,$(MAKE) --no-print-directory eco-known-answers)
-	$(call run_step,$(TOP)-eco.known-answers-bad,$(MAKE) --no-print-directory eco-known-answers-bad)
-	$(call signoff_step,$(TOP)-eco.function,signoff/$(TOP)_eco2.toml --only lock$(comma)design$(comma)bench \
-	  -D partition_views=$(PART_VIEWS) --out $(CI_DIR)/top_eco_function)
-	$(call flow_step,$(TOP)-eco,layout,eco-layout,$(TOP) $(PART))
-	$(call flow_step,$(TOP)-eco2,layout,eco2-layout,$(TOP)-eco $(TOP) $(PART))
-
 	$(call run_step,$(PART).flow-gate,$(MAKE) --no-print-directory grid-check-partition; \
 	  $(PYTHON) scripts/flow_gate.py --level $(PART) --work $(PART_BUILD) --pending $(PENDING))
 	$(call run_step,$(TOP).flow-gate,$(MAKE) --no-print-directory grid-check-top; \
@@ -115,20 +110,16 @@ ci:
 
 	$(call run_step,$(PART).equivalence,$(MAKE) --no-print-directory equivalence-partition)
 	$(call run_step,$(TOP).equivalence,$(MAKE) --no-print-directory equivalence-top)
-	$(call run_step,$(TOP)-eco.equivalence,$(MAKE) --no-print-directory eco-equivalence)
-	$(call run_step,$(TOP)-eco2.equivalence,$(MAKE) --no-print-directory eco2-equivalence)
 
 	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory -o $(PART_BUILD)/6_final.def check-partition)
 	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-top)
 
 	$(step_summary)
 
-# The partition, the base top and the tops of both ECOs are built to GDS,
-# and the partition and the released top, the second ECO's, are signed off
-# in whole runs, one at a time, since one run takes most of the machine's
-# memory. The hand-off is written from them, the project's own checks
-# follow, and each check is then run once on its bad input, which it must
-# reject.
+# Both levels are built to GDS and signed off in whole runs, one at a time,
+# since one run takes most of the machine's memory. The hand-off is written
+# from them, the project's own checks follow, and each check is then run
+# once on its bad input, which it must reject.
 .PHONY: signoff
 signoff: STEP_LOGS = $(SIGNOFF_DIR)/logs
 signoff: STEP_RECORD = $(SIGNOFF_DIR)/steps.txt
@@ -137,18 +128,23 @@ signoff:
 	$(call run_step,$(PART).build,$(MAKE) --no-print-directory views-partition)
 	$(call signoff_step,$(PART).signoff,signoff/$(PART).toml --out $(SIGNOFF_DIR)/$(PART))
 	$(call run_step,$(TOP).build,$(MAKE) --no-print-directory finish-top)
-	$(call run_step,$(TOP)-eco.build,$(MAKE) --no-print-directory eco-layout)
-	$(call run_step,$(TOP)-eco2.build,$(MAKE) --no-print-directory eco2-layout)
-	$(call signoff_step,$(TOP)-eco2.signoff,signoff/$(TOP)_eco2.toml -D partition_views=$(PART_VIEWS) \
-	  --out $(SIGNOFF_DIR)/$(TOP)-eco2)
+	$(call signoff_step,$(TOP).signoff,signoff/$(TOP).toml -D partition_views=$(PART_VIEWS) \
+	  --out $(SIGNOFF_DIR)/$(TOP))
 	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory check-partition)
-	$(call run_step,handoff,$(MAKE) --no-print-directory eco-handoff)
-	$(call run_step,$(TOP)-eco.checks,$(MAKE) --no-print-directory eco-checks)
-	$(call run_step,$(TOP)-eco.known-answers,$(MAKE) --no-print-directory eco-known-answers)
-	$(call run_step,handoff-readback,$(MAKE) --no-print-directory eco-handoff-readback)
-	$(call run_step,gds-repeat,$(MAKE) --no-print-directory gds-repeat eco-gds-repeat eco2-gds-repeat)
-	$(call run_step,density,$(MAKE) --no-print-directory eco-density)
-	$(call run_step,band-swap-timing,$(MAKE) --no-print-directory band-swap-timing)
+	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory check-top)
+	$(call run_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call run_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call run_step,clock-tree,$(MAKE) --no-print-directory clock-tree)
+	$(call run_step,hold-buffers,$(MAKE) --no-print-directory hold-buffers)
+	$(call run_step,ir-drop,$(MAKE) --no-print-directory ir-drop)
+	$(call run_step,tm2-spacing,$(MAKE) --no-print-directory tm2-spacing)
+	$(call run_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
+	$(call run_step,four-state,$(MAKE) --no-print-directory four-state)
+	$(call run_step,known-answers,$(MAKE) --no-print-directory known-answers)
+	$(call run_step,units,$(MAKE) --no-print-directory units)
+	$(call run_step,handoff-readback,$(MAKE) --no-print-directory handoff-readback)
+	$(call run_step,gds-repeat,$(MAKE) --no-print-directory gds-repeat)
+	$(call run_step,density,$(MAKE) --no-print-directory density)
 	$(call run_step,fill-timing,$(MAKE) --no-print-directory fill-timing)
 	$(call run_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
 	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
@@ -159,13 +155,11 @@ signoff:
 	$(call run_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
 	$(call run_step,four-state-bad,$(MAKE) --no-print-directory four-state-bad)
 	$(call run_step,handoff-bad,$(MAKE) --no-print-directory handoff-bad)
-	$(call run_step,handoff-readback-bad,$(MAKE) --no-print-directory eco-handoff-readback-bad)
-	$(call run_step,handoff-readback-pin-bad,$(MAKE) --no-print-directory eco-handoff-readback-pin-bad)
+	$(call run_step,handoff-readback-bad,$(MAKE) --no-print-directory handoff-readback-bad)
+	$(call run_step,handoff-readback-pin-bad,$(MAKE) --no-print-directory handoff-readback-pin-bad)
 	$(call run_step,gds-repeat-bad,$(MAKE) --no-print-directory gds-repeat-bad)
 	$(call run_step,density-bad,$(MAKE) --no-print-directory density-bad)
 	$(call run_step,fill-timing-bad,$(MAKE) --no-print-directory fill-timing-bad)
-	$(call run_step,$(TOP)-eco.checks-bad,$(MAKE) --no-print-directory eco-checks-bad)
-	$(call run_step,$(TOP)-eco.known-answers-bad,$(MAKE) --no-print-directory eco-known-answers-bad)
-	$(call run_step,$(TOP)-eco.cones-bad,$(MAKE) --no-print-directory eco-cones-bad)
-	$(call run_step,$(TOP)-eco.bench-bad,$(MAKE) --no-print-directory eco-bench-bad)
+	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
+	$(call run_step,bench-bad,$(MAKE) --no-print-directory bench-bad)
 	$(step_summary)

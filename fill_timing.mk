@@ -20,7 +20,7 @@ FILL_CAP_SCALE_slow := 1.12
 FILL_CAP_SCALE_fast := 0.88
 
 FILL_DB_$(PART) = $(PART_RESULTS)/6_final.odb
-FILL_DB_$(TOP) = $(RELEASE_RESULTS)/6_final.odb
+FILL_DB_$(TOP) = $(TOP_RESULTS)/6_final.odb
 FILL_SDC_$(PART) = $(SDC_$(PART))
 FILL_SDC_$(TOP) = $(SDC_$(TOP))
 FILL_LIBS_$(PART)_slow = $(VIEW_LIBS_slow)
@@ -30,7 +30,7 @@ FILL_LIBS_$(TOP)_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FILL_LIBS_$(TOP)_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(MACROS_$(TOP)),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(PART_VIEWS)/$(PART)_fast.lib
 FILL_SIGNOFF_$(PART) := $(PART)
-FILL_SIGNOFF_$(TOP) := $(TOP)-eco2
+FILL_SIGNOFF_$(TOP) := $(TOP)
 
 # The partition draws no TopMetal2, which the top fills over it.
 FILL_SKIP_LAYERS_$(PART) := TopMetal2
@@ -39,7 +39,7 @@ FILL_SKIP_LAYERS_$(TOP) :=
 # the GDS of each level with its fill on the kit's fill datatype, the
 # partition's fill also in every partition of the top
 FILL_GDS_$(PART) = $(PART_RESULTS)/6_final.gds
-FILL_GDS_$(TOP) = $(RELEASE_BUILD)/6_final.gds
+FILL_GDS_$(TOP) = $(TOP_RESULTS)/6_final.gds
 FILL_GDS_CELLS_$(PART) := $(PART)
 FILL_GDS_CELLS_$(TOP) := $(TOP) $(PART)
 FILL_DENSITY_CELLS_$(PART) := $(MACROS_$(PART))

@@ -12,12 +12,12 @@ LVS_CDL = $(KLAYOUT_PYTHON) $(CURDIR)/scripts/handoff/cdl.py
 LVS_MODE := deep
 LVS_TIMEOUT ?= 7200
 
-# the released layouts: the partition's view and the released top, which
+# the final layouts: the partition's view and the top, which
 # holds the partitions and macros as drawn in their own GDS
 LVS_DB_$(PART) := $(PART_RESULTS)/6_final.odb
-LVS_DB_$(TOP) = $(RELEASE_RESULTS)/6_final.odb
+LVS_DB_$(TOP) := $(TOP_RESULTS)/6_final.odb
 LVS_GDS_$(PART) := $(PART_VIEWS)/$(PART).gds
-LVS_GDS_$(TOP) = $(RELEASE_BUILD)/6_final.gds
+LVS_GDS_$(TOP) := $(TOP_RESULTS)/6_final.gds
 
 # The kit's SRAM macros do not match their own CDL in the kit's deck (two
 # leaf cells, RSC_IHPSG13_CDLYX1_DUMMY and RSC_IHPSG13_WLDRVX8), and the deck

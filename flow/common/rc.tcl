@@ -8,10 +8,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer Metal3 -capacitance 2.2E-04
 set_layer_rc -layer Metal5 -capacitance 2.2E-04
 
-# cuts at the kit's resistance, ten times the platform's on Via1 to Via4
-set_layer_rc -via Via1 -resistance 20.0E-3
-set_layer_rc -via Via2 -resistance 20.0E-3
-set_layer_rc -via Via3 -resistance 20.0E-3
-set_layer_rc -via Via4 -resistance 20.0E-3
-set_layer_rc -via TopVia1 -resistance 4.0E-3
-set_layer_rc -via TopVia2 -resistance 2.2E-3
+source [file join [file dirname [info script]] via_rc.tcl]

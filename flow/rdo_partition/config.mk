@@ -28,6 +28,7 @@ export CORNERS = slow fast
 export DIE_AREA = 0 0 1130 976
 export CORE_AREA = 4.8 3.78 1125.12 971.46
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/rc.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

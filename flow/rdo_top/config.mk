@@ -64,11 +64,11 @@ export BUFFER_PORTS_ARGS = -inputs -outputs
 # Front-end band: two rows that start at least BAND_GAP above the partitions,
 # each port's buffer (or the tie of an unread bit) fixed straight below the
 # port and above its partition pin, even bits in the lower row. The buffer
-# is a delay cell, since front-end hold at the partitions' registers counts
-# from the top's latency, which the partitions now share.
+# is the smallest one: the partitions' own front-end hold repair covers the
+# top's latency, and a delay cell here counts as hold padding at the top.
 export BAND_GAP = 2.0
 export BAND_ROWS = 2
-export BAND_BUFFER = sg13g2_dlygate4sd2_1
+export BAND_BUFFER = sg13g2_buf_1
 export BAND_TIE = sg13g2_tielo
 export BAND_TCL = $(LEVEL_DIR)/band.tcl
 export BAND_STACK_GAP = 10.0

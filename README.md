@@ -17,6 +17,32 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
+Main is on its way to release 1.2, which lowers the block's power at the
+workload by clock gating and implements both levels again from the RTL
+(`doc/specification.rst`). The RTL now holds release 1.1's function (the
+CRC over the trailer, ID 0x52444F02), and `tb/` and `model/` hold release
+1.1.1's bench and model. Release 1.2 is not signed off yet: the figures
+in the table below are release 1.1.1's, and its make targets for the two
+ECOs (`eco-layout`, `eco2-layout`, `eco-checks` and the rest) are no
+longer on main.
+
+### Earlier releases
+
+Each release rebuilds from its own commit, in a clean clone with an empty
+build folder and the specification's locked files as they stood for that
+release beside it (sign-off's lock check compares the bench and model
+with them):
+
+    git clone <repository> rdo && cd rdo && git checkout d8235ee
+    make signoff
+
+| Release | Commit | Record | Top rebuilt by |
+|---|---|---|---|
+| 1.1.1 | d8235ee | `runs/release-1.1.1.rst` | `make signoff` (base top, then `eco-layout` and `eco2-layout`) |
+| 1.1 | 97281e5 | `runs/release-1.1.rst` | `make signoff` (base top, then `eco-layout`) |
+| 1.0.1 | bec85a6 | `runs/release-1.0.1.rst` | `make signoff` |
+| 1.0 | 0eca5bb | `runs/release-1.0.rst` | `make signoff` |
+
 Release 1.1.1 is commit d8235ee (record `runs/release-1.1.1.rst`).
 Its top is release 1.1's with the front-end band's 1,920 delay cells
 resized to the smallest buffer by a second ECO on the routed top (record
@@ -45,8 +71,8 @@ Release 1.1 is commit 97281e5 (record `runs/release-1.1.rst`). The
 event's CRC-8 covers the header, the hit words and the trailer's bits
 39:8, and ID reads 0x52444F02 (`doc/interface.rst` gives both releases'
 rules). The change was made as an ECO on the routed top of release 1.0.1
-(record `runs/eco-01-crc-trailer.rst`, patches and their targets in
-`eco/`): 197 cells added and 58 removed, no cell moved, the clock tree,
+(record `runs/eco-01-crc-trailer.rst`; patches and their targets in
+`eco/` of that commit): 197 cells added and 58 removed, no cell moved, the clock tree,
 pins and outline frozen. Its release run gave SIGNOFF PASS on the
 partition and the ECO'd top.
 
@@ -55,9 +81,9 @@ layouts are release 1.0's (commit 0eca5bb, record `runs/release-1.0.rst`)
 byte for byte, with hand-off views that agree with them: netlists with
 the antenna diodes and a netlist a level for LVS, antenna areas on every
 pin of the abstract, GDS with fixed dates, and a routed read-back. Its
-release run gave SIGNOFF PASS at both levels. The base RTL, bench and
-scripts stay as they are, so that `make` still rebuilds release 1.0.1's
-databases, on which the ECO starts.
+release run gave SIGNOFF PASS at both levels. Its base RTL, bench and
+scripts rebuild release 1.0.1's databases, on which release 1.1's ECO
+started.
 
 The figures below come from the release runs and name them; the runs are
 listed in `runs/README.rst`. `signoff/pending` is empty.
@@ -104,18 +130,18 @@ section "Fill and density").
 | Utilization, partition / strip | 66% | 67.1% / 64.9% (1.1: 66.4%) | `make check-partition`, `check-top` (release runs) |
 | Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release runs |
 | Top timing, every mode, both corners | closed | setup +0.819 ns, hold +0.045 ns (1.1 the same) | release 1.1.1 |
-| Front-end hold, flat, fast | closed | +0.062 ns, no miss (1.1: +0.146 ns) | `make eco-checks` (release 1.1.1) |
-| Flat timing over both levels, hand-off netlists | closed | setup +0.483 ns, hold +0.045 ns (flow netlists: +0.488, +0.045) | `make eco-checks` (release 1.1.1) |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | `make eco-checks` (release 1.1.1) |
-| Hold padding, by the rule of `doc/test.rst` | under 2% of cell area | top 1.58%, partition 1.83%, block 1.75% (1.1: 3.64%, 1.83%, 2.41%) | `make eco-checks` (release 1.1.1) |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.289%, VSS 1.054% (workload) | `make eco-checks` (release 1.1.1) |
+| Front-end hold, flat, fast | closed | +0.062 ns, no miss (1.1: +0.146 ns) | release 1.1.1's `make eco-checks` |
+| Flat timing over both levels, hand-off netlists | closed | setup +0.483 ns, hold +0.045 ns (flow netlists: +0.488, +0.045) | release 1.1.1's `make eco-checks` |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | release 1.1.1's `make eco-checks` |
+| Hold padding, by the rule of `doc/test.rst` | under 2% of cell area | top 1.58%, partition 1.83%, block 1.75% (1.1: 3.64%, 1.83%, 2.41%) | release 1.1.1's `make eco-checks` |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.289%, VSS 1.054% (workload) | release 1.1.1's `make eco-checks` |
 | Slack with the platform's metal fill | closed | partition setup +0.156 ns, top +0.748 ns; hold unchanged | `make fill-timing` (run F1) |
 | TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release runs) |
 | Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release runs |
 | Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release runs) |
 | DRC / LVS (sign-off) | clean | 0 / pass at both levels | release runs |
 | LVS in the kit's deck, SPICE netlists | pass | fails inside the kit's SRAM at both levels; with the macros blanked, both levels match | `make lvs-kit`, `lvs-kit-blackbox` (release 1.1.1) |
-| Activ density over the block | 35% with the chip's fill | 33.77% as drawn | `make eco-density` (release 1.1.1) |
+| Activ density over the block | 35% with the chip's fill | 33.77% as drawn | release 1.1.1's `make eco-density` |
 | MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release runs |
 | Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release 1.1.1 |
 
@@ -155,13 +181,12 @@ is the project's sign-off.
     make pictures      # placement by unit, the south strip and the front-end band
     make density       # metal density of both levels against the kit's rules
     make gds-repeat    # each level's GDS streamed again must equal the flow's
-    make eco-layout    # release 1.1: the CRC change as an ECO on the routed top
-    make eco2-layout   # release 1.1.1: the band's buffers resized on release 1.1's top
-    make eco-checks    # the project's checks on the released top
+    make units         # every unit bench on the RTL
+    make known-answers # the model's event CRC against known answers
     make hold-buffers  # hold padding of each level and the block, by what each cell does
-    make band-swap-timing  # front-end hold with the band's delay cells swapped for buffers
     make fill-timing   # both levels timed with metal fill on copies of their databases
     make lvs-kit       # each level's GDS against its SPICE netlist in the kit's LVS deck
+    make lvs-kit-blackbox  # the same in a copy of the deck that blanks the kit's SRAM macros
 
 The hand-off views and what each serves in integration are described in
 `doc/integration.rst`.
