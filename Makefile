@@ -348,3 +348,4 @@ include bench.mk
 include density.mk
 include lvs.mk
 include fill_timing.mk
+include power.mk
