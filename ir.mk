@@ -90,9 +90,11 @@ ir-drop: ir-activity
 	@$(PYTHON) scripts/ir_activity.py summary --result $(IR_DIR)/results/*.csv --volts $(IR_VOLTS) \
 	  --scale $(IR_SCALE) --limit $(IR_LIMIT) --csv $(IR_DIR)/ir_drop.csv
 
-# Two broken inputs must each be rejected: the top's database with one VDD
-# tap taken off, which the tap count refuses, and hand-written drops whose
-# levels add up to more than the limit at 1.25 times the heavier load.
+# Three broken inputs must each be rejected: the top's database with one VDD
+# tap taken off, which the tap count refuses, the top's database with one
+# clock gate's clock cut, which the shift load cannot open, and hand-written
+# drops whose levels add up to more than the limit at 1.25 times the
+# heavier load.
 IR_BAD_DIR = $(BUILD_ROOT)/$(IR_NAME)/bad
 
 .PHONY: ir-drop-bad
@@ -107,11 +109,22 @@ ir-drop-bad:
 	  > /dev/null 2>&1; then echo "missing tap: not rejected (see $$log)"; \
 	elif grep -q 'VDD has 5 taps' $$log; then echo "missing tap: rejected"; rejected=$$((rejected + 1)); \
 	else echo "missing tap: failed for another reason (see $$log)"; fi; \
+	mkdir -p $(IR_BAD_DIR)/gate/logs; \
+	BAD_DB_IN=$(IR_TOP_DIR)/6_final.odb BAD_DB_OUT=$(IR_BAD_DIR)/gate/6_final.odb \
+	  $(call pnr_script,$(IR_NAME)/bad,$(CURDIR)/tests/cases/ir_bad/cut_gate.tcl,cut_gate) || \
+	  { echo "ir-drop-bad: FAIL (no database with a clock gate cut off)"; exit 1; }; \
+	log=$(BUILD_ROOT)/$(IR_NAME)/bad/gate/logs/top_shift_$(TOP).log; \
+	if $(call ir_session,$(IR_NAME)/bad/gate,top,shift,$(TOP),$(IR_TOP_ENV) IR_DB=$(IR_BAD_DIR)/gate/6_final.odb) \
+	  > /dev/null 2>&1; then echo "clock gate left closed: not rejected (see $$log)"; \
+	elif grep -q '1 of [0-9]* clock gates not open in the shift load' $$log; then \
+	  echo "clock gate left closed: rejected, $$(grep -o '1 of [0-9]* clock gates not open' $$log | head -n 1)"; \
+	  rejected=$$((rejected + 1)); \
+	else echo "clock gate left closed: failed for another reason (see $$log)"; fi; \
 	if $(PYTHON) scripts/ir_activity.py summary --result tests/cases/ir_bad/results.csv --volts $(IR_VOLTS) \
 	  --scale $(IR_SCALE) --limit $(IR_LIMIT) > $(IR_BAD_DIR)/summary.log 2>&1; \
 	then echo "levels over the limit: not rejected (see $(IR_BAD_DIR)/summary.log)"; \
 	elif grep -q '^ir-drop: FAIL (over ' $(IR_BAD_DIR)/summary.log; then \
 	  echo "levels over the limit: rejected"; rejected=$$((rejected + 1)); \
 	else echo "levels over the limit: failed for another reason (see $(IR_BAD_DIR)/summary.log)"; fi; \
-	if [ $$rejected -eq 2 ]; then echo "ir-drop-bad: PASS"; \
-	else echo "ir-drop-bad: FAIL ($$rejected of 2 broken inputs rejected)"; exit 1; fi
+	if [ $$rejected -eq 3 ]; then echo "ir-drop-bad: PASS"; \
+	else echo "ir-drop-bad: FAIL ($$rejected of 3 broken inputs rejected)"; exit 1; fi

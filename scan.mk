@@ -61,7 +61,7 @@ scan-shift: scan-chains
 
 # The bench must reject copies of the netlists with one scan fault each,
 # run against the chains of the unbroken netlists.
-SCAN_FAULTS := swap enable
+SCAN_FAULTS := swap enable gate
 
 .PHONY: scan-shift-bad
 scan-shift-bad: scan-chains

@@ -75,8 +75,34 @@ read_spef $::env(IR_SPEF)
 # Clock nets take their clocks' activity from the constraints in both loads.
 if {$load eq "shift"} {
   set_power_activity -global -activity $::env(IR_TOGGLE) -clock $::env(IR_SHIFT_CLOCK)
+
+  # clock gates
+  # A gate is open in this load when its output carries a clock, since the
+  # branch behind it then switches at that clock's rate. Every integrated
+  # clock gate of the netlist must be open, since scan_en opens each one
+  # through its test enable while the chains shift.
+  set gates 0
+  set opened 0
+  set closed {}
+  foreach inst [get_cells -hierarchical *] {
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {[llength $cell] != 1 || ![get_property $cell is_clock_gate]} {
+      continue
+    }
+    incr gates
+    set output [get_pins -quiet [get_full_name $inst]/GCLK]
+    if {[llength $output] == 1 && [llength [get_property $output clocks]] > 0} {
+      incr opened
+    } else {
+      lappend closed [get_full_name $inst]
+    }
+  }
+  puts "clock gates: $gates in the netlist, $opened open in the shift load"
+  if {$opened != $gates} {
+    error "[expr {$gates - $opened}] of $gates clock gates not open in the shift load: [lrange $closed 0 4]"
+  }
   lappend notes "$level shift: every net $::env(IR_TOGGLE) transitions a cycle of $::env(IR_SHIFT_CLOCK),\
-    test_mode and scan_en held at 1, every clock gate open"
+    test_mode and scan_en held at 1, all $gates clock gates open"
 } else {
   # Simulation names are matched to the netlist's nets first, then to
   # registers by their instance name, which keeps the RTL name where

@@ -5,6 +5,22 @@ import os
 import re
 
 
+GATE = re.compile(r"^\s*sg13g2_s?lgcp_\d+ (\S+) *\(", re.M)
+TIE_LOW = re.compile(r"sg13g2_tielo \S+ *\(\.L_LO\(([^()]*)\)\)")
+
+
+def driven_gate(text):
+    """The first clock gate whose test enable is not tied low, as its name
+    and span."""
+    tied = set(TIE_LOW.findall(text))
+    for match in GATE.finditer(text):
+        start, end = match.start(), text.index(");", match.end()) + 2
+        net = pin_net(text[start:end], "SCE").strip()
+        if net not in tied and "'b0" not in net:
+            return match.group(1), start, end
+    return None
+
+
 def read_chain(path, chain):
     flops = []
     current = None
@@ -42,9 +58,10 @@ def set_pin(block, pin, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--kind", choices=["swap", "enable"], required=True,
+    parser.add_argument("--kind", choices=["swap", "enable", "gate"], required=True,
                         help="swap: two neighbouring flops of a partition chain trade places; "
-                             "enable: a top flop takes the scan_en port instead of the retimed enable")
+                             "enable: a top flop takes the scan_en port instead of the retimed enable; "
+                             "gate: the first clock gate of a partition with a test enable has it tied low")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--out", required=True)
@@ -79,6 +96,19 @@ def main():
             text = texts[path]
             texts[path] = text[:start] + set_pin(text[start:end], "SCD", net) + text[end:]
         print(f"chain {chain}: {names[0]} and {names[1]} swapped in {os.path.basename(path)}")
+    elif options.kind == "gate":
+        found = None
+        for path in sorted(texts, key=lambda path: not os.path.basename(path).startswith("rdo_partition")):
+            gate = driven_gate(texts[path])
+            if gate:
+                found = (path, *gate)
+                break
+        if found is None:
+            raise SystemExit("no clock gate with a test enable")
+        path, name, start, end = found
+        text = texts[path]
+        texts[path] = text[:start] + set_pin(text[start:end], "SCE", "1'b0") + text[end:]
+        print(f"{name}: test enable tied low in {os.path.basename(path)}")
     else:
         chain = 20 if options.chain is None else options.chain
         name = read_chain(options.chains, chain)[options.position]

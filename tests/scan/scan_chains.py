@@ -297,6 +297,9 @@ def stitched_lengths(path):
     raise SystemExit(f"no stitch report in {path}")
 
 
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+
+
 def reference(path):
     parts = []
     for part in path:
@@ -407,6 +410,35 @@ def main():
                     ranges = library[cell].ranges
                     macros.append((prefix + [name], ranges["A_DOUT"][0] + 1, 2 ** (ranges["A_ADDR"][0] + 1)))
         collect(options.top, [options.instance])
+
+        # Functional enables of the clock gates are held low through every
+        # shift, so that a gate passes the shift clock through its test
+        # enable alone. The phase gates, whose test enable is tied low, are
+        # left alone.
+        gates = []
+        def collect_gates(module_name, prefix):
+            instances = netlist[module_name].instances
+            tied_low = {tuple(connections["L_LO"][0]) for cell, _, connections in instances
+                        if cell.startswith("sg13g2_tielo") and connections.get("L_LO")}
+            for cell, name, connections in instances:
+                if cell in netlist:
+                    collect_gates(cell, prefix + [name])
+                elif CLOCK_GATE.match(cell):
+                    test_enable = connections.get("SCE") or [("const", "1'b0")]
+                    term = test_enable[0]
+                    if term[0] == "const" and int(term[1].split("'")[1][1:] or "0", 16) == 0:
+                        continue
+                    if tuple(term) in tied_low:
+                        continue
+                    gates.append(prefix + [name])
+        collect_gates(options.top, [options.instance])
+        handle.write(f"localparam int CLOCK_GATES = {len(gates)};\n")
+        for task, statement in (("hold_enables", "force {}.GATE = 1'b0;"), ("free_enables", "release {}.GATE;")):
+            handle.write(f"task automatic {task}();\n")
+            for path in gates:
+                handle.write("  " + statement.format(reference(path)) + "\n")
+            handle.write("endtask\n\n")
+
         handle.write("task automatic preload_macros(input int seed);\n")
         for path, width, words in macros:
             target = reference(path) + ".i_SRAM_1P_behavioral_bm_bist"

@@ -275,6 +275,12 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) model[chain] = 'x;
     if (CHAINS != PORTS) fail($sformatf("%0d chains traced for %0d scan ports", CHAINS, PORTS));
 
+    // The clock gates' functional enables are held low from the start, so
+    // that each gate passes the shift clock through its test enable alone.
+    // They are let go for the two checked captures, where the gates follow
+    // them.
+    hold_enables();
+
     // resets at their minimum length, both clocks running
     rst_n = 1'b0;
     apb_presetn = 1'b0;
@@ -303,10 +309,13 @@ module scan_shift_tb;
       automatic int pulse = slot / 4;
       automatic int phase = slot % 4;
       automatic real edge_time = phase0_time + SLOT * slot;
+      automatic bit checked_capture = pulse == first_capture || pulse == second_capture;
       #(edge_time - 1.0 - $realtime);
+      if (checked_capture && phase == 0) free_enables();
       before_pulse(pulse, phase);
       #(2.0);
       after_pulse(pulse, phase);
+      if (checked_capture && phase == 3) hold_enables();
       fork
         begin
           #(SCAN_DELAY - 1.0);
@@ -323,6 +332,8 @@ module scan_shift_tb;
 
     $display("scan shift: %0d chains of at most %0d flops, %0d output bits and %0d flop states compared, %0d phase captures checked",
              CHAINS, MAX_LENGTH, bits_checked, flops_checked, captures_checked);
+    $display("scan shift: %0d clock gates with their functional enables held low through every shift",
+             CLOCK_GATES);
     if (errors == 0 && captures_checked == 8 && bits_checked > 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
