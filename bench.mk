@@ -97,3 +97,22 @@ bench-bad:
 	    echo "stalls run on an OCCUPANCY limit of 1024: not rejected as expected (see $$log)"; fi; \
 	else cat $(OCCUPANCY_BAD)/patch.log; echo "stalls run on an OCCUPANCY limit of 1024: limit_1024.patch does not apply"; fi; \
 	if [ $$rejected -eq $$total ]; then echo "bench-bad: PASS"; else echo "bench-bad: FAIL"; exit 1; fi
+
+# The lane bench must reject a lane whose counters open their gates on a hit
+# while the increment no longer saturates: a full counter then wraps.
+COUNTER_BAD := $(BENCH_BUILD)/counter_gate_bad
+COUNTER_BAD_ERROR := written a cycle before a hit reads 0x0000, expected 0xffff
+
+.PHONY: counter-gate-bad
+counter-gate-bad:
+	@rm -rf $(COUNTER_BAD) && mkdir -p $(COUNTER_BAD) && cp -r rtl $(COUNTER_BAD)/
+	@patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(COUNTER_BAD) \
+	  -i $(CURDIR)/tests/cases/counter_gate_bad/wrap_at_full.patch > $(COUNTER_BAD)/patch.log 2>&1 \
+	  || { cat $(COUNTER_BAD)/patch.log; echo "counter-gate-bad: FAIL (wrap_at_full.patch does not apply)"; exit 1; }
+	@log=$(COUNTER_BAD)/lane.log; \
+	$(call unit_list,$(COUNTER_BAD)/lane.f,$(CURDIR)/tb/unit/rdo_column_lane_tb.sv,$(patsubst $(RTL_DIR)/%,$(COUNTER_BAD)/rtl/%,$(RTL_FILES))); \
+	$(call simulate,$(COUNTER_BAD)/lane.f,rdo_column_lane_tb,$$log,); \
+	if grep -q '^BENCH FAIL' $$log && grep -q '$(COUNTER_BAD_ERROR)' $$log; then \
+	  echo "lane with a wrapping counter: rejected, $$(grep -c 'expected 0x' $$log) counter errors, first: $$(grep -m 1 'expected 0x' $$log)"; \
+	  echo "counter-gate-bad: PASS"; \
+	else grep -E '^(BENCH|ERROR|error)' $$log | head -5; echo "counter-gate-bad: FAIL (not rejected as expected, see $$log)"; exit 1; fi

@@ -81,6 +81,7 @@ ci:
 	$(call signoff_step,$(PART).function,signoff/$(PART).toml --only lock$(comma)design$(comma)bench$(comma)coverage \
 	  --out $(CI_DIR)/partition_function)
 	$(call run_step,units,$(MAKE) --no-print-directory units)
+	$(call run_step,counter-gate-bad,$(MAKE) --no-print-directory counter-gate-bad)
 	$(call run_step,known-answers,$(MAKE) --no-print-directory known-answers)
 	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
 
@@ -162,4 +163,5 @@ signoff:
 	$(call run_step,fill-timing-bad,$(MAKE) --no-print-directory fill-timing-bad)
 	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
 	$(call run_step,bench-bad,$(MAKE) --no-print-directory bench-bad)
+	$(call run_step,counter-gate-bad,$(MAKE) --no-print-directory counter-gate-bad)
 	$(step_summary)

@@ -2,6 +2,7 @@
   "top": "rdo_partition",
   "files": [
     "rtl/rdo_pkg.sv",
+    "rtl/rdo_clock_gate.sv",
     "rtl/rdo_column_lane.sv",
     "rtl/rdo_latency_buffer.sv",
     "rtl/rdo_mbist.sv",
@@ -27,7 +28,6 @@
     "top": "rdo_tb",
     "files": [
       "rtl/rdo_apb_bridge.sv",
-      "rtl/rdo_clock_gate.sv",
       "rtl/rdo_derandomizer.sv",
       "rtl/rdo_event_buffer.sv",
       "rtl/rdo_event_packer.sv",

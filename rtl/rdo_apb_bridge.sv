@@ -15,6 +15,7 @@ module rdo_apb_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        bus_req,
   output logic        bus_write,
   output logic [9:0]  bus_addr,
@@ -50,6 +51,10 @@ module rdo_apb_bridge (
   logic        acknowledge;
   logic        error_hold;
   logic [31:0] rdata_hold;
+  logic        access_load;
+  logic        access_clock;
+  logic        answer_load;
+  logic        answer_clock;
 
   // core reset seen from the apb side. core_alive falls with rst_n at once
   // and turns a transfer that ends later into an error. the state machine
@@ -133,16 +138,14 @@ module rdo_apb_bridge (
     .q(request_sync)
   );
 
+  assign access_load = core_state == CORE_IDLE && request_sync;
+  assign answer_load = core_state == CORE_BUSY && bus_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       bus_req <= 1'b0;
-      bus_write <= 1'b0;
-      bus_addr <= '0;
-      bus_wdata <= '0;
       acknowledge <= 1'b0;
-      error_hold <= 1'b0;
-      rdata_hold <= '0;
     end else begin
       bus_req <= 1'b0;
       case (core_state)
@@ -150,17 +153,12 @@ module rdo_apb_bridge (
           if (request_sync) begin
             core_state <= CORE_BUSY;
             bus_req <= 1'b1;
-            bus_write <= write_hold;
-            bus_addr <= addr_hold;
-            bus_wdata <= wdata_hold;
           end
         end
         CORE_BUSY: begin
           if (bus_done) begin
             core_state <= CORE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
-            error_hold <= bus_error;
-            rdata_hold <= bus_rdata;
           end
         end
         default: begin
@@ -170,6 +168,45 @@ module rdo_apb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // Access and answer holds. Each gate is held open while rst_n is low. A
+  // reset that is low from the start has no falling edge in simulation, and
+  // it reaches the flops behind a gate only at a clock edge.
+  rdo_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(!rst_n || access_load),
+    .test_enable(scan_en),
+    .gclk(access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_write <= write_hold;
+      bus_addr <= addr_hold;
+      bus_wdata <= wdata_hold;
+    end
+  end
+
+  rdo_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(!rst_n || answer_load),
+    .test_enable(scan_en),
+    .gclk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      error_hold <= 1'b0;
+      rdata_hold <= '0;
+    end else begin
+      error_hold <= bus_error;
+      rdata_hold <= bus_rdata;
     end
   end
 

@@ -3,6 +3,7 @@ module rdo_column_lane
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // front end
   input  logic [127:0]   fe_data,
@@ -137,20 +138,34 @@ module rdo_column_lane
   assign row.overflow = hits == 4'd0 ? 3'd0 : 3'(hits - 4'd1);
   assign row.bcid = bcid;
 
-  // pixel counters, a write wins over a hit
+  // Pixel counters, each on its own gate. The gate is open while rst_n is
+  // low, because a reset held low from the start has no falling edge in
+  // simulation and reaches the counter only at a clock edge.
   for (genvar r = 0; r < 16; r++) begin : g_counter
     logic [15:0] count;
+    logic [15:0] count_next;
     logic        increment;
+    logic        counter_clk;
 
     assign increment = count_enable && stage_accept[r % 4] && stage_beat == 2'(r / 4);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a write wins over a hit. A hit on a full counter still opens the gate,
+    // so the saturation stays here.
+    assign count_next = counter_load[r] ? counter_value
+                        : count == 16'hFFFF ? count : count + 16'd1;
+
+    rdo_clock_gate u_counter_gate (
+      .clk,
+      .enable(!rst_n || counter_load[r] || increment),
+      .test_enable(scan_en),
+      .gclk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (counter_load[r]) begin
-        count <= counter_value;
-      end else if (increment && count != 16'hFFFF) begin
-        count <= count + 16'd1;
+      end else begin
+        count <= count_next;
       end
     end
 

@@ -3,6 +3,7 @@ module rdo_derandomizer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // packer
   input  logic              wr_valid,
@@ -49,6 +50,8 @@ module rdo_derandomizer
   logic [1:0]                write_bank;
   logic [7:0]                write_row;
   logic [47:0]               write_entry;
+  logic                      write_pointer_clock;
+  logic                      write_clock;
 
   // drain reads
   logic [9:0]                read_pointer;
@@ -58,6 +61,7 @@ module rdo_derandomizer
   logic                      read_issue;
   logic [READ_LATENCY-1:0]   read_valid;
   logic [1:0]                read_bank [READ_LATENCY];
+  logic                      read_pointer_clock;
 
   // macro ports
   logic [BANKS-1:0]          bank_write;
@@ -77,16 +81,22 @@ module rdo_derandomizer
   logic                      single_error;
   logic                      uncorrectable;
   logic [40:0]               corrected;
+  logic                      raw_clock;
+  logic                      check_clock;
 
   // output queue and serializer
   logic [OUTPUT_ENTRIES-1:0] output_valid;
-  logic [40:0]               output_word [OUTPUT_ENTRIES];
+  logic [40:0]               output_head;
+  logic [40:0]               output_tail;
   logic [1:0]                output_count;
   logic                      output_pop;
   logic                      ser_last;
   logic [1:0]                gap;
   logic                      transfer;
   logic                      transferred;
+  logic                      output_tail_clock;
+  logic                      ser_load;
+  logic                      ser_clock;
 
   // extended hamming code. Data bit j sits at the j-th position of 3 to 47
   // that is not a power of two, check bit i covers the positions with bit i
@@ -136,22 +146,48 @@ module rdo_derandomizer
   // write stage, one bank a cycle in word order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
       write_valid <= 1'b0;
-      write_bank <= '0;
-      write_row <= '0;
-      write_entry <= '0;
     end else if (clear) begin
-      write_pointer <= '0;
       write_valid <= 1'b0;
     end else begin
       write_valid <= wr_valid;
-      if (wr_valid) begin
-        write_pointer <= write_pointer + 10'd1;
-        write_bank <= write_pointer[1:0];
-        write_row <= write_pointer[9:2];
-        write_entry <= entry;
-      end
+    end
+  end
+
+  // Each gate of this unit is held open while rst_n is low. A reset that is
+  // low from the start has no falling edge in simulation, and it reaches the
+  // flops behind a gate only at a clock edge.
+  rdo_clock_gate u_write_pointer_gate (
+    .clk(clk),
+    .enable(!rst_n || (clear || wr_valid)),
+    .test_enable(scan_en),
+    .gclk(write_pointer_clock)
+  );
+
+  always_ff @(posedge write_pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= clear ? 10'd0 : write_pointer + 10'd1;
+    end
+  end
+
+  rdo_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(!rst_n || (!clear && wr_valid)),
+    .test_enable(scan_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= '0;
+      write_row <= '0;
+      write_entry <= '0;
+    end else begin
+      write_bank <= write_pointer[1:0];
+      write_row <= write_pointer[9:2];
+      write_entry <= entry;
     end
   end
 
@@ -175,20 +211,30 @@ module rdo_derandomizer
                     && outstanding < 3'(OUTPUT_ENTRIES)
                     && !bank_written;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rdo_clock_gate u_read_pointer_gate (
+    .clk(clk),
+    .enable(!rst_n || (clear || read_issue)),
+    .test_enable(scan_en),
+    .gclk(read_pointer_clock)
+  );
+
+  always_ff @(posedge read_pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
+    end else begin
+      read_pointer <= clear ? 10'd0 : read_pointer + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_valid <= '0;
       for (int i = 0; i < READ_LATENCY; i++) begin
         read_bank[i] <= '0;
       end
     end else if (clear) begin
-      read_pointer <= '0;
       read_valid <= '0;
     end else begin
-      if (read_issue) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
       read_valid[0] <= read_issue;
       read_bank[0] <= read_pointer[1:0];
       for (int i = 1; i < READ_LATENCY; i++) begin
@@ -211,6 +257,7 @@ module rdo_derandomizer
   rdo_sram_256x48 u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[0]),
     .wen(bank_write[0]),
     .ren(bank_read[0]),
@@ -228,6 +275,7 @@ module rdo_derandomizer
   rdo_sram_256x48 u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[1]),
     .wen(bank_write[1]),
     .ren(bank_read[1]),
@@ -245,6 +293,7 @@ module rdo_derandomizer
   rdo_sram_256x48 u_bank2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[2]),
     .wen(bank_write[2]),
     .ren(bank_read[2]),
@@ -262,6 +311,7 @@ module rdo_derandomizer
   rdo_sram_256x48 u_bank3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[3]),
     .wen(bank_write[3]),
     .ren(bank_read[3]),
@@ -289,25 +339,47 @@ module rdo_derandomizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_valid <= 1'b0;
-      raw_entry <= '0;
       check_valid <= 1'b0;
-      check_entry <= '0;
-      check_syndrome <= '0;
-      check_parity <= 1'b0;
     end else if (clear) begin
       raw_valid <= 1'b0;
       check_valid <= 1'b0;
     end else begin
       raw_valid <= read_valid[READ_LATENCY-1];
-      if (read_valid[READ_LATENCY-1]) begin
-        raw_entry <= bank_dout[read_bank[READ_LATENCY-1]];
-      end
       check_valid <= raw_valid;
-      if (raw_valid) begin
-        check_entry <= raw_entry;
-        check_syndrome <= syndrome;
-        check_parity <= ^raw_entry;
-      end
+    end
+  end
+
+  rdo_clock_gate u_raw_gate (
+    .clk(clk),
+    .enable(!rst_n || (!clear && read_valid[READ_LATENCY-1])),
+    .test_enable(scan_en),
+    .gclk(raw_clock)
+  );
+
+  always_ff @(posedge raw_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_entry <= '0;
+    end else begin
+      raw_entry <= bank_dout[read_bank[READ_LATENCY-1]];
+    end
+  end
+
+  rdo_clock_gate u_check_gate (
+    .clk(clk),
+    .enable(!rst_n || (!clear && raw_valid)),
+    .test_enable(scan_en),
+    .gclk(check_clock)
+  );
+
+  always_ff @(posedge check_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      check_entry <= '0;
+      check_syndrome <= '0;
+      check_parity <= 1'b0;
+    end else begin
+      check_entry <= raw_entry;
+      check_syndrome <= syndrome;
+      check_parity <= ^raw_entry;
     end
   end
 
@@ -332,26 +404,23 @@ module rdo_derandomizer
     end
   end
 
-  // output queue, head at entry 0
+  // output queue, the head and the word behind it
   assign output_count = 2'(output_valid[0]) + 2'(output_valid[1]);
   assign output_pop = output_valid[0] && !ser_valid && gap == '0;
 
+  // The head loads in every cycle in which the queue is empty, which is most
+  // cycles, so it stays on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= '0;
-      for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
-        output_word[i] <= '0;
-      end
+      output_head <= '0;
     end else if (clear) begin
       output_valid <= '0;
     end else begin
       if (output_pop) begin
-        output_word[0] <= output_valid[1] ? output_word[1] : corrected;
+        output_head <= output_valid[1] ? output_tail : corrected;
       end else if (!output_valid[0]) begin
-        output_word[0] <= corrected;
-      end
-      if (check_valid) begin
-        output_word[1] <= corrected;
+        output_head <= corrected;
       end
       output_valid[0] <= output_count - 2'(output_pop) != '0 || check_valid;
       output_valid[1] <= output_count - 2'(output_pop) == 2'd2
@@ -359,21 +428,33 @@ module rdo_derandomizer
     end
   end
 
+  rdo_clock_gate u_output_tail_gate (
+    .clk(clk),
+    .enable(!rst_n || (!clear && check_valid)),
+    .test_enable(scan_en),
+    .gclk(output_tail_clock)
+  );
+
+  always_ff @(posedge output_tail_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      output_tail <= '0;
+    end else begin
+      output_tail <= corrected;
+    end
+  end
+
   // serializer word, held until taken, then three idle cycles
   assign transfer = ser_valid & ser_ready;
+  assign ser_load = clear || transfer || output_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ser_valid <= 1'b0;
-      ser_data <= '0;
-      ser_last <= 1'b0;
       gap <= '0;
       transferred <= 1'b0;
       event_out_inc <= 1'b0;
     end else if (clear) begin
       ser_valid <= 1'b0;
-      ser_data <= '0;
-      ser_last <= 1'b0;
       gap <= '0;
       transferred <= 1'b0;
       event_out_inc <= 1'b0;
@@ -382,16 +463,33 @@ module rdo_derandomizer
       event_out_inc <= transfer & ser_last;
       if (transfer) begin
         ser_valid <= 1'b0;
-        ser_data <= '0;
-        ser_last <= 1'b0;
         gap <= 2'd2;
       end else if (output_pop) begin
         ser_valid <= 1'b1;
-        ser_data <= output_word[0][39:0];
-        ser_last <= output_word[0][40];
       end else if (gap != '0) begin
         gap <= gap - 2'd1;
       end
+    end
+  end
+
+  // word and last flag, cleared when taken
+  rdo_clock_gate u_ser_gate (
+    .clk(clk),
+    .enable(!rst_n || ser_load),
+    .test_enable(scan_en),
+    .gclk(ser_clock)
+  );
+
+  always_ff @(posedge ser_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ser_data <= '0;
+      ser_last <= 1'b0;
+    end else if (clear || transfer) begin
+      ser_data <= '0;
+      ser_last <= 1'b0;
+    end else begin
+      ser_data <= output_head[39:0];
+      ser_last <= output_head[40];
     end
   end
 

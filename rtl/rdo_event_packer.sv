@@ -3,6 +3,7 @@ module rdo_event_packer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [8:0]  max_hits,
 
   // event-order queue head
@@ -68,6 +69,15 @@ module rdo_event_packer
   logic [7:0]  crc_now;
   logic [31:0] trailer_fields;
   logic [7:0]  crc_trailer;
+  logic        crc_clock;
+  logic        event_clock;
+  logic        size_clock;
+  logic        reserve_clock;
+  logic        remaining_load;
+  logic        remaining_clock;
+  logic        word_load;
+  logic [39:0] word_next;
+  logic        word_clock;
 
   logic        hit_valid;
   logic [3:0]  hit_column;
@@ -145,10 +155,20 @@ module rdo_event_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate of this unit is held open while rst_n is low. A reset that is
+  // low from the start has no falling edge in simulation, and it reaches the
+  // flops behind a gate only at a clock edge.
+  rdo_clock_gate u_crc_gate (
+    .clk(clk),
+    .enable(!rst_n || wr_valid),
+    .test_enable(scan_en),
+    .gclk(crc_clock)
+  );
+
+  always_ff @(posedge crc_clock or negedge rst_n) begin
     if (!rst_n) begin
       crc <= '0;
-    end else if (wr_valid) begin
+    end else begin
       crc <= wr_last ? 8'h00 : crc_now;
     end
   end
@@ -195,21 +215,40 @@ module rdo_event_packer
     header_flags[FLAG_FULL] = full_now;
   end
 
+  // word on the write port, by state
+  always_comb begin
+    word_load = 1'b0;
+    word_next = {trailer_fields, crc_trailer};
+    case (state)
+      IDLE, SIZE, RESERVE: begin
+        word_load = 1'b0;
+      end
+
+      HEADER: begin
+        word_load = room;
+        word_next = {KIND_HEADER, entry_l1id, entry_bcid, 8'd0, header_flags};
+      end
+
+      HITS: begin
+        word_load = hit_take;
+        word_next = {KIND_HIT, hit_column, hit_row, hit_recorded, hit_data};
+      end
+
+      // trailer
+      default: begin
+        word_load = room;
+      end
+    endcase
+  end
+
+  assign remaining_load = state == HEADER && room || hit_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       read_slot <= '0;
-      hits <= '0;
-      overflow <= '0;
-      bcid_error <= 1'b0;
-      truncated <= 1'b0;
-      kept <= '0;
-      needed <= '0;
-      excess <= '0;
       flags <= '0;
-      remaining <= '0;
       wr_valid <= 1'b0;
-      wr_word <= '0;
       wr_last <= 1'b0;
       entry_pop <= 1'b0;
       slot_release <= 1'b0;
@@ -227,22 +266,15 @@ module rdo_event_packer
             read_slot <= entry_slot;
           end
           if (go) begin
-            hits <= slot_entry ? sel_hits : 9'd0;
-            overflow <= slot_entry ? sel_overflow : 7'd0;
-            bcid_error <= slot_entry && sel_bcid_error;
             state <= SIZE;
           end
         end
 
         SIZE: begin
-          truncated <= hits > max_hits;
-          kept <= hits > max_hits ? max_hits : hits;
           state <= RESERVE;
         end
 
         RESERVE: begin
-          needed <= kept + RESERVE_WORDS;
-          excess <= hits - kept;
           state <= HEADER;
         end
 
@@ -250,9 +282,7 @@ module rdo_event_packer
         HEADER: begin
           if (room) begin
             wr_valid <= 1'b1;
-            wr_word <= {KIND_HEADER, entry_l1id, entry_bcid, 8'd0, header_flags};
             flags <= header_flags;
-            remaining <= full_now ? 9'd0 : kept;
             state <= full_now || kept == '0 ? TRAILER : HITS;
           end
         end
@@ -260,8 +290,6 @@ module rdo_event_packer
         HITS: begin
           if (hit_take) begin
             wr_valid <= 1'b1;
-            wr_word <= {KIND_HIT, hit_column, hit_row, hit_recorded, hit_data};
-            remaining <= remaining - 9'd1;
             if (remaining == 9'd1) begin
               state <= TRAILER;
             end
@@ -273,7 +301,6 @@ module rdo_event_packer
           if (room) begin
             wr_valid <= 1'b1;
             wr_last <= 1'b1;
-            wr_word <= {trailer_fields, crc_trailer};
             entry_pop <= 1'b1;
             slot_release <= slot_entry;
             dropped_add <= flags[FLAG_FULL] ? hits : excess;
@@ -281,6 +308,92 @@ module rdo_event_packer
           end
         end
       endcase
+    end
+  end
+
+  // event fields
+  rdo_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(!rst_n || go),
+    .test_enable(scan_en),
+    .gclk(event_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      hits <= '0;
+      overflow <= '0;
+      bcid_error <= 1'b0;
+    end else begin
+      hits <= slot_entry ? sel_hits : 9'd0;
+      overflow <= slot_entry ? sel_overflow : 7'd0;
+      bcid_error <= slot_entry && sel_bcid_error;
+    end
+  end
+
+  rdo_clock_gate u_size_gate (
+    .clk(clk),
+    .enable(!rst_n || (state == SIZE)),
+    .test_enable(scan_en),
+    .gclk(size_clock)
+  );
+
+  always_ff @(posedge size_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      truncated <= 1'b0;
+      kept <= '0;
+    end else begin
+      truncated <= hits > max_hits;
+      kept <= hits > max_hits ? max_hits : hits;
+    end
+  end
+
+  rdo_clock_gate u_reserve_gate (
+    .clk(clk),
+    .enable(!rst_n || (state == RESERVE)),
+    .test_enable(scan_en),
+    .gclk(reserve_clock)
+  );
+
+  always_ff @(posedge reserve_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      needed <= '0;
+      excess <= '0;
+    end else begin
+      needed <= kept + RESERVE_WORDS;
+      excess <= hits - kept;
+    end
+  end
+
+  // words left to write
+  rdo_clock_gate u_remaining_gate (
+    .clk(clk),
+    .enable(!rst_n || remaining_load),
+    .test_enable(scan_en),
+    .gclk(remaining_clock)
+  );
+
+  always_ff @(posedge remaining_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else begin
+      remaining <= hit_take ? remaining - 9'd1 : full_now ? 9'd0 : kept;
+    end
+  end
+
+  // write word
+  rdo_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(!rst_n || word_load),
+    .test_enable(scan_en),
+    .gclk(word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_word <= '0;
+    end else begin
+      wr_word <= word_next;
     end
   end
 

@@ -3,6 +3,7 @@ module rdo_fast_command
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fcmd_sync,
   input  logic [2:0]  fcmd_code,
   input  logic        run,
@@ -35,6 +36,11 @@ module rdo_fast_command
   logic        first;
   logic        bcid_zero;
   logic [11:0] bcid_increment;
+  logic        crossing_clock;
+  logic        id_load;
+  logic        l1a_id_clock;
+  logic        l1id_next_clock;
+  logic        lb_clock;
 
   // holdoff after reset release
   assign holdoff_done = holdoff == 5'(SYNC_HOLDOFF);
@@ -80,21 +86,35 @@ module rdo_fast_command
   assign bcid_zero = !synced || fcmd_code == FCMD_BC0;
   assign bcid_increment = cross_bcid == 12'(BCID_LAST) ? 12'd0 : cross_bcid + 12'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate of this unit is held open while rst_n is low. A reset that is
+  // low from the start has no falling edge in simulation, and it reaches the
+  // flops behind a gate only at a clock edge.
+  rdo_clock_gate u_crossing_gate (
+    .clk(clk),
+    .enable(!rst_n || accept),
+    .test_enable(scan_en),
+    .gclk(crossing_clock)
+  );
+
+  always_ff @(posedge crossing_clock or negedge rst_n) begin
     if (!rst_n) begin
       synced <= 1'b0;
-      cross_start <= 1'b0;
       cross_first <= 1'b0;
       cross_row <= '0;
       cross_bcid <= '0;
     end else begin
+      synced <= 1'b1;
+      cross_first <= first;
+      cross_row <= first ? 8'd0 : cross_row + 8'd1;
+      cross_bcid <= bcid_zero ? 12'd0 : bcid_increment;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_start <= 1'b0;
+    end else begin
       cross_start <= accept;
-      if (accept) begin
-        synced <= 1'b1;
-        cross_first <= first;
-        cross_row <= first ? 8'd0 : cross_row + 8'd1;
-        cross_bcid <= bcid_zero ? 12'd0 : bcid_increment;
-      end
     end
   end
 
@@ -102,29 +122,61 @@ module rdo_fast_command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l1a <= 1'b0;
-      l1a_id <= '0;
-      l1id_next <= '0;
       unknown_cmd <= 1'b0;
     end else begin
       l1a <= accept_l1a;
       unknown_cmd <= accept && fcmd_code[2];
-      if (accept_l1a) begin
-        l1a_id <= l1id_next;
-        l1id_next <= l1id_next + 12'd1;
-      end else if (accept && fcmd_code == FCMD_ECR) begin
-        l1id_next <= '0;
-      end
+    end
+  end
+
+  // l1 ids
+  assign id_load = accept_l1a || accept && fcmd_code == FCMD_ECR;
+
+  rdo_clock_gate u_l1a_id_gate (
+    .clk(clk),
+    .enable(!rst_n || accept_l1a),
+    .test_enable(scan_en),
+    .gclk(l1a_id_clock)
+  );
+
+  always_ff @(posedge l1a_id_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      l1a_id <= '0;
+    end else begin
+      l1a_id <= l1id_next;
+    end
+  end
+
+  rdo_clock_gate u_l1id_next_gate (
+    .clk(clk),
+    .enable(!rst_n || id_load),
+    .test_enable(scan_en),
+    .gclk(l1id_next_clock)
+  );
+
+  always_ff @(posedge l1id_next_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      l1id_next <= '0;
+    end else begin
+      l1id_next <= accept_l1a ? l1id_next + 12'd1 : 12'd0;
     end
   end
 
   // the partition takes the row and bcid of a crossing with lb_beat 0 of
   // the next one. loading them in cycle 1 keeps them stable around that
   // edge, also when a crossing is cut short.
-  always_ff @(posedge clk or negedge rst_n) begin
+  rdo_clock_gate u_lb_gate (
+    .clk(clk),
+    .enable(!rst_n || cross_start),
+    .test_enable(scan_en),
+    .gclk(lb_clock)
+  );
+
+  always_ff @(posedge lb_clock or negedge rst_n) begin
     if (!rst_n) begin
       lb_wrow <= '0;
       lb_bcid <= '0;
-    end else if (cross_start) begin
+    end else begin
       lb_wrow <= cross_row;
       lb_bcid <= cross_bcid;
     end

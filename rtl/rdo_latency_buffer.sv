@@ -3,6 +3,7 @@ module rdo_latency_buffer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // schedule
   input  logic [1:0]    beat,
@@ -34,6 +35,7 @@ module rdo_latency_buffer
   rdo_sram_256x64 u_sram (
     .clk,
     .rst_n,
+    .scan_en,
     .men(write_access || read_access),
     .wen(write_access),
     .ren(read_access),

@@ -97,6 +97,7 @@ module rdo_partition
   rdo_partition_regs u_regs (
     .clk,
     .rst_n(rst_n_sync),
+    .scan_en,
     .cfg_sel,
     .cfg_write,
     .cfg_addr,
@@ -121,6 +122,7 @@ module rdo_partition
     rdo_column_lane u_lane (
       .clk,
       .rst_n(rst_n_sync),
+      .scan_en,
       .fe_data(fe_data[128*c +: 128]),
       .beat,
       .count_enable(framed || beat != 2'd0),
@@ -139,6 +141,7 @@ module rdo_partition
     rdo_latency_buffer u_buffer (
       .clk,
       .rst_n(rst_n_sync),
+      .scan_en,
       .beat,
       .write_row(wrow_q),
       .row,

@@ -3,6 +3,7 @@ module rdo_partition_regs
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // register bus ports
   input  logic                       cfg_sel,
@@ -41,6 +42,7 @@ module rdo_partition_regs
   logic [31:0] config_word;
   logic [16*COLUMNS-1:0] column_word;
   logic [31:0] read_word;
+  logic        read_data_clk;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,27 +61,60 @@ module rdo_partition_regs
 
   assign write_strobe = sel_q && write_q;
 
-  // column registers
+  // column registers, a gate for each word. Every gate is open while rst_n
+  // is low, because a reset that is low from the start has no falling edge
+  // in simulation and reaches these flops only at a clock edge.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic mask_clk;
+    logic toa_window_clk;
+    logic tot_window_clk;
+
+    rdo_clock_gate u_mask_gate (
+      .clk,
+      .enable(!rst_n || (write_strobe && addr_q == MASK_BASE + 8'(c))),
+      .test_enable(scan_en),
+      .gclk(mask_clk)
+    );
+
+    rdo_clock_gate u_toa_window_gate (
+      .clk,
+      .enable(!rst_n || (write_strobe && addr_q == TOA_WINDOW_BASE + 8'(c))),
+      .test_enable(scan_en),
+      .gclk(toa_window_clk)
+    );
+
+    rdo_clock_gate u_tot_window_gate (
+      .clk,
+      .enable(!rst_n || (write_strobe && addr_q == TOT_WINDOW_BASE + 8'(c))),
+      .test_enable(scan_en),
+      .gclk(tot_window_clk)
+    );
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
       if (!rst_n) begin
         mask[16*c +: 16] <= '0;
+      end else begin
+        mask[16*c +: 16] <= wdata_q[15:0];
+      end
+    end
+
+    always_ff @(posedge toa_window_clk or negedge rst_n) begin
+      if (!rst_n) begin
         toa_low[10*c +: 10] <= '0;
         toa_high[10*c +: 10] <= '1;
+      end else begin
+        toa_low[10*c +: 10] <= wdata_q[9:0];
+        toa_high[10*c +: 10] <= wdata_q[25:16];
+      end
+    end
+
+    always_ff @(posedge tot_window_clk or negedge rst_n) begin
+      if (!rst_n) begin
         tot_low[9*c +: 9] <= '0;
         tot_high[9*c +: 9] <= '1;
-      end else if (write_strobe) begin
-        if (addr_q == MASK_BASE + 8'(c)) begin
-          mask[16*c +: 16] <= wdata_q[15:0];
-        end
-        if (addr_q == TOA_WINDOW_BASE + 8'(c)) begin
-          toa_low[10*c +: 10] <= wdata_q[9:0];
-          toa_high[10*c +: 10] <= wdata_q[25:16];
-        end
-        if (addr_q == TOT_WINDOW_BASE + 8'(c)) begin
-          tot_low[9*c +: 9] <= wdata_q[8:0];
-          tot_high[9*c +: 9] <= wdata_q[24:16];
-        end
+      end else begin
+        tot_low[9*c +: 9] <= wdata_q[8:0];
+        tot_high[9*c +: 9] <= wdata_q[24:16];
       end
     end
 
@@ -135,10 +170,18 @@ module rdo_partition_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data, held to the next read
+  rdo_clock_gate u_read_data_gate (
+    .clk,
+    .enable(!rst_n || read_pending),
+    .test_enable(scan_en),
+    .gclk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
-    end else if (read_pending) begin
+    end else begin
       cfg_rdata <= read_word;
     end
   end

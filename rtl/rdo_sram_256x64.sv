@@ -1,6 +1,7 @@
 module rdo_sram_256x64 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          men,
   input  logic          wen,
   input  logic          ren,
@@ -29,6 +30,7 @@ module rdo_sram_256x64 (
   logic [63:0] bist_din_q;
   logic        read_q;
   logic        read_pending;
+  logic        dout_clk;
   logic [63:0] macro_dout;
 
   // interface registers at the macro pins
@@ -59,10 +61,15 @@ module rdo_sram_256x64 (
 
   // the macro's access time exceeds half a period, so its data are taken
   // at the second rising edge after the request
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      dout <= macro_dout;
-    end
+  rdo_clock_gate u_dout_gate (
+    .clk,
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gclk(dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    dout <= macro_dout;
   end
 
   // back-to-back reads

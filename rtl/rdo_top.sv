@@ -167,6 +167,7 @@ module rdo_top
     .clk(clk_top),
     .rst_n(top_rst_n),
     .core_rst_n(rst_n),
+    .scan_en(scan_en_top),
     .bus_req(bus_req),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
@@ -179,6 +180,7 @@ module rdo_top
   rdo_top_regs u_top_regs (
     .clk(clk_top),
     .rst_n(top_rst_n),
+    .scan_en(scan_en_top),
     .bus_req(bus_req),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
@@ -223,6 +225,7 @@ module rdo_top
   rdo_fast_command u_fast_command (
     .clk(clk_top),
     .rst_n(top_rst_n),
+    .scan_en(scan_en_top),
     .fcmd_sync(fcmd_sync),
     .fcmd_code(fcmd_code),
     .run(run),
@@ -244,6 +247,7 @@ module rdo_top
   rdo_trigger u_trigger (
     .clk(clk_top),
     .rst_n(top_rst_n),
+    .scan_en(scan_en_top),
     .cross_start(cross_start),
     .cross_first(cross_first),
     .cross_row(cross_row),
@@ -294,6 +298,7 @@ module rdo_top
   rdo_event_packer u_event_packer (
     .clk(clk_top),
     .rst_n(top_rst_n),
+    .scan_en(scan_en_top),
     .max_hits(max_hits),
     .entry_valid(entry_valid),
     .entry_kind(entry_kind),
@@ -324,6 +329,7 @@ module rdo_top
   rdo_derandomizer u_derandomizer (
     .clk(clk_top),
     .rst_n(top_rst_n),
+    .scan_en(scan_en_top),
     .wr_valid(wr_valid),
     .wr_word(wr_word),
     .wr_last(wr_last),

@@ -3,6 +3,7 @@ module rdo_top_regs
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // core register bus
   input  logic                       bus_req,
@@ -87,6 +88,9 @@ module rdo_top_regs
   logic        start_allowed;
   logic        refuse;
   logic [31:0] read_word;
+  logic        config_write;
+  logic        latency_clock;
+  logic        max_hits_clock;
 
   logic        partition_reading;
   logic [1:0]  partition_wait;
@@ -95,6 +99,8 @@ module rdo_top_regs
   logic        inject_enable_a;
   logic [5:0]  inject_index_b;
   logic        inject_enable_b;
+  logic        inject_write;
+  logic        inject_clock;
 
   logic [15:0] counter [COUNTERS];
   logic [8:0]  counter_add [COUNTERS];
@@ -109,6 +115,11 @@ module rdo_top_regs
   logic        mbist_complete;
   logic [FAIL_BITS-1:0] fail_status;
   logic [FAIL_BITS-1:0] fail_result;
+  logic        fail_clock;
+
+  logic        cfg_clock;
+  logic        answer_load;
+  logic        answer_clock;
 
   // bus decode
   assign word = bus_addr[8:0];
@@ -134,35 +145,75 @@ module rdo_top_regs
   end
 
   // configuration
+  assign config_write = top_write && !refuse;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+    end else if (config_write && word == ADDR_CONTROL) begin
+      run <= bus_wdata[0];
+    end
+  end
+
+  // Each gate of this unit is held open while rst_n is low. A reset that is
+  // low from the start has no falling edge in simulation, and it reaches the
+  // flops behind a gate only at a clock edge.
+  rdo_clock_gate u_latency_gate (
+    .clk(clk),
+    .enable(!rst_n || (config_write && word == ADDR_LATENCY)),
+    .test_enable(scan_en),
+    .gclk(latency_clock)
+  );
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
+    if (!rst_n) begin
       latency <= LATENCY_RESET;
+    end else begin
+      latency <= bus_wdata[7:0];
+    end
+  end
+
+  rdo_clock_gate u_max_hits_gate (
+    .clk(clk),
+    .enable(!rst_n || (config_write && word == ADDR_MAX_HITS)),
+    .test_enable(scan_en),
+    .gclk(max_hits_clock)
+  );
+
+  always_ff @(posedge max_hits_clock or negedge rst_n) begin
+    if (!rst_n) begin
       max_hits <= MAX_HITS_RESET;
-    end else if (top_write && !refuse) begin
-      if (word == ADDR_CONTROL) begin
-        run <= bus_wdata[0];
-      end
-      if (word == ADDR_LATENCY) begin
-        latency <= bus_wdata[7:0];
-      end
-      if (word == ADDR_MAX_HITS) begin
-        max_hits <= bus_wdata[8:0];
-      end
+    end else begin
+      max_hits <= bus_wdata[8:0];
     end
   end
 
   // error injection, a write wins over the clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign inject_write = top_write && word == ADDR_ECC_INJECT;
+
+  rdo_clock_gate u_inject_gate (
+    .clk(clk),
+    .enable(!rst_n || inject_write),
+    .test_enable(scan_en),
+    .gclk(inject_clock)
+  );
+
+  always_ff @(posedge inject_clock or negedge rst_n) begin
     if (!rst_n) begin
       inject_index_a <= '0;
-      inject_enable_a <= 1'b0;
       inject_index_b <= '0;
-      inject_enable_b <= 1'b0;
-    end else if (top_write && word == ADDR_ECC_INJECT) begin
+    end else begin
       inject_index_a <= bus_wdata[5:0];
-      inject_enable_a <= bus_wdata[6];
       inject_index_b <= bus_wdata[13:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_enable_a <= 1'b0;
+      inject_enable_b <= 1'b0;
+    end else if (inject_write) begin
+      inject_enable_a <= bus_wdata[6];
       inject_enable_b <= bus_wdata[14];
     end else if (ecc_inject_taken) begin
       inject_enable_a <= 1'b0;
@@ -184,20 +235,35 @@ module rdo_top_regs
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic [16:0] sum;
+    logic        counter_write;
+    logic        counter_clock;
+    logic [15:0] value;
 
-    assign sum = {1'b0, counter[k]} + 17'(counter_add[k]);
+    assign sum = {1'b0, value} + 17'(counter_add[k]);
+    assign counter_write = top_write && word == COUNTER_ADDR[k];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a counter with nothing to add keeps its value, so it is clocked only
+    // for a write or an increment
+    rdo_clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(!rst_n || (counter_write || counter_add[k] != '0)),
+      .test_enable(scan_en),
+      .gclk(counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
       if (!rst_n) begin
-        counter[k] <= '0;
-      end else if (top_write && word == COUNTER_ADDR[k]) begin
-        counter[k] <= bus_wdata[15:0];
+        value <= '0;
+      end else if (counter_write) begin
+        value <= bus_wdata[15:0];
       end else if (sum[16]) begin
-        counter[k] <= 16'hFFFF;
+        value <= 16'hFFFF;
       end else begin
-        counter[k] <= sum[15:0];
+        value <= sum[15:0];
       end
     end
+
+    assign counter[k] = value;
   end
 
   // memory test results, registered once on their way across the strip
@@ -232,7 +298,6 @@ module rdo_top_regs
       mbist_running <= 1'b0;
       mbist_end <= 1'b0;
       mbist_complete <= 1'b0;
-      fail_result <= '0;
       settle <= '0;
       done_all <= 1'b0;
     end else begin
@@ -252,8 +317,24 @@ module rdo_top_regs
         mbist_running <= 1'b0;
         mbist_end <= 1'b1;
         mbist_complete <= 1'b1;
-        fail_result <= fail_status;
       end
+    end
+  end
+
+  // A start is allowed only while no test runs, so it never meets the finish
+  // and the finish alone loads the result.
+  rdo_clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(!rst_n || mbist_finish),
+    .test_enable(scan_en),
+    .gclk(fail_clock)
+  );
+
+  always_ff @(posedge fail_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_result <= '0;
+    end else begin
+      fail_result <= fail_status;
     end
   end
 
@@ -270,17 +351,30 @@ module rdo_top_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_sel <= '0;
-      cfg_write <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
     end else begin
       cfg_sel <= '0;
       if (partition_access) begin
         cfg_sel[bus_addr[8:7]] <= 1'b1;
-        cfg_write <= bus_write;
-        cfg_addr <= {1'b0, bus_addr[6:0]};
-        cfg_wdata <= bus_wdata;
       end
+    end
+  end
+
+  rdo_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(!rst_n || partition_access),
+    .test_enable(scan_en),
+    .gclk(cfg_clock)
+  );
+
+  always_ff @(posedge cfg_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write <= 1'b0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else begin
+      cfg_write <= bus_write;
+      cfg_addr <= {1'b0, bus_addr[6:0]};
+      cfg_wdata <= bus_wdata;
     end
   end
 
@@ -333,26 +427,38 @@ module rdo_top_regs
   end
 
   // bus answer
+  assign answer_load = top_access
+                     || partition_access && bus_write
+                     || partition_reading && partition_wait == 2'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_done <= 1'b0;
+    end else begin
+      bus_done <= answer_load;
+    end
+  end
+
+  rdo_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(!rst_n || answer_load),
+    .test_enable(scan_en),
+    .gclk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+      bus_error <= 1'b0;
+    end else if (top_access) begin
+      bus_rdata <= bus_write ? '0 : read_word;
+      bus_error <= bus_write && refuse;
+    end else if (partition_access && bus_write) begin
       bus_rdata <= '0;
       bus_error <= 1'b0;
     end else begin
-      bus_done <= 1'b0;
-      if (top_access) begin
-        bus_done <= 1'b1;
-        bus_rdata <= bus_write ? '0 : read_word;
-        bus_error <= bus_write && refuse;
-      end else if (partition_access && bus_write) begin
-        bus_done <= 1'b1;
-        bus_rdata <= '0;
-        bus_error <= 1'b0;
-      end else if (partition_reading && partition_wait == 2'd3) begin
-        bus_done <= 1'b1;
-        bus_rdata <= cfg_rdata[32*bus_addr[8:7] +: 32];
-        bus_error <= 1'b0;
-      end
+      bus_rdata <= cfg_rdata[32*bus_addr[8:7] +: 32];
+      bus_error <= 1'b0;
     end
   end
 

@@ -3,6 +3,7 @@ module rdo_trigger
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // crossing and accept
   input  logic        cross_start,
@@ -53,6 +54,11 @@ module rdo_trigger
   logic [7:0]           latency_run;
   logic [7:0]           latency_accept;
   logic [7:0]           fill_count;
+  logic                 latency_load;
+  logic                 latency_clock;
+  logic                 fill_load;
+  logic                 fill_clock;
+  logic                 row_clock;
   logic [SLOTS-1:0]     slot_busy;
   logic [1:0]           free_slot;
   logic                 slot_available;
@@ -83,17 +89,39 @@ module rdo_trigger
   logic [11:0]          bcid_delay [CAPTURE_DELAY];
 
   // latency and fill count since the last restart
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign latency_load = cross_start && cross_first;
+  assign fill_load = cross_start && (cross_first || fill_count != 8'hFF);
+
+  // Each gate of this unit is held open while rst_n is low. A reset that is
+  // low from the start has no falling edge in simulation, and it reaches the
+  // flops behind a gate only at a clock edge.
+  rdo_clock_gate u_latency_gate (
+    .clk(clk),
+    .enable(!rst_n || latency_load),
+    .test_enable(scan_en),
+    .gclk(latency_clock)
+  );
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
     if (!rst_n) begin
       latency_run <= LATENCY_RESET;
+    end else begin
+      latency_run <= latency;
+    end
+  end
+
+  rdo_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(!rst_n || fill_load),
+    .test_enable(scan_en),
+    .gclk(fill_clock)
+  );
+
+  always_ff @(posedge fill_clock or negedge rst_n) begin
+    if (!rst_n) begin
       fill_count <= '0;
-    end else if (cross_start) begin
-      if (cross_first) begin
-        latency_run <= latency;
-        fill_count <= 8'd1;
-      end else if (fill_count != 8'hFF) begin
-        fill_count <= fill_count + 8'd1;
-      end
+    end else begin
+      fill_count <= cross_first ? 8'd1 : fill_count + 8'd1;
     end
   end
 
@@ -138,7 +166,6 @@ module rdo_trigger
       lost_inc <= 1'b0;
       read_launch <= 1'b0;
       lb_rd <= 1'b0;
-      lb_rrow <= '0;
     end else begin
       push_valid <= l1a & ~queue_full;
       push_slot <= free_slot;
@@ -161,15 +188,27 @@ module rdo_trigger
         push_kind <= ENTRY_SLOT;
       end
 
-      if (accept_read) begin
-        lb_rrow <= cross_row - latency_run;
-      end
-
       if (accept_lost) begin
         lost_pending <= 1'b1;
       end else if (l1a) begin
         lost_pending <= 1'b0;
       end
+    end
+  end
+
+  // read row
+  rdo_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(!rst_n || accept_read),
+    .test_enable(scan_en),
+    .gclk(row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_rrow <= '0;
+    end else begin
+      lb_rrow <= cross_row - latency_run;
     end
   end
 
@@ -202,17 +241,36 @@ module rdo_trigger
   // event-order queue
   assign pop = entry_pop & (queue_count != '0);
 
+  // queue entries, each loaded through its own clock gate
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic   entry_clock;
+    entry_t entry;
+
+    rdo_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(!rst_n || (push_valid && write_pointer == 4'(i))),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {push_kind, push_slot, push_l1id, expected_bcid, push_lost};
+      end
+    end
+
+    assign queue[i] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue[i] <= '0;
-      end
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
     end else begin
       if (push_valid) begin
-        queue[write_pointer] <= {push_kind, push_slot, push_l1id, expected_bcid, push_lost};
         write_pointer <= write_pointer + 4'd1;
       end
 

@@ -50,6 +50,7 @@ module rdo_apb_bridge_tb;
     .clk,
     .rst_n(core_rst_n_sync),
     .core_rst_n(rst_n),
+    .scan_en(1'b0),
     .bus_req,
     .bus_write,
     .bus_addr,

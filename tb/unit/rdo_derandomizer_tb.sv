@@ -60,6 +60,7 @@ module rdo_derandomizer_tb;
   rdo_derandomizer dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .wr_valid(wr_valid),
     .wr_word(wr_word),
     .wr_last(wr_last),

@@ -96,6 +96,7 @@ module rdo_event_packer_tb;
   rdo_event_packer dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .max_hits(max_hits),
     .entry_valid(entry_valid),
     .entry_kind(entry_kind),

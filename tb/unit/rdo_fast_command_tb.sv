@@ -27,6 +27,7 @@ module rdo_fast_command_tb;
   rdo_fast_command dut (
     .clk,
     .rst_n,
+    .scan_en(1'b0),
     .fcmd_sync,
     .fcmd_code,
     .run,

@@ -57,6 +57,7 @@ module rdo_mbist_tb;
     rdo_sram_256x48 u_sram (
       .clk,
       .rst_n,
+      .scan_en(1'b0),
       .men,
       .wen,
       .ren,

@@ -29,6 +29,7 @@ module rdo_top_regs_tb;
 
   logic                           clk = 1'b0;
   logic                           rst_n = 1'b0;
+  logic                           scan_en = 1'b0;
   logic                           bus_req = 1'b0;
   logic                           bus_write = 1'b0;
   logic [9:0]                     bus_addr = '0;

@@ -64,6 +64,7 @@ module rdo_trigger_tb;
   rdo_trigger dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .cross_start(cross_start),
     .cross_first(cross_first),
     .cross_row(cross_row),
