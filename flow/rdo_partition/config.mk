@@ -70,7 +70,13 @@ export PLACE_DENSITY = 0.70
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
+
+# Nearly every hold repair is on a front-end input, whose budget is 0 ns at
+# the top's mean arrival. Release 1.1.1 repaired to 0.1 ns and sign-off read
+# 0.079 ns; with the kit's via resistance in the flow's extraction the two
+# agree more closely, so 0.05 ns is kept, which flat timing checks again at
+# the front end.
+export HOLD_SLACK_MARGIN = 0.05
 
 # Repair keeps a margin below the slew and capacitance limits. The scripted
 # ECO after detailed routing repairs setup to a margin that covers sign-off's

@@ -131,6 +131,16 @@ export HTREE_BUFFER = sg13g2_buf_16
 # which keeps the front-end hold at the partitions and leaves 1.5% of the
 # top's cell area to hold buffers on their read data.
 export HTREE_ROOT_STAGES = 1
+# Release 1.2's clock gates made the top's own tree about 0.45 ns longer
+# and the partitions' 0.3 ns, so the top's mean moved later than the
+# partitions' registers at the slow corner but not at the fast one, where
+# the front-end inputs missed hold at the partitions' pins by 0.06 ns
+# against their views. Buffers ahead of the top's own tree move it later
+# against the partitions, about 0.05 ns a pair at the fast corner, where
+# the H-tree's own delay moves by up to 0.03 ns between layouts; the
+# partitions' read data into the event buffer had 0.3 ns of hold to spare
+# at the fast corner.
+export HTREE_TOP_STAGES = 4
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 
@@ -145,6 +155,13 @@ export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
 # buffers, mostly on the partitions' outputs into the top, under 2% of
 # cell area.
 export HOLD_SLACK_MARGIN = 0.04
+
+# Repair after global routing read the event buffer's slots 0.36 ns short of
+# hold on the partitions' read data, where the extracted layout gives them
+# 0.3 ns to spare, and padded 1,400 of them. That repair is left out: the
+# ECO after detailed routing repairs slew, capacitance, hold and setup on
+# the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Sign-off's extraction read two bank data inputs, fed from both ends of
 # the strip, 0.3 to 0.9 ns over the slow corner's slew limit that the flow

@@ -73,7 +73,21 @@ set port [$block findBTerm $::env(HTREE_PORT)]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set root_x [centre_x $port_box]
 set root_y [expr {[[$block getCoreArea] yMin] + $row_height}]
+set top_loads {}
+foreach iterm [[$port getNet] getITerms] {
+  lappend top_loads $iterm
+}
 set trunk [buffer_chain [$port getNet] $::env(HTREE_ROOT_STAGES) htree_root $root_x $root_y]
+
+# the top's own tree behind buffers of its own at the root
+if {$::env(HTREE_TOP_STAGES) > 0} {
+  set top_net [buffer_chain [$port getNet] $::env(HTREE_TOP_STAGES) htree_top $root_x \
+    [expr {$root_y + $row_height}]]
+  foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect $top_net
+  }
+}
 
 # branch points between partitions 0 and 1 and between 2 and 3
 set branches {}
@@ -108,6 +122,6 @@ while {[llength $nets] > 0} {
   }
   set nets [lsort -unique $next]
 }
-puts "h-tree: root at the port, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
+puts "h-tree: root at the port, $::env(HTREE_TOP_STAGES) stages ahead of the top's own tree, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
 
 source $::env(COMMON_CTS_REPAIR)
