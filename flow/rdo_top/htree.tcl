@@ -122,6 +122,33 @@ while {[llength $nets] > 0} {
   }
   set nets [lsort -unique $next]
 }
+# The tree builder also builds a tree for a gate's output that feeds
+# nothing but the partition's buffer (partition 0's phase gate), whose cells
+# then drive nothing and load the gate with a long wire. Tree cells that
+# drive nothing go.
+set dangling 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [pin_of $inst OUTPUT]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr dangling
+    set found 1
+  }
+}
+
+puts "h-tree: $dangling tree cells that drove nothing removed"
 puts "h-tree: root at the port, $::env(HTREE_TOP_STAGES) stages ahead of the top's own tree, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
 
 source $::env(COMMON_CTS_REPAIR)
