@@ -13,7 +13,8 @@ changed chapters, who checked them against the layouts. Rows E1 to E3 come
 from a reading of the plan of release 1.1, the CRC over the trailer made as
 an ECO, by a reader who had no part in that plan. Rows H1 to H6 come
 from a reading of release 1.1 as released, and are corrected in release
-1.1.1.
+1.1.1. Rows G1 to G3 come from a reading of the plan of release 1.2, the
+clock gating, before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +418,47 @@ from a reading of release 1.1 as released, and are corrected in release
        test top with one port that the router cannot reach, and no short,
        fails the read-back on that port alone.
      - ``make flat-timing``; ``make handoff-readback-pin-bad``.
+   * - G1
+     - A rebuild from the RTL took the base flow's band cell,
+       ``sg13g2_dlygate4sd2_1``, which only the second ECO of release 1.1.1
+       had replaced. Each of the 1,920 band cells then counts 7.26 um2 of
+       hold padding beyond the smallest buffer, 13,934 um2, and the top
+       reads 3.64% (block 2.41%) against 2%, whatever the gating does.
+     - high
+     - The base flow places ``sg13g2_buf_1`` in the band. The front-end
+       hold is measured again in flat timing at the fast corner on the new
+       layouts.
+     - ``make hold-buffers`` and ``make flat-timing`` in ``make signoff``;
+       ``make check-top`` takes the band's buffer from the flow's
+       settings.
+   * - G2
+     - 136 mW needs 33.7 mW of savings. The counters and configuration
+       (1,240 flops a partition) give at most about 6.6 to 8.1 mW a
+       partition from the kit's clock-pin energy of a scan flop that holds
+       its value and their share of the leaf clock network, less the
+       gates' own power: 26 to 32 mW over four partitions, short of the
+       target.
+     - medium
+     - The candidates include each partition's read-data registers and
+       register-bus registers and the top's static groups, and each
+       saving is estimated from the per-instance power of release 1.1.1
+       and the measured duty before the RTL changes.
+     - Run record "Power of release 1.1.1 at the workload, and clock
+       gates" (``make power-groups``); the ``power_mw`` goals of both
+       levels in sign-off.
+   * - G3
+     - A counter at 0xFFFF whose gate opens on a hit wraps to 0x0000 if
+       saturation goes into the enable or is lost with the enable
+       multiplexer, and an enable registered a cycle early from the old
+       count opens the gate after a write of 0xFFFF, with the same wrap.
+       One gate for four counters would advance all four on one pixel's
+       hit.
+     - medium
+     - One gate per counter, enabled in the same cycle by that counter's
+       write or its pixel's counted hit; write priority and saturation
+       stay in the data path; no enable is registered a cycle early.
+     - The lane bench (``make units``) writes 0xFFFF and 0xFFFE a cycle
+       before and in the cycle of a counted hit and checks the counter
+       after each, and every counter against its model in every cycle;
+       ``make counter-gate-bad`` shows it failing on a lane whose
+       increment wraps behind the open gate.

@@ -13,7 +13,10 @@ smallest buffer by a second ECO on that top (record "ECO 02"). Both keep
 the outline, pins, taps and clock tree, and the hand-off of release 1.1.1
 is built from the second ECO's top. Over the three releases the clock
 arrivals below are unchanged to the picosecond, and the IR drop and power
-move as the records give.
+move as the records give. Release 1.2 adds clock gates (specification,
+"Clock gating") and implements both levels again from the RTL at the same
+outline, pins, power grid, H-tree and phase gates; its clock arrivals,
+power and IR drop are given in the record of the release.
 
 Outline and pins
 ----------------

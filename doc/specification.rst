@@ -285,9 +285,10 @@ holds every switching port of a level to a buffer in that level's own
 netlist, so each of the 1,920 bits that a partition reads passes a buffer
 (``sg13g2_buf_1``) fixed in the band straight under its port and over its
 partition pin, even bits in the lower row and odd bits in the upper one.
-The flow places a delay cell there (``sg13g2_dlygate4sd2_1``), as releases
-up to 1.1 kept it, and the second ECO of release 1.1.1 resizes it within
-its outline (run record "ECO 02: band buffers"). The 128 bits that no partition reads (bits 1:0 of each pixel
+Releases up to 1.1 placed a delay cell there (``sg13g2_dlygate4sd2_1``),
+which the second ECO of release 1.1.1 resized within its outline (run
+record "ECO 02: band buffers"); from release 1.2 the flow places the
+buffer itself. The 128 bits that no partition reads (bits 1:0 of each pixel
 word) get no cell: the top ties their partition pins low with a tie cell
 in the band under each pin, and leaves those ports unread. Every read bit
 thus passes two cells, the band's and the partition's input buffer. The
@@ -421,6 +422,179 @@ The targets over both levels at the slow corner are 0.8 ns of skew and
 5.1 ns of insertion delay. ``make clock-tree`` measures them at every
 register and macro clock pin of both levels. The kit's fanout limit of 8
 binds the tree.
+
+Clock gating
+------------
+
+A register group that shares one load condition and holds its value in
+most cycles is clocked through its own ``rdo_clock_gate``
+(``sg13g2_slgcp_1``), and loads on every edge of its gated clock, so its
+enable multiplexers are gone. The gate's enable is the group's load
+condition in the same cycle, so every register loads in the cycles in
+which it loaded in release 1.1.1, and the L1 accept still reaches the
+registered hit matrix in 6 cycles. A write's priority and the saturation
+of a counter at 0xFFFF stay in the register's next value: a counter's gate
+opens on a hit even when the counter is full. Groups of fewer than about
+eight flops keep their enables. The macros' clocks are not gated, because
+the macros' Liberty gives no clock energy for unselected cycles.
+
+Each enable is also high while the level's reset is asserted. A reset that
+is low from the start of a two-state simulation, as in the sign-off
+testbench, has no falling edge, and the registers behind a closed gate
+would keep their random start values; with the gate open they take the
+reset at the next clock edge. In hardware this only adds clock pulses
+while the registers are held in reset. The reset that the gates see is
+released synchronously by the level's reset synchronizer.
+
+In the test modes each gate's test enable is its level's ``scan_en``: the
+partition's own port, which arrives at its phase, and ``scan_en_top`` in
+the top. Every gate is therefore open on every shift pulse of its chains,
+whatever its functional enable. In capture ``scan_en`` is low and the
+gates follow their functional enables, which come from scanned registers.
+The phase gates of ``rdo_scan_clocks`` are the exception: their test
+enable is tied low, and they pass one core pulse in four in the test
+modes.
+
+The gates are listed below with their duty in the workload and the saving
+that the power record of release 1.1.1 (run record "Power of release 1.1.1
+at the workload, and clock gates") estimated for their group. The duty is
+the share of core cycles in which the load condition is true in the
+workload run. A dash marks a group that the record did not estimate. The
+partition's figures are for one copy.
+
+.. list-table:: Clock gates of the partition
+   :header-rows: 1
+   :widths: 30 22 30 8 10
+
+   * - Gates
+     - Registers
+     - Enable (besides reset)
+     - Duty
+     - Saving
+   * - ``g_column[c].u_lane.g_counter[r].u_counter_gate``, 64
+     - one pixel counter each, 16 flops
+     - a write of that counter, or a counted hit of its pixel
+     - 2.1%
+     - 6.28 mW
+   * - ``u_regs.g_column[c].u_mask_gate``, ``u_toa_window_gate``,
+       ``u_tot_window_gate``, 12
+     - column mask and windows, 16, 20 and 18 flops a column
+     - a register write to that column's mask or window
+     - 0%
+     - 1.72 mW
+   * - ``g_column[c].u_buffer.u_sram.u_dout_gate``, 4
+     - latency buffer read data towards the top, 64 flops each
+     - the macro's read data are due (``read_pending``)
+     - 0.4%
+     - 1.55 mW
+   * - ``u_regs.u_read_data_gate``
+     - register bus read data, 32 flops
+     - a register read is due (``read_pending``)
+     - 0.1%
+     - 0.23 mW
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+   :widths: 30 22 30 8 10
+
+   * - Gates
+     - Registers
+     - Enable (besides reset)
+     - Duty
+     - Saving
+   * - ``u_event_buffer.g_slot[s].u_load_gate``, 4 (release 1.0)
+     - event slot, 784 flops each
+     - capture of that slot
+     - 0.2%
+     - in release 1.1.1
+   * - ``u_trigger.g_queue[i].u_entry_gate``, 16
+     - trigger queue entry, 29 flops each
+     - a push into that entry
+     - 0.04%
+     - 3.21 mW
+   * - ``u_trigger.u_row_gate``
+     - latency buffer read row, 8 flops
+     - a read is launched
+     - 0.6%
+     - 0.05 mW
+   * - ``u_trigger.u_latency_gate``, ``u_fill_gate``
+     - latency run and fill count, 8 flops each
+     - a crossing starts (the first one, or until the count is full)
+     - --
+     - --
+   * - ``u_fast_command.u_crossing_gate``, ``u_l1a_id_gate``,
+       ``u_l1id_next_gate``, ``u_lb_gate``
+     - crossing state, L1 ID, next L1 ID, write row and BCID; 22, 12, 12
+       and 20 flops
+     - an accepted command, an L1A, an L1A or ECR, a crossing start
+     - --
+     - --
+   * - ``u_event_packer.u_event_gate``
+     - event fields (hits, overflow, BCID error), 17 flops
+     - an event starts
+     - 0.6%
+     - 0.13 mW
+   * - ``u_event_packer.u_size_gate``, ``u_reserve_gate``
+     - event sizes, 10 and 18 flops
+     - the packer is in its SIZE or RESERVE state
+     - 1.3%
+     - 0.22 mW
+   * - ``u_event_packer.u_word_gate``
+     - output word, 40 flops
+     - a header, hit or trailer word is taken
+     - 21%
+     - 0.24 mW
+   * - ``u_event_packer.u_crc_gate``, ``u_remaining_gate``
+     - running CRC and words remaining, 8 and 9 flops
+     - a word is written, a header or hit word is taken
+     - --
+     - --
+   * - ``u_derandomizer.u_write_gate``, ``u_raw_gate``, ``u_check_gate``,
+       ``u_output_tail_gate``, ``u_ser_gate``
+     - write stage, raw word, check stage, output tail, serializer word;
+       58, 48, 48, 41 and 41 flops
+     - a word enters that stage (the serializer also on a clear)
+     - 21%, 21%, 21%, 21%, 41%
+     - 1.34 mW
+   * - ``u_derandomizer.u_write_pointer_gate``, ``u_read_pointer_gate``
+     - write and read pointers, 10 flops each
+     - a write or a read is issued, or a clear
+     - --
+     - --
+   * - ``u_derandomizer.u_bank[b].u_dout_gate``, 4
+     - bank read data, 48 flops each
+     - the macro's read data are due
+     - 5.2%
+     - 1.33 mW
+   * - ``u_top_regs.u_latency_gate``, ``u_max_hits_gate``,
+       ``u_inject_gate``
+     - LATENCY, MAX_HITS, ECC_INJECT; 8, 9 and 12 flops
+     - a register write to that address
+     - 0%
+     - 0.26 mW
+   * - ``u_top_regs.g_counter[k].u_counter_gate``, 6
+     - status counters, 16 flops each
+     - a write of the counter or a count to add
+     - 0.1%
+     - 0.77 mW
+   * - ``u_top_regs.u_cfg_gate``, ``u_answer_gate``, ``u_fail_gate``
+     - partition bus request, bus answer, MBIST result; 41, 33 and 20
+       flops
+     - a partition access, an answer, the end of MBIST
+     - 0.03%, 0.1%, 0%
+     - 0.53 mW
+   * - ``u_apb_bridge.u_access_gate``, ``u_answer_gate``
+     - the core side's access and answer, 43 and 33 flops
+     - a synchronized request taken, an answer held
+     - --
+     - --
+
+The APB side's hold registers run on ``apb_pclk`` and are not gated: the
+scan swap assigns registers to chains by the clock they hang on, and a gate
+there would bring ``scan_en_top`` into the APB domain as a new crossing.
+The hit scanner's current column and hit register and the derandomizer's
+output head load whenever their stage is empty, in 80 to 99% of cycles,
+and are not gated.
 
 Power grid
 ----------

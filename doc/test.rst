@@ -69,11 +69,16 @@ from ``scan_in`` to ``scan_out`` in the netlist and holds its length to the
 stitch report and to 1,000 flops, shifts a walking-one load and two random
 loads through all 25 chains, captures twice with ``scan_en`` changing
 10 ns after a phase-0 edge, and compares every ``scan_out`` bit and every
-flop's state with a shift model. It does not time the paths, which the
-shift and capture modes of the timing analysis do, and it grades no
-faults. ``make scan-shift-bad`` runs it on two broken copies of the
-netlists (two chain flops swapped, and a top flop on the raw ``scan_en``)
-and passes when both are rejected.
+flop's state with a shift model. The functional enable of every clock
+gate whose test enable is driven is forced low from the start and through
+every shift, and let go only for the two checked captures, so each gate
+passes the shift clock through its test enable alone; the phase gates,
+whose test enable is tied low, are left alone. It does not time the paths,
+which the shift and capture modes of the timing analysis do, and it grades
+no faults. ``make scan-shift-bad`` runs it on three broken copies of the
+netlists (two chain flops swapped, a top flop on the raw ``scan_en``, and
+the first gated clock with its test enable tied low) and passes when all
+three are rejected.
 
 ``make four-state`` simulates the top from an unknown state, first as its
 RTL and then as the final netlists of both levels with the kit's cell
@@ -92,6 +97,23 @@ reset pin of one top register and of one partition register tied off, and
 one ``ser_data`` register tied low, which only the digest shows), and
 passes when every copy is rejected.
 
+Unit benches
+------------
+
+``make units`` runs every unit bench in ``tb/unit`` on the RTL with the
+kit's cell models; each must end with BENCH PASS. The lane's bench
+(``rdo_column_lane_tb``) holds the counters to its own model in every
+cycle, and writes 0xFFFF and 0xFFFE to a counter a cycle before and in the
+cycle of a counted hit of its pixel: the write must win, a full counter
+must stay at 0xFFFF and 0xFFFE must step to 0xFFFF. ``make
+counter-gate-bad`` runs it on a lane whose counters open their gates on a
+hit while the increment no longer saturates, which must be rejected.
+
+``make known-answers`` checks the model's event CRC against known answers
+computed outside the project's code, and ``make known-answers-bad`` runs it
+on a model that takes the trailer's CRC over its CRC field as zeros,
+which must fail on the trailer alone.
+
 Full derandomizer
 -----------------
 
@@ -106,7 +128,7 @@ transfer, and must show the packer busy with entries queued. The model
 then expects OCCUPANCY to read exactly 1,027 until the next transfer, and
 at most 1,027 elsewhere. Once the serializer resumes, the words of the
 event whose header waited are compared one by one with the model's words
-for it. ``make eco-bench-bad`` runs the stalls run on a model that limits
+for it. ``make bench-bad`` runs the stalls run on a model that limits
 OCCUPANCY to 1,024, which must fail on the two reads of a full
 derandomizer and on nothing else.
 
@@ -156,7 +178,9 @@ Target                  What it checks
                         partition pin, and no other cell but fill in it.
 ``ir-drop``             Static drop per rail at both levels for the shift load
                         (every net 0.5 transitions a shift cycle, every clock
-                        gate open) and for the workload at its window of peak
+                        gate open, counted against the clock gates of the
+                        level's netlist, which must be equal) and for the
+                        workload at its window of peak
                         derandomizer occupancy, the levels' worst drops added
                         and scaled by 1.25: at most 2%.
 ``tm2-spacing``         TopMetal2 lines on the final GDS, straps and taps

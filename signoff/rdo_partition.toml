@@ -6,6 +6,14 @@ synth = "build/rdo_partition/synth/rdo_partition.v"
 def = "build/rdo_partition/6_final.def"
 gds = "build/rdo_partition/views/rdo_partition.gds"
 
+# release 1.2: a partition's power at the workload, from the estimate of
+# the clock gates' saving on release 1.1.1 (33.80 - 10.67 mW, run record
+# "Power of release 1.1.1 at the workload, and clock gates") with 1 mW for
+# what the estimate leaves out
+[[goal]]
+figure = "power_mw"
+max = 24.2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdo_partition.sdc"]

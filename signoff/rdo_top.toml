@@ -9,6 +9,12 @@ synth = "build/rdo_top/synth/rdo_top.v"
 def = "build/rdo_top/6_final.def"
 gds = "build/rdo_top/results/ihp-sg13g2/rdo_top/base/6_final.gds"
 
+# release 1.2: the block's power at the workload, 20% under release 1.1.1's
+# 169.73 mW
+[[goal]]
+figure = "power_mw"
+max = 136
+
 [[macro]]
 name = "rdo_partition"
 lef = "$partition_views/rdo_partition.lef"
