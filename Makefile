@@ -69,7 +69,7 @@ $(PART_BUILD)/2_floorplan.def: $(PART_BUILD)/stamps/floorplan.sha
 	$(call pnr_def,$(PART),2_floorplan)
 
 $(PART_BUILD)/stamps/place.sha: $(PART_BUILD)/2_floorplan.def FORCE
-	$(call stamp,$@,$(PART_RESULTS)/2_floorplan.odb $(PART_SETTINGS) $(FLOW_COMMON)/scan_stitch.tcl)
+	$(call stamp,$@,$(PART_RESULTS)/2_floorplan.odb $(PART_SETTINGS) $(SDC_$(PART)) $(FLOW_COMMON)/scan_stitch.tcl)
 
 $(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place.sha
 	rm -f $@
@@ -77,7 +77,7 @@ $(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place.sha
 	$(call pnr_def,$(PART),3_place)
 
 $(PART_BUILD)/stamps/grt.sha: $(PART_BUILD)/3_place.def FORCE
-	$(call stamp,$@,$(PART_RESULTS)/3_place.odb $(PART_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl)
+	$(call stamp,$@,$(PART_RESULTS)/3_place.odb $(PART_SETTINGS) $(SDC_$(PART)) $(FLOW_COMMON)/cts_repair.tcl)
 
 $(PART_BUILD)/5_1_grt.def: $(PART_BUILD)/stamps/grt.sha
 	rm -f $@
@@ -86,7 +86,7 @@ $(PART_BUILD)/5_1_grt.def: $(PART_BUILD)/stamps/grt.sha
 	$(call pnr_def,$(PART),5_1_grt)
 
 $(PART_BUILD)/stamps/route.sha: $(PART_BUILD)/5_1_grt.def FORCE
-	$(call stamp,$@,$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS) $(FLOW_COMMON)/eco.tcl)
+	$(call stamp,$@,$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS) $(SDC_$(PART)) $(FLOW_COMMON)/eco.tcl)
 
 $(PART_BUILD)/5_route.def: $(PART_BUILD)/stamps/route.sha
 	rm -f $@
@@ -203,7 +203,7 @@ $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/stamps/floorplan.sha
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/2_floorplan.def FORCE
 	@test -n "$(TOP_CHAIN_LIMIT)" || (echo "no chain length in the partition's placement log"; exit 1)
 	@echo "$(TOP_CHAIN_LIMIT)" > $(TOP_BUILD)/stamps/chain_limit.txt
-	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_BUILD)/stamps/chain_limit.txt \
+	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(SDC_$(TOP)) $(TOP_BUILD)/stamps/chain_limit.txt \
 	  $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl \
 	  $(TOP_FLOW)/scan_stitch.tcl)
 
@@ -213,7 +213,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha
 	$(call pnr_def,$(TOP),3_place)
 
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/3_place.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(FLOW_COMMON)/cts_repair.tcl $(TOP_FLOW)/htree.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(SDC_$(TOP)) $(FLOW_COMMON)/cts_repair.tcl $(TOP_FLOW)/htree.tcl)
 
 $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts.sha
 	rm -f $@
@@ -222,7 +222,7 @@ $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts.sha
 
 # a global route that overflows leaves its database as a DEF for inspection
 $(TOP_BUILD)/stamps/grt.sha: $(TOP_BUILD)/4_cts.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_FLOW)/diodes.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(SDC_$(TOP)) $(TOP_FLOW)/diodes.tcl)
 
 $(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/stamps/grt.sha
 	rm -f $@ $(TOP_BUILD)/5_1_grt-failed.def
@@ -230,7 +230,7 @@ $(TOP_BUILD)/5_1_grt.def: $(TOP_BUILD)/stamps/grt.sha
 	$(call pnr_def,$(TOP),5_1_grt)
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/5_1_grt.def FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(FLOW_COMMON)/eco.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(SDC_$(TOP)) $(FLOW_COMMON)/eco.tcl)
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/stamps/route.sha
 	rm -f $@

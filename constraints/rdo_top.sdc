@@ -169,6 +169,12 @@ if {$mode eq "func"} {
   if {$free_test_pins} {
     set_input_delay {*}$outside(core_clk) -max 10.0 [get_ports scan_en]
     set_input_delay {*}$outside(core_clk) -min 0.0 [get_ports scan_en]
+
+    # Flat timing takes the ports' mean arrival over both levels, up to
+    # 0.3 ns before the top's own, and a chain's first flop can sit on a
+    # late gated branch, so the flow repairs the scan inputs' hold against
+    # that earlier reference.
+    set_input_delay {*}$outside(core_clk) -min -0.3 [get_ports scan_in*]
     set scan_inputs [get_ports {scan_in* scan_en}]
   }
 
