@@ -349,3 +349,4 @@ include density.mk
 include lvs.mk
 include fill_timing.mk
 include power.mk
+include slack.mk

@@ -149,6 +149,36 @@ while {$found} {
 }
 
 puts "h-tree: $dangling tree cells that drove nothing removed"
+
+# The top's own registers behind a partition's phase gate (the scan enable
+# retiming flops) take the same buffers as the top's own tree, so that all
+# of the top's registers keep one latency against the partitions'.
+set phase_stages 0
+if {$::env(HTREE_TOP_STAGES) > 0} {
+  foreach partition $::env(HTREE_PARTITIONS) gate_name $::env(HTREE_GATES) {
+    set gate [$block findInst $gate_name]
+    set gate_clock [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gate_clock getITerms] {
+      set name [[$iterm getInst] getName]
+      if {$name ne $gate_name && ![string match htree_leaf_* $name]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set location [$gate getLocation]
+    set net [buffer_chain $gate_clock $::env(HTREE_TOP_STAGES) htree_phase_[string range $partition end end] \
+      [lindex $location 0] [expr {[lindex $location 1] - $row_height}]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr phase_stages
+  }
+}
+puts "h-tree: $phase_stages phase gates drive the top's own registers through $::env(HTREE_TOP_STAGES) buffers"
 puts "h-tree: root at the port, $::env(HTREE_TOP_STAGES) stages ahead of the top's own tree, branch points [join $branches {, }], gates at y = [expr {double($gate_y) / $dbu}] um; $removed tree buffers removed"
 
 source $::env(COMMON_CTS_REPAIR)
