@@ -131,6 +131,7 @@ signoff:
 	$(call run_step,$(TOP).build,$(MAKE) --no-print-directory finish-top)
 	$(call signoff_step,$(TOP).signoff,signoff/$(TOP).toml -D partition_views=$(PART_VIEWS) \
 	  --out $(SIGNOFF_DIR)/$(TOP))
+	$(call run_step,flow-slack,$(MAKE) --no-print-directory flow-slack)
 	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory check-partition)
 	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory check-top)
 	$(call run_step,handoff,$(MAKE) --no-print-directory handoff)
