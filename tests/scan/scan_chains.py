@@ -433,7 +433,11 @@ def main():
                     gates.append(prefix + [name])
         collect_gates(options.top, [options.instance])
         handle.write(f"localparam int CLOCK_GATES = {len(gates)};\n")
-        for task, statement in (("hold_enables", "force {}.GATE = 1'b0;"), ("free_enables", "release {}.GATE;")):
+        # The enable is forced inside the cell, after its input pin, since a
+        # force on the pin would force the whole net and with it the register
+        # that drives it, which may stand in a chain.
+        for task, statement in (("hold_enables", "force {}.delayed_GATE = 1'b0;"),
+                                ("free_enables", "release {}.delayed_GATE;")):
             handle.write(f"task automatic {task}();\n")
             for path in gates:
                 handle.write("  " + statement.format(reference(path)) + "\n")
