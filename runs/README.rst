@@ -106,6 +106,17 @@ M5         partition and released  make        +0.819     0          +0.045    -
 F1         both levels with        timing      +0.156     0          +0.044    --          --     --            integration notes,
            metal fill, release     with fill   (part.)                                                          "Timing with fill"
            1.1.1 layouts
+G1         partition, 5a6e696      sign-off    +0.492     0          +0.048    --          0      353,472       gating-01-first-pass
+           (clock gates, RTL       (FAIL on                                                       (cells)
+           0956647)                mutants
+                                   alone,
+                                   figures
+                                   recorded)
+G2         top, 5a6e696 layout     sign-off    +0.291     0          +0.047    --          0      628,064       gating-01-first-pass
+           with G1's partition     (see the                                                       (cells)
+                                   record,
+                                   figures
+                                   recorded)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -162,3 +173,8 @@ column. M5 is the release run of release 1.1.1 at commit d8235ee:
 top and both ECOs' tops and signs off the partition and the second ECO's
 top whole, then ``signoff run --release`` on both (record "Release
 1.1.1").
+
+Rows G1 and G2 are the whole sign-off runs of release 1.2's clock-gated
+design at both levels (record "Clock gating: first pass at both levels"),
+run with ``--record``. Their layouts are built at 8 threads, as ``make
+signoff`` builds them.

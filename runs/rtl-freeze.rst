@@ -26,3 +26,28 @@ the specification, section "Floorplan".
 Two RTL items stay open and are listed, not changed: the top's mutant
 survivors named in the README, and the MBIST fail path, which no port can
 exercise with healthy macros.
+
+Release 1.2
+-----------
+
+The RTL of release 1.2 is frozen at commit 0956647 ("RTL: clock gates on
+the register groups that hold their value in most cycles"), after its
+first full pass (record "Clock gating: first pass at both levels"). A
+later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit message gives it.
+
+What the freeze rests on:
+
+- The testbench passes its runs on the RTL at both levels, with 100% of
+  lines and branches, and every unit bench passes, the lane's saturation
+  case among them (``make units``, ``make counter-gate-bad``).
+- Equivalence of both levels' netlists with the RTL passes, with the
+  same gates in both.
+- The partition's whole sign-off passed every group but the mutants
+  (25 of 30 drawn caught, bar 26), which stay listed in
+  ``signoff/pending``; the top's whole sign-off passed timing in every
+  mode at both corners, power, IR drop, the bench on RTL and netlists,
+  and its mutants (27 of 30, 17 of 20).
+- Flat timing, skew and insertion, hold padding, IR drop at both loads,
+  the scan shift with the functional enables low and four-state
+  simulation pass on the layouts of this RTL.

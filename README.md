@@ -17,14 +17,103 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Main is on its way to release 1.2, which lowers the block's power at the
-workload by clock gating and implements both levels again from the RTL
-(`doc/specification.rst`). The RTL now holds release 1.1's function (the
-CRC over the trailer, ID 0x52444F02), and `tb/` and `model/` hold release
-1.1.1's bench and model. Release 1.2 is not signed off yet: the figures
-in the table below are release 1.1.1's, and its make targets for the two
-ECOs (`eco-layout`, `eco2-layout`, `eco-checks` and the rest) are no
-longer on main.
+Main holds release 1.2's design: clock gates on the register groups that
+hold their value in most cycles, with both levels implemented again from
+the RTL at the outline, partitioning, macro placement, power grid, H-tree
+and phase gates of release 1.1.1 (`doc/specification.rst`, section "Clock
+gating"; run records `runs/power-1.1.1.rst` and
+`runs/gating-01-first-pass.rst`). The RTL is frozen for release 1.2 at
+commit 0956647 (`runs/rtl-freeze.rst`).
+
+Release 1.2 is not declared. At the workload the block takes 121.0 mW
+against the goal of 136 mW (release 1.1.1: 169.73 mW), and the top's
+whole sign-off and every project check pass on these layouts, but the
+partition's sign-off is open on its mutant bar: the system bench, whose
+runs stay those of release 1.1.1, catches 25 of 30 drawn mutants against
+26, since three survivors sit in the new counter gates, which the lane's
+unit bench catches. That row stands in `signoff/pending`, so the
+partition's sign-off says SIGNOFF OPEN and cannot pass a release run.
+
+The table gives release 1.2's figures on main's layouts (commit 5a6e696
+for the flow, 0956647 for the RTL), from the whole sign-off runs G1 and
+G2 and the project's checks on the same layouts (record "Clock gating:
+first pass at both levels"), beside release 1.1.1's. The runs are listed
+in `runs/README.rst`.
+
+Both levels stand at the outline that 66% utilization gave at release
+1.0's RTL freeze: the block is 4,640 x 1,300.5 um (6.034 mm2, goal at
+most 6.05 mm2) and each partition 1,130 x 976 um (1.103 mm2, goal at most
+1.11 mm2). Every front-end bit that a partition reads passes a buffer
+(`sg13g2_buf_1`) in a band of the top's own cells above the partitions.
+
+Closed on main: the specification with its clock gating, the reference
+model, the RTL of every unit at full size, the self-checking testbench (12
+runs, 100% of lines and branches at both levels), the unit benches, the
+constraints for the three modes, scan (4 x 795 flops a partition, 9
+chains of 701 or 702 in the top) with every clock gate open through every
+shift, the H-tree, the front-end band, routing, an ECO stage at both
+levels, GDS, DRC and sign-off's LVS of the merged GDS, timing in every
+mode at both corners at both levels, the block's power at the workload,
+and the project's checks (flat timing, skew and insertion delay over both
+levels, hold padding, IR drop for both loads, the floorplan and band,
+scan shift, four-state simulation, density, GDS that repeats byte for
+byte, the hand-off with its read-back).
+
+Open on main, each listed in `signoff/pending` where sign-off or the flow
+gate sees it:
+
+- the partition's mutant bar, 25 of 30 drawn caught against 26 (above);
+- the partitions' `rst_n` and `test_mode` pins, 8 unconstrained endpoints
+  at the top's floorplan, which the flow gate waives with its reason;
+  sign-off's own check of constrained endpoints passes at the top;
+- the kit's LVS deck on the SPICE netlists, which cannot pass on either
+  level as the kit is installed, because the kit's SRAM macros do not
+  match their own CDL in it (a copy of the deck that blanks the macros
+  stands in);
+- Activ, below the kit's 35% over the block, left to the chip's fill
+  (`doc/integration.rst`, section "Fill and density");
+- no clean clone has run `make signoff` on release 1.2's layouts yet, and
+  no release run has been made.
+
+| Target | Required | Release 1.2 (main) | Release 1.1.1 | Run |
+|---|---|---|---|---|
+| Power of the block at the workload | at most 136 mW (goal) | 121.0 mW | 169.73 mW | G2 |
+| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.76 mW | 33.80 mW | G1 |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (G1, G2) |
+| L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | 6 cycles | specification |
+| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | G1, G2 |
+| Cell area, top / partition | reported | 628,064 / 353,472 um2 | 651,607 / 354,817 um2 | `make hold-buffers` |
+| Utilization, partition / strip | 66% | 67.0% / 63.3% | 67.1% / 64.9% | `make check-partition`, `check-top` |
+| Partition timing, every mode, both corners | closed | setup +0.492 ns, hold +0.048 ns | +0.270, +0.079 ns | G1 |
+| Top timing, every mode, both corners | closed | setup +0.291 ns, hold +0.047 ns | +0.819, +0.045 ns | G2 |
+| Front-end hold, flat, fast | closed | +0.051 ns, no miss | +0.062 ns | `make flat-timing` |
+| Flat timing over both levels, hand-off netlists | closed | setup +0.173 ns, hold +0.039 ns | +0.483, +0.045 ns | `make flat-timing` |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.592 / 3.236 ns | 0.310 / 2.305 ns | `make clock-tree` |
+| Hold padding, by the rule of `doc/test.rst` | under 2% of cell area | top 1.86%, partition 1.84%, block 1.85% | 1.58%, 1.83%, 1.75% | `make hold-buffers` |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.066%, VSS 0.899% (shift, all gates open) | 1.289%, 1.054% (workload) | `make ir-drop` |
+| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | the same | `make check-partition`, `check-top` |
+| Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
+| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | G1, G2 |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 17, partition 25 / 18 | 29 / 19, 28 / 18 | G1, G2 |
+
+The figures of earlier releases are in their records.
+
+Mutant survivors. In the partition, 5 (one counter gate's clock pin
+inverted, so that counter moves half a cycle early, seen only by a read in
+that cycle), 10 and 11 (the saturation logic of one particular counter,
+which the system bench never fills; the lane bench catches all three),
+7 (an extra latency-buffer write in beat 0 that beat 1 overwrites) and 27
+(a flag stage of a crossing cut short, whose data the interface leaves
+undefined); control 96 (a read tracking that loads the same data a cycle
+early) and 103 (MBIST's running flag stuck low, whose writes are
+overwritten or never read). At the top, 15 (partition 0's reset
+synchronizer output never reset), 17 (the phase-1 retiming flop of
+`scan_en` stuck low, which only test mode reads), 31 (the reset term of
+the packer's reserve gate inverted, which only reloads the same sizes);
+control 96 (a latency buffer's read interlock with MBIST), 97 (the
+EVENTS_OUT increment never reset, which the same reset clears) and 105 (a
+partition counter's next-value bit stuck low, seen only once that
+counter reaches 0x4000).
 
 ### Earlier releases
 
@@ -85,85 +174,6 @@ release run gave SIGNOFF PASS at both levels. Its base RTL, bench and
 scripts rebuild release 1.0.1's databases, on which release 1.1's ECO
 started.
 
-The figures below come from the release runs and name them; the runs are
-listed in `runs/README.rst`. `signoff/pending` is empty.
-
-Both levels stand at the outline that 66% utilization gives: the block
-is 4,640 x 1,300.5 um (6.034 mm2, goal at most 6.05 mm2) and each
-partition 1,130 x 976 um (1.103 mm2, goal at most 1.11 mm2). Every
-front-end bit that a partition reads passes a buffer in a band of the
-top's own cells above the partitions, so sign-off's port-buffer check
-passes at the top.
-
-The RTL is frozen at commit bd9bab4 (`runs/rtl-freeze.rst`); the one
-change since, in commit b8f13d0, ties the partition pins of the unread
-front-end bits for the band. CI (`make ci`) passes, with coverage from
-the freeze on.
-
-Closed: the specification, the reference model, the RTL of every unit at
-full size, the self-checking testbench (12 runs, 100% of lines at both
-levels, 100% of branches at both), the
-interface with every place where requests meet, constraints for the three
-modes, scan (4 x 795 flops a partition, 9 chains of 701 or 702 in the
-top), the H-tree, the front-end band, routing, an ECO stage at both
-levels, GDS, DRC and sign-off's LVS of the merged GDS, the project's checks
-(flat timing, skew and insertion delay over both levels, hold padding, IR
-drop for both loads, TopMetal2 spacing, the floorplan and band, scan
-shift, four-state simulation of RTL and netlists, GDS that repeats byte
-for byte, density of every layer, timing with metal fill), the hand-off
-views with their read-back in a routed test top, and the integration
-notes, fill and density among them.
-
-Open: the mutant survivors listed below, which no test can reach through
-the block's ports; the kit's LVS deck on the SPICE netlists, which cannot
-pass on either level as the kit is installed, because the kit's SRAM
-macros do not match their own CDL in it (a copy of the deck that blanks
-the macros stands in and matched both levels); and Activ, which is below the kit's 35%
-over the block and is left to the chip's fill (`doc/integration.rst`,
-section "Fill and density").
-
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | bench workload run (release runs) |
-| L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | specification |
-| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | release runs |
-| Utilization, partition / strip | 66% | 67.1% / 64.9% (1.1: 66.4%) | `make check-partition`, `check-top` (release runs) |
-| Partition timing, every mode, both corners | closed | setup +0.270 ns, hold +0.079 ns | release runs |
-| Top timing, every mode, both corners | closed | setup +0.819 ns, hold +0.045 ns (1.1 the same) | release 1.1.1 |
-| Front-end hold, flat, fast | closed | +0.062 ns, no miss (1.1: +0.146 ns) | release 1.1.1's `make eco-checks` |
-| Flat timing over both levels, hand-off netlists | closed | setup +0.483 ns, hold +0.045 ns (flow netlists: +0.488, +0.045) | release 1.1.1's `make eco-checks` |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.310 / 2.305 ns | release 1.1.1's `make eco-checks` |
-| Hold padding, by the rule of `doc/test.rst` | under 2% of cell area | top 1.58%, partition 1.83%, block 1.75% (1.1: 3.64%, 1.83%, 2.41%) | release 1.1.1's `make eco-checks` |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.289%, VSS 1.054% (workload) | release 1.1.1's `make eco-checks` |
-| Slack with the platform's metal fill | closed | partition setup +0.156 ns, top +0.748 ns; hold unchanged | `make fill-timing` (run F1) |
-| TopMetal2 spacing beside wide lines | 5 um | no pair closer | `make tm2-spacing` (release runs) |
-| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | release runs |
-| Scan shift through every chain | pass | pass on the final netlists | `make scan-shift` (release runs) |
-| DRC / LVS (sign-off) | clean | 0 / pass at both levels | release runs |
-| LVS in the kit's deck, SPICE netlists | pass | fails inside the kit's SRAM at both levels; with the macros blanked, both levels match | `make lvs-kit`, `lvs-kit-blackbox` (release 1.1.1) |
-| Activ density over the block | 35% with the chip's fill | 33.77% as drawn | release 1.1.1's `make eco-density` |
-| MBIST on every macro, fail path on both kinds | pass | pass in the bench on RTL and netlists | release runs |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 29 / 19 (patched bench), partition 28 / 18 | release 1.1.1 |
-
-Mutant survivors, each of which no test reaches through the ports (the
-chapter "Test" and commit 907c348 give the tests that caught the rest):
-at the top, partition 0's reset synchronizer output never reset (its
-first flop resets at once and the output follows at the next edge while
-the top is still in reset) and a latency buffer's read interlock with
-MBIST (a read needs RUN, which MBIST refuses); in the partition, an extra
-latency-buffer write in beat 0 that beat 1 overwrites, a flag stage of a
-crossing cut short, whose data the interface leaves undefined, a read
-tracking that loads the same data a cycle early, and MBIST's running flag
-stuck low, whose writes are overwritten or never read.
-
-The mutant report replaced two mutants as changing no output: at the top
-number 25 ("rtl/rdo_sram_256x64.sv:55: u_partition0.g_column[0].u_buffer.u_sram.bist_men
-stuck at 1 in 'bist_men & bist_ren'") and in the partition number 93
-("rtl/rdo_mbist.sv:87: u_mbist.element[1] inverted in 'MARCH: begin'").
-In the partition it set aside 7 and 100 by its rule, without proof, as
-changing only a RAM's idle pins, unused reads, the order of words or scan
-mode.
-
 ## Use
 
 The project needs OpenROAD-flow-scripts, the IHP SG13G2 kit, the
@@ -183,6 +193,8 @@ is the project's sign-off.
     make gds-repeat    # each level's GDS streamed again must equal the flow's
     make units         # every unit bench on the RTL
     make known-answers # the model's event CRC against known answers
+    make flow-slack    # each level's worst setup and hold by mode and corner, flow against sign-off
+    make power-groups  # release 1.1.1's power by unit and group, and each clock gate's estimated saving
     make hold-buffers  # hold padding of each level and the block, by what each cell does
     make fill-timing   # both levels timed with metal fill on copies of their databases
     make lvs-kit       # each level's GDS against its SPICE netlist in the kit's LVS deck
