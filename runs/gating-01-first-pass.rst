@@ -90,14 +90,19 @@ Figure                        release 1.1.1    G1 partition     release 1.1.1   
 ============================  ===============  ===============  ===============  ===============
 power at the workload         33.80 mW         23.76 mW         169.73 mW        121.0 mW
                                                                 (block)          (block)
-sequential / clock network    21.68 / 7.34 mW  13.59 / 5.42 mW  see the release  see the release
-                                                                record           record
+sequential / clock network    21.68 / 7.34 mW  13.59 / 5.42 mW  21.12 / 9.63 mW  13.88 / 8.87 mW
+(the level's own cells)
 cell area                     354,817 um2      353,472 um2      651,607 um2      628,064 um2
 utilization                   67.1%            67.0%            64.9% (strip)    63.3% (strip)
 worst setup, all modes        +0.270 ns        +0.492 ns        +0.819 ns        +0.291 ns
 worst hold, all modes         +0.079 ns        +0.048 ns        +0.045 ns        +0.047 ns
 mutants caught, all drawn     28 of 30         25 of 30         29 of 30         27 of 30
 ============================  ===============  ===============  ===============  ===============
+
+G2 passed every group but levels, which reads G1's verdict; G1 was run
+before the partition's mutant row stood in ``signoff/pending``, and with
+it the partition says SIGNOFF OPEN and the top's levels then leave the
+top open. The top's power goal (at most 136 mW) passed.
 
 G1 passed every group but the mutants: 25 of 30 drawn caught, one under
 the bar of 26, listed in ``signoff/pending``. Three survivors come from
