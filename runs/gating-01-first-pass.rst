@@ -119,6 +119,40 @@ Cell area fell little: the enable multiplexers went, but 81 gates, the
 trees below them and their hold repair came in at the partition, and at
 the top the four buffers ahead of its tree and the phase gates' buffers.
 
+Flow against sign-off
+---------------------
+
+``make flow-slack`` times each level's final database with the flow's own
+extraction, which now takes the kit's via resistance at both levels, one
+mode and corner a session, beside G1's and G2's figures (ns):
+
+=============  =============  =============  =============  ===============  =============  ==============
+level          mode           corner         setup, flow    setup, sign-off  hold, flow     hold, sign-off
+=============  =============  =============  =============  ===============  =============  ==============
+rdo_partition  func           slow           +0.604         +0.492           +0.189         +0.198
+rdo_partition  func           typ            +1.262         +1.251           +0.092         +0.107
+rdo_partition  func           fast           +1.611         +1.667           +0.051         +0.048
+rdo_partition  shift          slow           +0.604         +0.492           +0.189         +0.198
+rdo_partition  shift          typ            +1.262         +1.251           +0.092         +0.107
+rdo_partition  shift          fast           +1.611         +1.667           +0.051         +0.048
+rdo_partition  capture        slow           +0.604         +0.492           +0.189         +0.198
+rdo_partition  capture        typ            +1.262         +1.251           +0.092         +0.107
+rdo_partition  capture        fast           +1.611         +1.667           +0.051         +0.048
+rdo_top        func           slow           +0.402         +0.291           +0.191         +0.190
+rdo_top        func           typ            +1.603         +1.614           +0.099         +0.097
+rdo_top        func           fast           +1.950         +1.993           +0.049         +0.047
+rdo_top        shift          slow           +0.647         +0.304           +0.191         +0.190
+rdo_top        shift          typ            +1.821         +1.842           +0.099         +0.097
+rdo_top        shift          fast           +2.220         +2.256           +0.049         +0.047
+rdo_top        capture        slow           +0.647         +0.304           +0.191         +0.190
+rdo_top        capture        typ            +1.821         +1.842           +0.099         +0.097
+rdo_top        capture        fast           +2.220         +2.256           +0.049         +0.047
+=============  =============  =============  =============  ===============  =============  ==============
+
+Hold agrees within 0.015 ns. Setup at the slow corner reads up to
+0.343 ns better in the flow: sign-off takes 1.12 times the extracted
+capacitance there, and the flow's extraction is nominal.
+
 Project checks
 --------------
 
