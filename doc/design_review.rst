@@ -14,7 +14,10 @@ from a reading of the plan of release 1.1, the CRC over the trailer made as
 an ECO, by a reader who had no part in that plan. Rows H1 to H6 come
 from a reading of release 1.1 as released, and are corrected in release
 1.1.1. Rows G1 to G3 come from a reading of the plan of release 1.2, the
-clock gating, before its RTL was written.
+clock gating, before its RTL was written. The ``eco-`` targets that rows
+E1 to H6 name stand in the commits of releases 1.1 and 1.1.1; on main
+their checks run on the base layouts (``make known-answers``, ``make
+bench-bad`` and the checks of ``make signoff``).
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,7 @@ Rail      Tap centres (x, um), each 20 um wide from y = 0 to 15 um
 
 The block's own static drop, from the taps to the worst cell pin of both
 levels, is at most 2% of 1.2 V at 1.25 times its heavier load (the
-project's ``make eco-checks`` reads 1.289% on VDD and 1.054% on VSS on the
+project's ``make eco-checks`` (release 1.1.1's commit) reads 1.289% on VDD and 1.054% on VSS on the
 layouts of release 1.1.1). The chip's grid must therefore hold every tap
 within its own budget of the supply at the full load, about 170 mW
 (sign-off's workload power: 169.73 mW in release 1.1.1, 170.02 mW in
@@ -109,7 +109,7 @@ kit's density deck counts it, over the outline and in the deck's
 windows. These start at the south-west corner, with an extra row and
 column flush with the north and east edges. Each layer is reported as
 within the kit's limits as drawn or as needing fill, and every window goes
-into a table in ``build/density``; ``make eco-density`` measures the
+into a table in ``build/density``; ``make eco-density`` (release 1.1.1's commit) measures the
 released top in the same way. The target fails only when the measurement
 cannot run, for a missing layer, a rule or window that cannot be read or a
 layout that cannot be read. A value outside the kit's limits does not fail
