@@ -38,7 +38,7 @@ picture-partition-placement-units:
 
 picture-top-south-strip:
 	$(PICTURE_TOP) region --region south $(if $(strip $(SOUTH_STRIP_AREA)),--area $(SOUTH_STRIP_AREA)) \
-	  --split u_event_packer --split u_event_buffer --segments 3 --margin 6 --title "south strip" \
+	  --split u_event_buffer --segments 3 --margin 6 --title "south strip" \
 	  --caption "$(SOUTH_STRIP_CAPTION)" \
 	  --out $(PICTURE_DIR)/top-south-strip.png
 
