@@ -167,6 +167,30 @@ floorplan and band, density, GDS repeat and the hand-off read-back.
 ``make fill-timing`` failed only because ``runs/signoff.csv`` still held
 release 1.1.1's top figures at the time; G2 records the new ones.
 
+Clean clone
+-----------
+
+In a clean clone of commit 089f82a with an empty build folder and the
+locked files beside it, ``make signoff`` rebuilt both levels at 8 threads
+to the same GDS byte for byte (partition 7bf3bb5b..., top 531f097f...) and
+its whole sign-off runs gave SIGNOFF OPEN at both levels: the partition
+with 29 groups passed and its mutant bar open, the top with 30 passed and
+its levels open on the partition's verdict. Both runs' figures matched
+``runs/signoff.csv`` (record passed): 23.76 mW and 121.0 mW, setup
++0.492 and +0.291 ns, hold +0.048 and +0.047 ns. The steps after the
+sign-off runs (hand-off, the project's checks and their bad cases) were
+still running when this record was written, so that run is not complete;
+the same checks passed on the same layouts in the project tree (above).
+
+The kit's LVS deck with the SRAM macros blanked (``make
+lvs-kit-blackbox``) matched the partition's GDS (7bf3bb5b...: 51
+circuits, 420 devices, 21,835 nets, 17,452 instances, 1,464 pins). The
+top's run, on GDS 531f097f..., takes about two hours on one core and had
+not finished when this record was written.
+
+No ``signoff run --release`` was made: with the partition's mutant row
+open, neither level can pass one.
+
 What failed or went unchecked
 -----------------------------
 
@@ -179,3 +203,5 @@ What failed or went unchecked
   check of constrained endpoints passes at the top.
 - The strip's utilization is 63.3% at the kept outline, at the edge of
   the floorplan check's 66% within 3 points.
+- The clean clone's ``make signoff`` after its sign-off runs, and the
+  top's LVS in the kit's deck, as above.

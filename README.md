@@ -72,8 +72,12 @@ gate sees it:
   stands in);
 - Activ, below the kit's 35% over the block, left to the chip's fill
   (`doc/integration.rst`, section "Fill and density");
-- no clean clone has run `make signoff` on release 1.2's layouts yet, and
-  no release run has been made.
+- in a clean clone of 089f82a, `make signoff` rebuilt both levels to the
+  same GDS and its whole sign-off runs gave SIGNOFF OPEN at both levels
+  with the figures above; its later steps had not finished when this was
+  written, and no release run was made (record "Clock gating: first pass
+  at both levels"). The kit's LVS deck with the macros blanked matched
+  the partition; the top's run had not finished.
 
 | Target | Required | Release 1.2 (main) | Release 1.1.1 | Run |
 |---|---|---|---|---|
