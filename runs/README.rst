@@ -88,8 +88,8 @@ E1         top ECO, 2227757        sign-off    +0.819     0          +0.045    -
                                    a run of
                                    their own)
 B1         copy of release 1.1's   flat        --         --         +0.063    --          --     --            eco-02-band-buffers
-           top, band cells         timing,                               (front
-           swapped                 fast                                  end)
+           top, band cells         timing,                           (front
+           swapped                 fast                              end)
 E2         top ECO 02, layout      sign-off    +0.819     0          +0.045    --          0      651,607       eco-02-band-buffers
            and bench of 7b0ad66    (FAIL on                                                       (cells)
                                    equiv
