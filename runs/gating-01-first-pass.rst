@@ -177,10 +177,11 @@ its whole sign-off runs gave SIGNOFF OPEN at both levels: the partition
 with 29 groups passed and its mutant bar open, the top with 30 passed and
 its levels open on the partition's verdict. Both runs' figures matched
 ``runs/signoff.csv`` (record passed): 23.76 mW and 121.0 mW, setup
-+0.492 and +0.291 ns, hold +0.048 and +0.047 ns. The steps after the
-sign-off runs (hand-off, the project's checks and their bad cases) were
-still running when this record was written, so that run is not complete;
-the same checks passed on the same layouts in the project tree (above).
++0.492 and +0.291 ns, hold +0.048 and +0.047 ns. All 38 steps of ``make
+signoff`` passed, in 111 minutes beside other runs: the sign-off runs
+(their OPEN verdicts pass a step), the flow against sign-off slack, the
+hand-off and its read-back, every project check and every bad case,
+``counter-gate-bad`` and ``bench-bad`` among them.
 
 The kit's LVS deck with the SRAM macros blanked (``make
 lvs-kit-blackbox``) matched the partition's GDS (7bf3bb5b...: 51
@@ -203,5 +204,4 @@ What failed or went unchecked
   check of constrained endpoints passes at the top.
 - The strip's utilization is 63.3% at the kept outline, at the edge of
   the floorplan check's 66% within 3 points.
-- The clean clone's ``make signoff`` after its sign-off runs, and the
-  top's LVS in the kit's deck, as above.
+- The top's LVS in the kit's deck, as above.

@@ -72,12 +72,11 @@ gate sees it:
   stands in);
 - Activ, below the kit's 35% over the block, left to the chip's fill
   (`doc/integration.rst`, section "Fill and density");
-- in a clean clone of 089f82a, `make signoff` rebuilt both levels to the
-  same GDS and its whole sign-off runs gave SIGNOFF OPEN at both levels
-  with the figures above; its later steps had not finished when this was
-  written, and no release run was made (record "Clock gating: first pass
-  at both levels"). The kit's LVS deck with the macros blanked matched
-  the partition; the top's run had not finished.
+- no release run was made. In a clean clone of 089f82a all 38 steps of
+  `make signoff` passed: both levels rebuilt to the same GDS, and their
+  whole sign-off runs gave SIGNOFF OPEN with the figures above (record
+  "Clock gating: first pass at both levels"). The kit's LVS deck with the
+  macros blanked matched the partition; the top's run had not finished.
 
 | Target | Required | Release 1.2 (main) | Release 1.1.1 | Run |
 |---|---|---|---|---|
