@@ -99,20 +99,75 @@ bench-bad:
 	if [ $$rejected -eq $$total ]; then echo "bench-bad: PASS"; else echo "bench-bad: FAIL"; exit 1; fi
 
 # The lane bench must reject a lane whose counters open their gates on a hit
-# while the increment no longer saturates: a full counter then wraps.
+# while the increment no longer saturates (a full counter then wraps), and a
+# lane in which one row's counter gate takes the inverted clock (that counter
+# then moves half a core cycle early).
 COUNTER_BAD := $(BENCH_BUILD)/counter_gate_bad
-COUNTER_BAD_ERROR := written a cycle before a hit reads 0x0000, expected 0xffff
+COUNTER_BAD_CASES := wrap_at_full inverted_clock
+COUNTER_BAD_ERROR_wrap_at_full := written a cycle before a hit reads 0x0000, expected 0xffff
+COUNTER_BAD_ERROR_inverted_clock := counter 3 reads 0x0001 after the falling edge, expected 0x0000
+# every error of the inverted clock must name the counter of row 3
+COUNTER_BAD_ONLY_inverted_clock := counter 3 [a-z]
 
 .PHONY: counter-gate-bad
 counter-gate-bad:
-	@rm -rf $(COUNTER_BAD) && mkdir -p $(COUNTER_BAD) && cp -r rtl $(COUNTER_BAD)/
-	@patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(COUNTER_BAD) \
-	  -i $(CURDIR)/tests/cases/counter_gate_bad/wrap_at_full.patch > $(COUNTER_BAD)/patch.log 2>&1 \
-	  || { cat $(COUNTER_BAD)/patch.log; echo "counter-gate-bad: FAIL (wrap_at_full.patch does not apply)"; exit 1; }
-	@log=$(COUNTER_BAD)/lane.log; \
-	$(call unit_list,$(COUNTER_BAD)/lane.f,$(CURDIR)/tb/unit/rdo_column_lane_tb.sv,$(patsubst $(RTL_DIR)/%,$(COUNTER_BAD)/rtl/%,$(RTL_FILES))); \
-	$(call simulate,$(COUNTER_BAD)/lane.f,rdo_column_lane_tb,$$log,); \
-	if grep -q '^BENCH FAIL' $$log && grep -q '$(COUNTER_BAD_ERROR)' $$log; then \
-	  echo "lane with a wrapping counter: rejected, $$(grep -c 'expected 0x' $$log) counter errors, first: $$(grep -m 1 'expected 0x' $$log)"; \
-	  echo "counter-gate-bad: PASS"; \
-	else grep -E '^(BENCH|ERROR|error)' $$log | head -5; echo "counter-gate-bad: FAIL (not rejected as expected, see $$log)"; exit 1; fi
+	@rejected=0; \
+	$(foreach case,$(COUNTER_BAD_CASES),dir=$(COUNTER_BAD)/$(case); log=$$dir/lane.log; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/; \
+	  if patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $$dir \
+	    -i $(CURDIR)/tests/cases/counter_gate_bad/$(case).patch > $$dir/patch.log 2>&1; then \
+	    $(call unit_list,$$dir/lane.f,$(CURDIR)/tb/unit/rdo_column_lane_tb.sv,$(patsubst $(RTL_DIR)/%,$$dir/rtl/%,$(RTL_FILES))); \
+	    $(call simulate,$$dir/lane.f,rdo_column_lane_tb,$$log,); \
+	    if grep -q '^BENCH FAIL' $$log && grep -q '$(COUNTER_BAD_ERROR_$(case))' $$log \
+	      && [ $$(grep '^ERROR' $$log | grep -vc '$(or $(COUNTER_BAD_ONLY_$(case)),^ERROR)') -eq 0 ]; then \
+	      echo "lane with $(case): rejected, $$(grep -c '^ERROR' $$log) errors, first: $$(grep -m 1 '^ERROR' $$log)"; \
+	      rejected=$$((rejected + 1)); \
+	    else grep -E '^(BENCH|ERROR|error)' $$log | head -5; echo "lane with $(case): not rejected as expected (see $$log)"; fi; \
+	  else cat $$dir/patch.log; echo "lane with $(case): $(case).patch does not apply"; fi;) \
+	if [ $$rejected -eq $(words $(COUNTER_BAD_CASES)) ]; then echo "counter-gate-bad: PASS"; \
+	else echo "counter-gate-bad: FAIL"; exit 1; fi
+
+# The pixels run of the system bench must reject a counter whose saturation
+# is wrong, in one lane of each partition: a row-1 counter of column 0 that
+# wraps at 0xFFFF (seen only after the further hits), and a row-5 counter of
+# column 3 that stops at 0xFFFE (seen in both read-backs). The two last steps
+# of the run must name exactly those four pixels each.
+SATURATION_BAD := $(BENCH_BUILD)/saturation_bad
+SATURATION_CASES := wrap_one_counter stop_one_counter
+SATURATION_FIRST_wrap_one_counter := none
+SATURATION_SECOND_wrap_one_counter := 1,65,129,193
+SATURATION_FIRST_stop_one_counter := 53,117,181,245
+SATURATION_SECOND_stop_one_counter := 53,117,181,245
+
+.PHONY: saturation-bad
+saturation-bad:
+	@rejected=0; \
+	$(foreach case,$(SATURATION_CASES),dir=$(SATURATION_BAD)/$(case); log=$$dir/pixels.log; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/; \
+	  if patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $$dir \
+	    -i $(CURDIR)/tests/cases/saturation_bad/$(case).patch > $$dir/patch.log 2>&1; then \
+	    printf '%s\n' $(BENCH_CELL_FILES) +incdir+$(CURDIR)/tb $(patsubst $(RTL_DIR)/%,$$dir/rtl/%,$(RTL_FILES)) \
+	      $(CURDIR)/tb/sram_256x48_model.sv $(CURDIR)/tb/sram_256x64_model.sv $(CURDIR)/model/rdo_model_pkg.sv \
+	      $(CURDIR)/tb/rdo_tb.sv > $$dir/bench.f; \
+	    $(call simulate,$$dir/bench.f,rdo_tb,$$log,+test=pixels); \
+	    if $(PYTHON) scripts/saturation_errors.py $$log --first $(SATURATION_FIRST_$(case)) \
+	      --second $(SATURATION_SECOND_$(case)) > $$dir/errors.txt; then \
+	      echo "pixels run on $(case): rejected"; rejected=$$((rejected + 1)); \
+	    else echo "pixels run on $(case): not rejected as expected (see $$log)"; fi; \
+	    sed 's/^/  /' $$dir/errors.txt; \
+	  else cat $$dir/patch.log; echo "pixels run on $(case): $(case).patch does not apply"; fi;) \
+	if [ $$rejected -eq $(words $(SATURATION_CASES)) ]; then echo "saturation-bad: PASS"; \
+	else echo "saturation-bad: FAIL"; exit 1; fi
+
+# One run of the system bench on the RTL in the four-state simulator:
+# make system-run TEST=pixels (the options of the run, +test= aside, in RUN_OPTIONS)
+TEST ?= workload
+RUN_OPTIONS ?=
+
+.PHONY: system-run
+system-run:
+	@mkdir -p $(BENCH_BUILD)/system; \
+	$(call bench_list,$(BENCH_BUILD)/system/bench.f,$(CURDIR)); \
+	log=$(BENCH_BUILD)/system/$(TEST).log; \
+	$(call simulate,$(BENCH_BUILD)/system/bench.f,rdo_tb,$$log,+test=$(TEST) $(RUN_OPTIONS)); status=$$?; \
+	$(call sim_verdict,system run $(TEST),$$log,BENCH PASS)

@@ -82,6 +82,7 @@ ci:
 	  --out $(CI_DIR)/partition_function)
 	$(call run_step,units,$(MAKE) --no-print-directory units)
 	$(call run_step,counter-gate-bad,$(MAKE) --no-print-directory counter-gate-bad)
+	$(call run_step,saturation-bad,$(MAKE) --no-print-directory saturation-bad)
 	$(call run_step,known-answers,$(MAKE) --no-print-directory known-answers)
 	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
 
@@ -165,4 +166,5 @@ signoff:
 	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
 	$(call run_step,bench-bad,$(MAKE) --no-print-directory bench-bad)
 	$(call run_step,counter-gate-bad,$(MAKE) --no-print-directory counter-gate-bad)
+	$(call run_step,saturation-bad,$(MAKE) --no-print-directory saturation-bad)
 	$(step_summary)

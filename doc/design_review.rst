@@ -464,4 +464,9 @@ bench-bad`` and the checks of ``make signoff``).
        before and in the cycle of a counted hit and checks the counter
        after each, and every counter against its model in every cycle;
        ``make counter-gate-bad`` shows it failing on a lane whose
-       increment wraps behind the open gate.
+       increment wraps behind the open gate. Since release 1.2 the
+       system bench's pixels run also takes every one of the 256
+       counters to 0xFFFF by counted hits and hits it there
+       (chapter "Test", section "Pixel counters at 0xFFFF"); ``make
+       saturation-bad`` shows it failing on one counter of each
+       partition that wraps or stops short.

@@ -105,9 +105,42 @@ kit's cell models; each must end with BENCH PASS. The lane's bench
 (``rdo_column_lane_tb``) holds the counters to its own model in every
 cycle, and writes 0xFFFF and 0xFFFE to a counter a cycle before and in the
 cycle of a counted hit of its pixel: the write must win, a full counter
-must stay at 0xFFFF and 0xFFFE must step to 0xFFFF. ``make
-counter-gate-bad`` runs it on a lane whose counters open their gates on a
-hit while the increment no longer saturates, which must be rejected.
+must stay at 0xFFFF and 0xFFFE must step to 0xFFFF. It also compares
+every counter with its model just after each falling core edge, since no
+counter may move between rising edges. ``make
+counter-gate-bad`` runs it on two broken lanes, each of which must be
+rejected: one whose counters open their gates on a hit while the
+increment no longer saturates, and one whose row-3 counter gate takes the
+inverted core clock, so that counter moves half a core cycle early; every
+error of the second names that counter. The system bench cannot see the
+second fault: a counter read that meets a count may return the value of
+any core cycle of the transfer (chapter "Interface", section "Where
+requests meet").
+
+Pixel counters at 0xFFFF
+------------------------
+
+Each of the 256 pixel counters has saturation logic of its own. The
+pixels run's last two steps, added for release 1.2 after every step of
+release 1.1.1, load every counter one, two or three below 0xFFFF (0xFFFE,
+0xFFFD or 0xFFFC, by pixel number from a random offset), clear every mask
+and open every window, and send three crossings whose hits bring each
+counter to 0xFFFF exactly: crossing *i* hits the pixels that stand at
+least 3 - *i* below it. Every counter is then read and must be 0xFFFF,
+which a counter that stops early or wraps on its way up fails. Two more
+crossings hit every pixel, and every counter is read again and must still
+be 0xFFFF, which a counter that wraps or moves at 0xFFFF fails. Each read
+is also compared with the model.
+
+``make saturation-bad`` runs the pixels run on two RTL copies, in which
+one lane of every partition has a wrong saturation compare for one
+counter: column 0's row-1 counter compares with 0xFDFF, so it wraps at
+0xFFFF, and column 3's row-5 counter compares with 0xFFFE, so it stops
+one short. Each run must fail, and the two steps must name exactly those
+four pixels (the first, which stops short, in both steps; the second,
+which wraps, only in the second), while the steps of release 1.1.1 find
+neither. ``make system-run TEST=pixels`` runs one run of the system bench
+on the RTL in the four-state simulator.
 
 ``make known-answers`` checks the model's event CRC against known answers
 computed outside the project's code, and ``make known-answers-bad`` runs it

@@ -1245,6 +1245,45 @@ task automatic run_pixels();
   check_hit_counts(5);
   check_counters();
   interface_pixel_meets();
+
+  // Every pixel counter has saturation logic of its own. Each is loaded one,
+  // two or three below 0xFFFF, so that a counter that stops early or wraps
+  // on its way up reads wrong at 0xFFFF, and one that wraps or moves at
+  // 0xFFFF reads wrong after the further hits.
+  step("every pixel counter from 0xFFFC, 0xFFFD or 0xFFFE to 0xFFFF by counted hits");
+  begin
+    int below[PIXELS];
+    int offset = random_below(3);
+    deadline_ns = $realtime + 350_000.0;
+    for (int column = 0; column < SENSOR_COLUMNS; column++) begin
+      write_register(mask_address(column), 32'h0);
+      write_register(toa_window_address(column), 32'h03FF_0000);
+      write_register(tot_window_address(column), 32'h01FF_0000);
+    end
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      below[pixel] = 1 + (pixel + offset) % 3;
+      write_register(hit_count_address(pixel), 32'hFFFF - below[pixel]);
+    end
+    // crossing i hits the pixels that stand at least 3 - i below 0xFFFF, so
+    // that the third brings every counter to 0xFFFF exactly
+    for (int i = 0; i < 3; i++) begin
+      pattern = '0;
+      for (int pixel = 0; pixel < PIXELS; pixel++)
+        if (below[pixel] >= 3 - i) pattern[pixel] = random_pixel(pixel / 16, 0);
+      send_pattern(pattern, number);
+    end
+    wait_crossings(3);
+    for (int pixel = 0; pixel < PIXELS; pixel++) expect_register(hit_count_address(pixel), 32'hFFFF);
+    step("two further hits on every pixel counter at 0xFFFF");
+    for (int i = 0; i < 2; i++) begin
+      pattern = '0;
+      for (int pixel = 0; pixel < PIXELS; pixel++) pattern[pixel] = random_pixel(pixel / 16, 0);
+      send_pattern(pattern, number);
+    end
+    wait_crossings(3);
+    for (int pixel = 0; pixel < PIXELS; pixel++) expect_register(hit_count_address(pixel), 32'hFFFF);
+    check_counters();
+  end
 endtask
 
 task automatic run_random();
