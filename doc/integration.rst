@@ -274,6 +274,65 @@ later, and the first L1 accepts that reach back before it give NOT_FILLED
 events. In test mode ``rst_n`` reaches every flop directly and must be
 held still while the tester shifts and captures.
 
+Timing arcs of the reset and test-mode pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.2 every clock gate's enable holds its gate open while the
+level's synchronized reset is low, and in test mode that reset is
+``rst_n`` itself (the reset synchronizers' bypass). ``rst_n`` and
+``test_mode`` therefore reach the enable latches of the clock gates,
+which have setup checks against the core clock, besides the reset pins
+of the flops. The timing views keep those setup checks:
+
+======================  =============  =============  ================  ================
+View                    Pin            Setup against  Slow              Fast
+======================  =============  =============  ================  ================
+partition, Liberty      ``rst_n``      ``clk``        2.23 to 2.64 ns   0.91 to 1.11 ns
+partition, Liberty      ``test_mode``  ``clk``        2.54 to 2.86 ns   1.02 to 1.19 ns
+top, hand-off Liberty   ``rst_n``      ``clk``        3.43 to 4.01 ns   1.41 to 1.69 ns
+top, hand-off Liberty   ``rst_n``      ``apb_pclk``   -0.06 to 0.25 ns  -0.08 to 0.11 ns
+top, hand-off Liberty   ``test_mode``  ``clk``        3.40 to 3.67 ns   1.41 to 1.56 ns
+partition and top, LEF  both           none           --                --
+======================  =============  =============  ================  ================
+
+Each pin has setup arcs only, rising edge, against the clocks named. The
+ranges span the rise and fall tables at both transitions up to 0.33 ns;
+the values were read from the views of release 1.2's layout (record
+"Clock gating: first pass at both levels"). The abstracts carry no timing:
+both pins are plain inputs there, with antenna areas. No view has a hold,
+recovery or removal arc on these pins: until release 1.1.1 the view
+writer gave ``rst_n`` recovery and removal arcs, because every path from it ended at
+a flop's reset; it now renames an input's arcs only where that is still
+so.
+
+These arcs are not synchronous interfaces: neither pin may be given a
+clock through ``set_input_delay``. What the chip must give them, as the
+top's constraints do for its own ports:
+
+- ``rst_n``: ``set_max_delay`` of one core period (6.25 ns) with
+  ``-ignore_clock_latency`` from the reset's source, and
+  ``set_false_path -hold`` from it. Its release reaches the functional
+  flops through each level's two-flop reset synchronizer, and the bound
+  keeps the gates' enables and the bypass settled within a core period
+  of the edge in test mode.
+- ``test_mode``: ``set_case_analysis`` at the value that each mode runs
+  with (0 in operation, 1 in shift and capture), so that its arc is
+  constant. A session that leaves it free bounds it like ``rst_n``.
+
+How sign-off judges them. At the top, sign-off reads the partitions
+through these views and the top's constraints in each mode. In
+operation ``test_mode`` is held at 0, so the partitions' ``test_mode``
+pins are no endpoints; the four partitions' ``rst_n`` pins have no
+clocked arrival, and sign-off counts them as timed because the
+``set_max_delay`` from ``rst_n`` bounds them (slack +1.64 ns at the slow
+corner in release 1.2's first pass, with a setup of 2.76 ns). Its check
+of constrained endpoints passes. The layout flow's own report at the
+floorplan counts a setup check that only an unclocked port reaches as
+unconstrained, whatever bounds it, so it lists these 8 pins (the four
+partitions' ``rst_n`` and ``test_mode``), and the project's flow gate
+waives exactly that item (row ``rdo_top.flow-unconstrained`` of the
+pending list) with this reason.
+
 Scan
 ----
 
