@@ -25,14 +25,16 @@ gating"; run records `runs/power-1.1.1.rst` and
 `runs/gating-01-first-pass.rst`). The RTL is frozen for release 1.2 at
 commit 0956647 (`runs/rtl-freeze.rst`).
 
-Release 1.2 is not declared. At the workload the block takes 121.0 mW
-against the goal of 136 mW (release 1.1.1: 169.73 mW), and the top's
-whole sign-off and every project check pass on these layouts, but the
-partition's sign-off is open on its mutant bar: the system bench, whose
-runs stay those of release 1.1.1, catches 25 of 30 drawn mutants against
-26, since three survivors sit in the new counter gates, which the lane's
-unit bench catches. That row stands in `signoff/pending`, so the
-partition's sign-off says SIGNOFF OPEN and cannot pass a release run.
+The partition's mutant bar, the one item that kept release 1.2 open on
+the first pass, now passes: the pixels run of the system bench gained two
+steps, after every step of release 1.1.1, that take each of the 256 pixel
+counters to 0xFFFF by counted hits and hit it there (chapter "Test",
+section "Pixel counters at 0xFFFF"). With them the partition's draw
+catches 27 of 30 (bar 26) and 18 of 20, and the top's 27 of 30 and 18 of
+20 (runs V1 and V2). At the workload the block takes 121.0 mW against
+the goal of 136 mW (release 1.1.1: 169.73 mW). Release 1.2 is declared
+by its record once both levels pass `signoff run --release` in a clean
+clone.
 
 The table gives release 1.2's figures on main's layouts (commit 5a6e696
 for the flow, 0956647 for the RTL), from the whole sign-off runs G1 and
@@ -62,7 +64,6 @@ byte, the hand-off with its read-back).
 Open on main, each listed in `signoff/pending` where sign-off or the flow
 gate sees it:
 
-- the partition's mutant bar, 25 of 30 drawn caught against 26 (above);
 - the partitions' `rst_n` and `test_mode` pins, 8 unconstrained endpoints
   at the top's floorplan, which the flow gate waives with its reason;
   sign-off's own check of constrained endpoints passes at the top;
@@ -72,11 +73,9 @@ gate sees it:
   stands in);
 - Activ, below the kit's 35% over the block, left to the chip's fill
   (`doc/integration.rst`, section "Fill and density");
-- no release run was made. In a clean clone of 089f82a all 38 steps of
-  `make signoff` passed: both levels rebuilt to the same GDS, and their
-  whole sign-off runs gave SIGNOFF OPEN with the figures above (record
-  "Clock gating: first pass at both levels"). The kit's LVS deck with the
-  macros blanked matched the partition; the top's run had not finished.
+- release 1.2's release run (a clean clone, `make signoff`, then
+  `signoff run --release` at both levels) is still to be made on this
+  design.
 
 | Target | Required | Release 1.2 (main) | Release 1.1.1 | Run |
 |---|---|---|---|---|
@@ -97,26 +96,30 @@ gate sees it:
 | Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | the same | `make check-partition`, `check-top` |
 | Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
 | DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | G1, G2 |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 17, partition 25 / 18 | 29 / 19, 28 / 18 | G1, G2 |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 18 | 29 / 19, 28 / 18 | V1, V2 |
 
 The figures of earlier releases are in their records.
 
-Mutant survivors. In the partition, 5 (one counter gate's clock pin
-inverted, so that counter moves half a cycle early, seen only by a read in
-that cycle), 10 and 11 (the saturation logic of one particular counter,
-which the system bench never fills; the lane bench catches all three),
-7 (an extra latency-buffer write in beat 0 that beat 1 overwrites) and 27
-(a flag stage of a crossing cut short, whose data the interface leaves
-undefined); control 96 (a read tracking that loads the same data a cycle
-early) and 103 (MBIST's running flag stuck low, whose writes are
-overwritten or never read). At the top, 15 (partition 0's reset
-synchronizer output never reset), 17 (the phase-1 retiming flop of
-`scan_en` stuck low, which only test mode reads), 31 (the reset term of
-the packer's reserve gate inverted, which only reloads the same sizes);
-control 96 (a latency buffer's read interlock with MBIST), 97 (the
-EVENTS_OUT increment never reset, which the same reset clears) and 105 (a
-partition counter's next-value bit stuck low, seen only once that
-counter reaches 0x4000).
+Mutant survivors, from runs V1 and V2 (the bench with the pixels run's
+new steps). In the partition: 5, one counter gate's clock pin inverted,
+so that counter moves half a core cycle early. The interface lets a
+counter read that meets a count return the counter's value in any core
+cycle of the transfer (chapter "Interface", section "Where requests
+meet"), so a half-cycle move is not visible at the ports; the lane's
+unit bench catches it (`make units`; `make counter-gate-bad` shows it
+failing on a lane whose row-3 gate takes the inverted clock). 7, an extra
+latency-buffer write in beat 0 that beat 1 overwrites; 27, a flag stage
+of a crossing cut short, whose data the interface leaves undefined;
+control 96 (a read tracking that loads the same data a cycle early) and
+103 (MBIST's running flag stuck low, whose writes are overwritten or
+never read). At the top: 15 (partition 0's reset synchronizer output
+never reset), 17 (the phase-1 retiming flop of `scan_en` stuck low,
+which only test mode reads), 30 (the reset term of the packer's reserve
+gate inverted, which only reloads the same sizes); control 96 (a latency
+buffer's read interlock with MBIST) and 97 (the EVENTS_OUT increment
+never reset, which the same reset clears). The top's control mutant 105
+of the first pass, a partition counter's next-value bit stuck low, is now
+caught.
 
 ### Earlier releases
 
