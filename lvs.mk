@@ -10,7 +10,9 @@ LVS_CDL = $(KLAYOUT_PYTHON) $(CURDIR)/scripts/handoff/cdl.py
 # The deck sets no thread count, and KLayout runs it on one core. Only the
 # dump of the connections takes THREADS.
 LVS_MODE := deep
-LVS_TIMEOUT ?= 7200
+# the top's run with the macros blanked took 6,961 s on release 1.2's GDS,
+# within 4% of a two-hour limit, so a level gets four hours
+LVS_TIMEOUT ?= 14400
 
 # the final layouts: the partition's view and the top, which
 # holds the partitions and macros as drawn in their own GDS
