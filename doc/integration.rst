@@ -297,8 +297,8 @@ partition and top, LEF  both           none           --                --
 
 Each pin has setup arcs only, rising edge, against the clocks named. The
 ranges span the rise and fall tables at both transitions up to 0.33 ns;
-the values were read from the views of release 1.2's layout (record
-"Clock gating: first pass at both levels"). The abstracts carry no timing:
+the values were read from release 1.2's views, whose checksums the
+record "Release 1.2" gives. The abstracts carry no timing:
 both pins are plain inputs there, with antenna areas. No view has a hold,
 recovery or removal arc on these pins: until release 1.1.1 the view
 writer gave ``rst_n`` recovery and removal arcs, because every path from it ended at
@@ -324,9 +324,10 @@ through these views and the top's constraints in each mode. In
 operation ``test_mode`` is held at 0, so the partitions' ``test_mode``
 pins are no endpoints; the four partitions' ``rst_n`` pins have no
 clocked arrival, and sign-off counts them as timed because the
-``set_max_delay`` from ``rst_n`` bounds them (slack +1.64 ns at the slow
-corner in release 1.2's first pass, with a setup of 2.76 ns). Its check
-of constrained endpoints passes. The layout flow's own report at the
+``set_max_delay`` from ``rst_n`` bounds them (slack +1.21 to +2.76 ns
+over the four at the slow corner in release 1.2's whole sign-off run of
+the top, record "Release 1.2"). Its check of constrained endpoints
+passes. The layout flow's own report at the
 floorplan counts a setup check that only an unclocked port reaches as
 unconstrained, whatever bounds it, so it lists these 8 pins (the four
 partitions' ``rst_n`` and ``test_mode``), and the project's flow gate

@@ -117,6 +117,21 @@ G2         top, 5a6e696 layout     sign-off    +0.291     0          +0.047    -
                                    record,
                                    figures
                                    recorded)
+V1         partition, 1296c05      sign-off    --         --         --        --          --     --            release-1.2
+           bench on G1's design    (--only
+                                   bench,
+                                   coverage,
+                                   mutants)
+V2         top, 1296c05 bench      sign-off    --         --         --        --          --     --            release-1.2
+           on G2's design          (--only,
+                                   the same)
+M6         both levels, clean      make        +0.291     0          +0.047    --          0      628,064       release-1.2
+           clone of 37ba8ce        signoff     (top)                 (top)                        (top cells)
+           (release 1.2)           (39 steps
+                                   pass) and
+                                   --release
+                                   (PASS at
+                                   both)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -181,3 +196,13 @@ signoff`` builds them.
 A clean clone of 089f82a then ran ``make signoff``: all 38 steps passed,
 and its whole sign-off runs of both levels gave SIGNOFF OPEN with G1's
 and G2's figures.
+
+V1 and V2 ran the bench, coverage and mutant groups of sign-off on the
+bench with the pixels run's new steps (commit 1296c05), on the design of
+G1 and G2: the partition's draw caught 27 of 30 and the top's 27 of 30,
+control 18 of 20 at both. M6 is the release run of release 1.2 at commit
+37ba8ce: ``make signoff`` in a clean clone, whose whole sign-off runs of
+both levels gave SIGNOFF PASS with G1's and G2's figures, then
+``signoff run --release`` on both (the top's first release run failed
+equiv on the same files, the second passed) and ``make lvs-kit-blackbox``
+on both levels' GDS (record "Release 1.2").
