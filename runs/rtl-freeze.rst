@@ -47,7 +47,9 @@ What the freeze rests on:
   (25 of 30 drawn caught, bar 26), which stay listed in
   ``signoff/pending``; the top's whole sign-off passed timing in every
   mode at both corners, power, IR drop, the bench on RTL and netlists,
-  and its mutants (27 of 30, 17 of 20).
+  and its mutants (27 of 30, 17 of 20). The bench's later steps that
+  take every pixel counter to 0xFFFF brought the partition to 27 of 30
+  with this RTL unchanged (record "Release 1.2").
 - Flat timing, skew and insertion, hold padding, IR drop at both loads,
   the scan shift with the functional enables low and four-state
   simulation pass on the layouts of this RTL.
