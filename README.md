@@ -205,6 +205,9 @@ is the project's sign-off.
     make density       # metal density of both levels against the kit's rules
     make gds-repeat    # each level's GDS streamed again must equal the flow's
     make units         # every unit bench on the RTL
+    make system-run TEST=pixels  # one run of the system bench on the RTL in the simulator
+    make saturation-bad    # the pixels run on counters that wrap or stop short, which it must reject
+    make counter-gate-bad  # the lane bench on two broken lanes, which it must reject
     make known-answers # the model's event CRC against known answers
     make flow-slack    # each level's worst setup and hold by mode and corner, flow against sign-off
     make power-groups  # release 1.1.1's power by unit and group, and each clock gate's estimated saving
