@@ -15,6 +15,7 @@
     "rtl/rdo_partition.sv",
     "rtl/rdo_partition_regs.sv",
     "rtl/rdo_reset_sync.sv",
+    "rtl/rdo_revision_bit.sv",
     "rtl/rdo_scan_clocks.sv",
     "rtl/rdo_sram_256x48.sv",
     "rtl/rdo_sram_256x64.sv",

@@ -118,6 +118,9 @@ module rdo_top_regs
   logic        fail_clock;
 
   logic        cfg_clock;
+
+  logic        id_select;
+  logic [7:0]  revision;
   logic        answer_load;
   logic        answer_clock;
 
@@ -401,11 +404,24 @@ module rdo_top_regs
     end
   end
 
+  // ID bits 7:0 are the revision, one cell wrapper a bit, so that a
+  // metal-only release can change them; each is 0 unless ID is addressed
+  assign id_select = word == ADDR_ID;
+
+  for (genvar k = 0; k < 8; k++) begin : g_revision
+    rdo_revision_bit #(
+      .VALUE(ID_VALUE[k])
+    ) u_bit (
+      .select(id_select),
+      .value(revision[k])
+    );
+  end
+
   // top register read
   always_comb begin
     read_word = '0;
     case (word)
-      ADDR_ID: read_word = ID_VALUE;
+      ADDR_ID: read_word = {ID_VALUE[31:8], 8'h00};
       ADDR_CONTROL: read_word = 32'(run);
       ADDR_LATENCY: read_word = 32'(latency);
       ADDR_MAX_HITS: read_word = 32'(max_hits);
@@ -424,6 +440,7 @@ module rdo_top_regs
         end
       end
     endcase
+    read_word[7:0] = read_word[7:0] | revision;
   end
 
   // bus answer

@@ -19,6 +19,7 @@ rtl/rdo_hit_scanner.sv
 rtl/rdo_event_packer.sv
 rtl/rdo_derandomizer.sv
 rtl/rdo_apb_bridge.sv
+rtl/rdo_revision_bit.sv
 rtl/rdo_top_regs.sv
 rtl/rdo_top.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
