@@ -55,6 +55,15 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# the revision bits: each wrapper's two ties, its gate and the nets
+# between them stay as instantiated, so that the ID's low byte is never
+# folded into the read logic and a metal-only change can move the bit
+set revision_bits [get_cells -hierarchical -quiet -filter "ref_name =~ rdo_revision_bit*"]
+if {[llength $revision_bits] > 0} {
+  set_dont_touch $revision_bits
+  puts "revision bits kept: [llength $revision_bits]"
+}
+
 synthesize -stages $out_dir/stages
 
 report_results

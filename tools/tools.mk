@@ -36,6 +36,12 @@ define synthesize
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(BUILD_ROOT)/$(1)/logs/synth.log
 endef
 
+# The router's hold repair also pads ends that already meet the margin,
+# against coupling and variation; with the margin kept in the ECO that came
+# to over 1% of a partition's cell area, so only the ends that miss are
+# repaired.
+export ECO_HOLD_ARGS = -hold_missed_only
+
 # place and route through OpenROAD-flow-scripts; the netlist and SDC are given
 # with -o so that the stock flow never tries to synthesize them again
 PNR_RESULTS = $(BUILD_ROOT)/$(1)/results/ihp-sg13g2/$(1)/base
