@@ -60,7 +60,11 @@ foreach fill $fixed_fill {
 }
 global_connect
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set hold_args {}
+if {[info exists ::env(ECO_HOLD_ARGS)]} {
+  set hold_args $::env(ECO_HOLD_ARGS)
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
 
 # Setup is repaired in the main mode as sign-off constrains it, with the test
 # pins held, since the flow's own constraints leave them free and would spend

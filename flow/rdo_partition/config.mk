@@ -63,6 +63,14 @@ export SCAN_BAND_HEIGHT = 30.24
 # placement
 export PLACE_DENSITY = 0.70
 
+# spare cells, placed after global placement in the lanes and the side
+# columns; the stack, its channels and the pin band below it hold none
+export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+export SPARE_PITCH = 150
+export SPARE_HALO = $(MACRO_PLACE_HALO)
+export SPARE_MERGE_GAP = 110
+export SPARE_BAR_SOUTH = 1
+
 # clock tree; timing is repaired after it with the constraints read again
 # The tree builder spends skew on timing unless it is bounded; the bound
 # leaves the rest of the 0.8 ns budget to the top's trunk. The flags are
@@ -72,11 +80,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
 
 # Nearly every hold repair is on a front-end input, whose budget is 0 ns at
-# the top's mean arrival. Release 1.1.1 repaired to 0.1 ns and sign-off read
-# 0.079 ns; with the kit's via resistance in the flow's extraction the two
-# agree more closely, so 0.05 ns is kept, which flat timing checks again at
-# the front end.
+# the top's mean arrival. Hold is repaired once, by the ECO on the extracted
+# routed layout: release 1.3's spare cells moved the tree by 0.2 ns, and the
+# repairs after the tree and at global route, on placement estimates that
+# read the routed wires short, then padded 2.3% of the cell area where the
+# routed layout needs 1.4% (run record "Spare cells: first layouts").
+# The repair on the extracted layout keeps 0.04 ns of hold, which sign-off
+# and flat timing at the front end check again.
 export HOLD_SLACK_MARGIN = 0.05
+export CTS_REPAIR_HOLD = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair keeps a margin below the slew and capacitance limits. The scripted
 # ECO after detailed routing repairs setup to a margin that covers sign-off's
@@ -85,7 +98,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0.5
-export ECO_HOLD_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.04
 
 # routing; fill cells alone, since decap cells break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -247,10 +247,11 @@ foreach inst $partitions {
   incr partition
 }
 
-# dangling tie cells of the synthesized netlist
+# dangling tie cells of the synthesized netlist; the revision bits' kept
+# ties stay, loaded or not
 set removed 0
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tie_master} {
+  if {[$inst getMaster] eq $tie_master && ![$inst isDoNotTouch]} {
     set net [[$inst findITerm L_LO] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $inst

@@ -97,6 +97,8 @@ export RAIL_VIA_STRAPS = 2
 # scan: the top's chains follow the partitions' 16 on the scan ports, and
 # every chain is held to the partition's chain length
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
+# the revision bits are kept ahead of the floorplan's own clean-up
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/revision.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export SCAN_UNSCANNED_LIST = $(SYNTH_DIR)/unscanned.txt
 export SCAN_UNSCANNED_CLOCKS = apb_pclk
@@ -113,6 +115,20 @@ export SCAN_BAND_HEIGHT = 30.24
 export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/release_regions.tcl
+
+# spare cells, placed after global placement in the south strip, clear of
+# the banks, the channel between the two banks of a pair and the strip's
+# top four rows, which hold the diodes, the phase gates and the H-tree's
+# leaf buffers; the revision bits' ties and gates beside one another
+export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+export SPARE_PITCH = 150
+export SPARE_HALO = $(MACRO_PLACE_HALO)
+export SPARE_MERGE_GAP = 50
+export SPARE_TOP_Y = 289.0
+export SPARE_REVISION_BITS = 8
+# release 1.3.1's change goes in beside the fast command decoder and the
+# register read data, which the floorplan check wants two clusters near
+export SPARE_NEAR = u_fast_command. u_top_regs.bus_rdata
 export PARTITION_READ_PINS = lb_rdata*
 
 # clock tree: the tree builder's tree, then the H-tree to the partitions'
@@ -140,7 +156,11 @@ export HTREE_ROOT_STAGES = 1
 # the H-tree's own delay moves by up to 0.03 ns between layouts; the
 # partitions' read data into the event buffer had 0.3 ns of hold to spare
 # at the fast corner.
-export HTREE_TOP_STAGES = 4
+# Release 1.3's partition tree came out 0.19 ns shorter at the slow corner
+# and about 0.06 ns at the fast one, which moved the partitions' registers
+# that much earlier against the top's, so one pair of these buffers is
+# taken out again.
+export HTREE_TOP_STAGES = 2
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 
@@ -150,11 +170,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/htree.tcl
 export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
 
-# Sign-off's hold slack came out 0.027 ns under the flow's at the fast
-# corner, so a margin of 0.04 ns leaves some at sign-off and keeps hold
-# buffers, mostly on the partitions' outputs into the top, under 2% of
-# cell area.
+# Hold is repaired once, by the ECO on the extracted routed layout, as in
+# the partition: the repair after the tree, on placement estimates, padded
+# paths that the routed wires already hold.
 export HOLD_SLACK_MARGIN = 0.04
+export CTS_REPAIR_HOLD = 0
 
 # Repair after global routing read the event buffer's slots 0.36 ns short of
 # hold on the partitions' read data, where the extracted layout gives them
@@ -169,7 +189,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.04
 
 # diodes at the partitions' inputs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl
