@@ -69,7 +69,8 @@ $(PART_BUILD)/2_floorplan.def: $(PART_BUILD)/stamps/floorplan.sha
 	$(call pnr_def,$(PART),2_floorplan)
 
 $(PART_BUILD)/stamps/place.sha: $(PART_BUILD)/2_floorplan.def FORCE
-	$(call stamp,$@,$(PART_RESULTS)/2_floorplan.odb $(PART_SETTINGS) $(SDC_$(PART)) $(FLOW_COMMON)/scan_stitch.tcl)
+	$(call stamp,$@,$(PART_RESULTS)/2_floorplan.odb $(PART_SETTINGS) $(SDC_$(PART)) $(FLOW_COMMON)/scan_stitch.tcl \
+	  $(FLOW_COMMON)/spares.tcl)
 
 $(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place.sha
 	rm -f $@
@@ -191,7 +192,7 @@ finish-top: $(TOP_BUILD)/6_final.def
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$@,$< $(TOP_BUILD)/synth/unscanned.txt $(SDC_$(TOP)) $(TOP_SETTINGS) $(PART_VIEW_FILES) \
 	  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/band.tcl $(TOP_FLOW)/pdn.tcl \
-	  $(TOP_FLOW)/pdn_partitions.tcl $(TOP_FLOW)/scan_swap.tcl $(FLOW_COMMON)/scan_swap.tcl \
+	  $(TOP_FLOW)/pdn_partitions.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/revision.tcl $(FLOW_COMMON)/scan_swap.tcl \
 	  $(FLOW_COMMON)/tracks.tcl $(TOP_FLOW)/routing.tcl)
 
 $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/stamps/floorplan.sha
@@ -205,7 +206,7 @@ $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/2_floorplan.def FORCE
 	@echo "$(TOP_CHAIN_LIMIT)" > $(TOP_BUILD)/stamps/chain_limit.txt
 	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(SDC_$(TOP)) $(TOP_BUILD)/stamps/chain_limit.txt \
 	  $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/release_regions.tcl \
-	  $(TOP_FLOW)/scan_stitch.tcl)
+	  $(TOP_FLOW)/scan_stitch.tcl $(FLOW_COMMON)/spares.tcl)
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place.sha
 	rm -f $@
@@ -271,6 +272,56 @@ check-top-bad: $(TOP_BUILD)/6_final.def
 	  && grep -q '^FAIL band cells: 1 other' $(TOP_BUILD)/band_bad/check.log; then echo "check-top-bad: PASS"; \
 	else echo "check-top-bad: FAIL (the broken band was not rejected)"; exit 1; fi
 
+# The revision bits in the synthesized netlist, the floorplan's database and
+# the final one: 16 ties and 8 gates, each bit's net from one tie to its
+# gate, the ties side by side once placed, reading the RTL's revision.
+REVISION := 0x$(shell sed -n "s/.*ID_VALUE = 32'h[0-9A-Fa-f]\{6\}\([0-9A-Fa-f]\{2\}\);.*/\1/p" $(RTL_DIR)/rdo_pkg.sv)
+CHECK_REVISION = $(PYTHON) scripts/check_revision.py --expect $(REVISION)
+
+.PHONY: check-revision check-revision-bad check-spares-bad
+check-revision: $(TOP_BUILD)/6_final.def
+	@$(CHECK_REVISION) --verilog $(TOP_BUILD)/synth/$(TOP).v
+	@$(CHECK_REVISION) --def $(TOP_BUILD)/2_floorplan.def
+	@$(CHECK_REVISION) --def $(CHECK_TOP_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# a netlist with one bit folded and a layout with one pair apart must fail
+check-revision-bad: $(TOP_BUILD)/6_final.def
+	@mkdir -p $(TOP_BUILD)/revision_bad
+	@$(PYTHON) tests/cases/revision_bad/make_copy.py --case folded --input $(TOP_BUILD)/synth/$(TOP).v \
+	  --out $(TOP_BUILD)/revision_bad/folded.v
+	@$(PYTHON) tests/cases/revision_bad/make_copy.py --case apart --input $(TOP_BUILD)/6_final.def \
+	  --out $(TOP_BUILD)/revision_bad/apart.def
+	@rejected=0; \
+	if ! $(CHECK_REVISION) --verilog $(TOP_BUILD)/revision_bad/folded.v | grep 'bit 5: no u_tie_high'; then \
+	  echo "folded: not rejected"; else rejected=$$((rejected + 1)); fi; \
+	if ! $(CHECK_REVISION) --def $(TOP_BUILD)/revision_bad/apart.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  | grep 'bit 2: the ties .* are not side by side'; then echo "apart: not rejected"; else rejected=$$((rejected + 1)); fi; \
+	if [ $$rejected -eq 2 ]; then echo "check-revision-bad: PASS"; else echo "check-revision-bad: FAIL"; exit 1; fi
+
+# copies of the final partition with one spare-cell fault each must fail
+# the floorplan check on that fault
+SPARES_BAD_DIR := $(PART_BUILD)/spares_bad
+SPARES_BAD_missing := 23 clusters where the grid holds 24
+SPARES_BAD_untied := cluster 3 has 1 untied inputs
+SPARES_BAD_clock := cluster 3 on a clock net
+SPARES_BAD_chain := spare cells on a chain
+SPARES_BAD_far := logic cells over 200 um from a whole cluster
+SPARES_BAD_CASES := missing untied clock chain far
+
+check-spares-bad: $(PART_BUILD)/6_final.def
+	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
+	@rejected=0; \
+	$(foreach case,$(SPARES_BAD_CASES), \
+	  $(PYTHON) tests/cases/spares_bad/make_def.py --case $(case) --def $< --out $(SPARES_BAD_DIR)/$(case).def || exit 1; \
+	  $(PYTHON) scripts/check_floorplan.py --def $(SPARES_BAD_DIR)/$(case).def --config $(PART_FLOW)/config.mk \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach m,$(MACROS_$(PART)),--lef $(PLATFORM_DIR)/lef/$(m).lef) > $(SPARES_BAD_DIR)/$(case).log; \
+	  if grep '^FAIL' $(SPARES_BAD_DIR)/$(case).log | grep -q '$(SPARES_BAD_$(case))'; then \
+	    echo "$(case): rejected ($(SPARES_BAD_$(case)))"; rejected=$$((rejected + 1)); \
+	  else echo "$(case): not rejected (see $(SPARES_BAD_DIR)/$(case).log)"; fi;) \
+	if [ $$rejected -eq $(words $(SPARES_BAD_CASES)) ]; then echo "check-spares-bad: PASS"; \
+	else echo "check-spares-bad: FAIL"; exit 1; fi
+
 # Hold padding at each level and over the block, at most 2% of cell area.
 # The rule is in the chapter on tests.
 .PHONY: hold-buffers
@@ -283,13 +334,16 @@ hold-buffers: $(HOLD_PART_DEF) $(HOLD_TOP_DEF)
 	@mkdir -p $(HOLD_DIR)
 	$(HOLD_PADDING) --level $(PART)=$(HOLD_PART_DEF):4 --level $(TOP)=$(HOLD_TOP_DEF) --report $(HOLD_DIR)/report.txt
 
-# Two copies of the partition's layout must fail: one with 100 buffers whose
-# names start with eco_ and that no step of the flow explains, and one with 50
-# delay cells placed by hand. The count by name alone passed both.
+# Three copies of the partition's layout must fail: one with buffers whose
+# names start with eco_ and that no step of the flow explains, one with delay
+# cells placed by hand, and one with buffers named as spares but wired into
+# a path. The count by name alone passed the first two, and a rule that left
+# out every spare_* cell by name would pass the third.
 HOLD_BAD_DIR := $(HOLD_DIR)/bad
-HOLD_BAD_CASES := eco_buffers hand_delays
-HOLD_BAD_eco_buffers := --master sg13g2_buf_1 --name 'eco_hold_buf_{}' --count 100
-HOLD_BAD_hand_delays := --master sg13g2_dlygate4sd3_1 --name 'u_delay_{}' --count 50
+HOLD_BAD_CASES := eco_buffers hand_delays wired_spares
+HOLD_BAD_eco_buffers := --master sg13g2_buf_1 --name 'eco_hold_buf_{}' --count 1000
+HOLD_BAD_hand_delays := --master sg13g2_dlygate4sd3_1 --name 'u_delay_{}' --count 450
+HOLD_BAD_wired_spares := --master sg13g2_buf_1 --name 'spare_pad_{}' --count 1000 --wire-to PIN 'lb_rdata[0]'
 
 .PHONY: hold-buffers-bad
 hold-buffers-bad: $(HOLD_PART_DEF) $(HOLD_TOP_DEF)

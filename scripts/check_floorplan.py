@@ -30,6 +30,18 @@ WIDE_LINE_UM = 5.0
 WIDE_SPACING_UM = 5.0
 WIDE_RUN_UM = 50.0
 
+# spare cells
+SPARE_DISTANCE_UM = 200.0
+SPARE_ROLES = {
+    "tie_lo": "sg13g2_tielo", "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1",
+    "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+    "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "xor2": "sg13g2_xor2_1", "mux2": "sg13g2_mux2_1",
+    "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1", "buf4": "sg13g2_buf_4", "dff": "sg13g2_dfrbp_1",
+    "tie_hi": "sg13g2_tiehi",
+}
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)$")
+CLOCK_PINS = {"CLK", "GATE", "GCLK"}
+
 # DEF orientation: which edge of the macro lies where once placed
 ORIENT_EDGES = {
     "N": {"S": "S", "N": "N", "W": "W", "E": "E"},
@@ -536,6 +548,9 @@ def check_chains(report, design, macros, config, max_chain=None):
     if not scan_flops:
         report.check("scan chains", False, "no scan flops in the design")
         return
+    spares_on_chain = sorted(name for name in on_chain if SPARE_NAME.fullmatch(name))
+    if spares_on_chain:
+        faults.append(f"spare cells on a chain, such as {spares_on_chain[0]}")
     missing = len(scan_flops - on_chain)
     if missing:
         faults.append(f"{missing} scan flops on no chain")
@@ -914,12 +929,242 @@ def check_wide_spacing(report, design):
     )
 
 
+def spare_rectangles(design, macros, config, top_y):
+    """Rectangles of rows where spare clusters may stand: the core, below
+    top_y if given, less each macro with its halo, macros closer than the
+    merge gap taken together with the channel between them, and with
+    SPARE_BAR_SOUTH everything below such a group."""
+    rows = [(row["x"], row["y"], row["x"] + row["count"] * row["step"]) for row in design["rows"]
+            if not row["name"].startswith(BAND_ROW_PREFIX)]
+    heights = {row["y"] for row in design["rows"]}
+    ys = sorted(heights)
+    row_height = min(b - a for a, b in zip(ys, ys[1:]) if b > a) if len(ys) > 1 else 0.0
+    region = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height]
+    if top_y is not None:
+        region[3] = min(region[3], top_y)
+    halo_x, halo_y = (float(value) for value in config["MACRO_PLACE_HALO"].split())
+    merge_gap = float(config["SPARE_MERGE_GAP"])
+    groups = []
+    for component in design["components"].values():
+        macro = macros.get(component["master"])
+        if macro is None or not macro["class"].startswith("BLOCK") or component["location"] is None:
+            continue
+        x1, y1, x2, y2 = placed_box(component, macro)
+        groups.append([x1 - halo_x, y1 - halo_y, x2 + halo_x, y2 + halo_y])
+    merged = True
+    while merged:
+        merged = False
+        for i in range(len(groups)):
+            for j in range(i + 1, len(groups)):
+                a, b = groups[i], groups[j]
+                gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3], 0.0)
+                if gap < merge_gap:
+                    groups[i] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    del groups[j]
+                    merged = True
+                    break
+            if merged:
+                break
+    if config.get("SPARE_BAR_SOUTH") == "1":
+        for group in groups:
+            group[1] = region[1]
+    edges = sorted({region[1], region[3]} | {y for g in groups for y in (g[1], g[3]) if region[1] < y < region[3]})
+    rectangles = []
+    open_rects = []
+    for y1, y2 in zip(edges, edges[1:]):
+        cuts = sorted((g[0], g[2]) for g in groups if g[1] < y2 and g[3] > y1)
+        spans = []
+        x = region[0]
+        for cx1, cx2 in cuts:
+            if cx1 > x:
+                spans.append((x, min(cx1, region[2])))
+            x = max(x, cx2)
+        if x < region[2]:
+            spans.append((x, region[2]))
+        still = []
+        for rect in open_rects:
+            if (rect[0], rect[2]) in spans:
+                spans.remove((rect[0], rect[2]))
+                still.append((rect[0], rect[1], rect[2], y2))
+            else:
+                rectangles.append(rect)
+        still.extend((sx1, y1, sx2, y2) for sx1, sx2 in spans)
+        open_rects = still
+    rectangles.extend(open_rects)
+    return [r for r in rectangles if r[3] - r[1] >= row_height - PLACEMENT_TOLERANCE_UM], row_height
+
+
+def box_distance(point, box):
+    x, y = point
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return dx + dy
+
+
+def check_spares(report, design, macros, config, top):
+    if "SPARE_PITCH" not in config:
+        report.check("spare cells", False, "the level's settings name no spare grid")
+        return
+    pitch = float(config["SPARE_PITCH"])
+    top_y = float(config["SPARE_TOP_Y"]) if "SPARE_TOP_Y" in config else None
+    placing, row_height = spare_rectangles(design, macros, config, top_y)
+    cluster_width = sum(macros[master]["size"][0] for master in SPARE_ROLES.values())
+    placing = [r for r in placing if r[2] - r[0] >= cluster_width - PLACEMENT_TOLERANCE_UM]
+    expected = sum(max(1, round((r[2] - r[0]) / pitch)) * max(1, round((r[3] - r[1]) / pitch)) for r in placing)
+
+    clusters = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[match.group(2)] = (name, component)
+    connections = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            connections[(instance, pin)] = net_name
+
+    faults = []
+    whole = {}
+    in_use = []
+    ties = 0
+    for index in sorted(clusters):
+        cells = clusters[index]
+        missing = [role for role in SPARE_ROLES if role not in cells]
+        wrong = [role for role, (name, component) in cells.items()
+                 if SPARE_ROLES.get(role) != component["master"]]
+        if missing or wrong:
+            faults.append(f"cluster {index} lacks {', '.join(missing + wrong)}")
+            continue
+        ties += 2
+        boxes = [placed_box(component, macros[component["master"]]) for name, component in cells.values()]
+        rows = {round(box[1], 3) for box in boxes}
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        if len(rows) != 1 or box[2] - box[0] > cluster_width + PLACEMENT_TOLERANCE_UM:
+            faults.append(f"cluster {index} is not one run of cells in one row")
+        low = connections.get((cells["tie_lo"][0], "L_LO"))
+        high = connections.get((cells["tie_hi"][0], "L_HI"))
+        used = False
+        untied = []
+        clocked = []
+        for role, (name, component) in cells.items():
+            macro = macros[component["master"]]
+            for pin, info in macro["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = connections.get((name, pin))
+                if info["direction"] == "OUTPUT":
+                    if net and any(inst == "PIN" or not SPARE_NAME.fullmatch(inst)
+                                   for inst, _ in design["nets"][net]["connections"]):
+                        used = True
+                    continue
+                want = high if role == "dff" and pin == "RESET_B" else low
+                if net is None or net != want:
+                    untied.append(f"{name}/{pin}")
+                if net and any(inst != "PIN" and not SPARE_NAME.fullmatch(inst) and other in CLOCK_PINS
+                               for inst, other in design["nets"][net]["connections"]):
+                    clocked.append(f"{name}/{pin}")
+        if clocked:
+            faults.append(f"cluster {index} on a clock net: {clocked[0]}")
+        if used:
+            in_use.append(index)
+        elif untied:
+            faults.append(f"cluster {index} has {len(untied)} untied inputs, such as {untied[0]}")
+        else:
+            whole[index] = box
+    if len(clusters) < expected:
+        faults.append(f"{len(clusters)} clusters where the grid holds {expected}")
+    cells = sum(len(cells) for cells in clusters.values())
+    report.check(
+        "spare clusters",
+        not faults,
+        f"{len(clusters)} clusters on the grid's {expected} places, {cells} cells, {ties} ties, "
+        f"every input tied, none on a chain or a clock" + (f"; clusters in use: {in_use}" if in_use else "")
+        if not faults
+        else "; ".join(faults[:4]),
+    )
+
+    # distances from the logic cells to the nearest whole cluster
+    rule_rows, _ = spare_rectangles(design, macros, config, None)
+    worst = 0.0
+    worst_cell = None
+    over = []
+    regions = {}
+    boxes = list(whole.values())
+    for name, component in design["components"].items():
+        macro = macros.get(component["master"])
+        if macro is None or component["location"] is None or SPARE_NAME.fullmatch(name):
+            continue
+        if not macro["class"].startswith("CORE") or macro["class"].startswith("CORE SPACER"):
+            continue
+        x1, y1, x2, y2 = placed_box(component, macro)
+        centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+        distance = min((box_distance(centre, box) for box in boxes), default=float("inf"))
+        if any(r[0] <= centre[0] <= r[2] and r[1] <= centre[1] <= r[3] for r in rule_rows):
+            if distance > worst:
+                worst, worst_cell = distance, name
+            if distance > SPARE_DISTANCE_UM:
+                over.append(name)
+        else:
+            region = spare_region(design, macros, config, centre, top)
+            entry = regions.setdefault(region, [0, 0.0, None])
+            entry[0] += 1
+            if distance > entry[1]:
+                entry[1], entry[2] = distance, name
+    report.check(
+        "spare distance",
+        bool(boxes) and not over,
+        f"every logic cell in the rows where clusters stand lies within {worst:.0f} um of a whole cluster "
+        f"(limit {SPARE_DISTANCE_UM:.0f} um, farthest {worst_cell})"
+        if boxes and not over
+        else f"{len(over)} logic cells over {SPARE_DISTANCE_UM:.0f} um from a whole cluster, such as {over[0]}"
+        if over
+        else "no whole cluster",
+    )
+    # whole clusters near the logic that a later metal change is planned for
+    for prefix in config.get("SPARE_NEAR", "").split():
+        centres = []
+        for name, component in design["components"].items():
+            macro = macros.get(component["master"])
+            if name.replace("\\", "").startswith(prefix) and macro and component["location"] is not None:
+                x1, y1, x2, y2 = placed_box(component, macro)
+                centres.append(((x1 + x2) / 2, (y1 + y2) / 2))
+        if not centres:
+            report.check(f"spares near {prefix}", False, "no such cells")
+            continue
+        centre = (sum(c[0] for c in centres) / len(centres), sum(c[1] for c in centres) / len(centres))
+        near = sorted(box_distance(centre, box) for box in boxes)
+        within = [d for d in near if d <= SPARE_DISTANCE_UM]
+        report.check(
+            f"spares near {prefix}",
+            len(within) >= 2,
+            f"{len(within)} whole clusters within {SPARE_DISTANCE_UM:.0f} um of the centre of its {len(centres)} cells "
+            f"at ({centre[0]:.0f}, {centre[1]:.0f}) um, the nearest {near[0]:.0f} um away" if near else "no whole cluster",
+        )
+    for region in sorted(regions):
+        count, distance, name = regions[region]
+        print(f"NOTE spare distance in the {region}: {count} cells, up to {distance:.0f} um from a whole cluster "
+              f"({name}); a change there needs a longer wire or a base change")
+
+
+def spare_region(design, macros, config, point, top):
+    """Name of the region, outside the rows where clusters stand, that holds a point."""
+    x, y = point
+    if top:
+        if y >= float(config["STRIP_TOP"]):
+            return "front-end band"
+        return "channel between the banks of a pair"
+    stack = [placed_box(c, macros[c["master"]]) for c in design["components"].values()
+             if c["master"] in macros and macros[c["master"]]["class"].startswith("BLOCK") and c["location"]]
+    bottom = min(box[1] for box in stack)
+    return "pin band" if y < bottom else "macro channels"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--no-chains", action="store_true", help="before stitching: chains are not judged")
+    parser.add_argument("--no-spares", action="store_true", help="before placement: spare cells are not judged")
     parser.add_argument("--top", action="store_true", help="the top level: partitions, banks and the south strip")
     parser.add_argument("--max-chain", type=int, help="longest chain allowed, the partition's chain length")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
@@ -952,6 +1197,10 @@ def main():
         check_macros(report, design, macros, config)
         check_pins(report, design)
         check_layers(report, design, layers, config)
+    if args.no_spares:
+        print("SKIP spare cells: not placed before detailed placement")
+    else:
+        check_spares(report, design, macros, config, args.top)
     if args.no_chains:
         print("SKIP scan chains: not stitched before placement")
     else:

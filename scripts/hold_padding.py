@@ -17,6 +17,11 @@ from pathlib import Path
 # load_slew and wire, the clock tree clkbuf and clkload, and port buffering
 # input and output. An ECO keeps these names behind its own prefix. A name
 # that none of these explains belongs to no known step and is counted.
+#
+# Spare cells (spare_*) whose outputs reach no other cell pad no path: they
+# are left out of the count and of the cell area, so adding spares cannot
+# lower the share. A spare that a change has wired into a path counts by its
+# function like any other cell.
 
 SMALLEST_BUFFER = "sg13g2_buf_1"
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
@@ -31,6 +36,8 @@ OTHER_STEPS = [
     ("front-end band", re.compile(r"fe_buffer_\d+$")),
 ]
 ECO_PREFIX = re.compile(r"^eco\d*_")
+SPARE = re.compile(r"spare_\S+$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
 
 
 def cell_sizes(lef_files):
@@ -54,9 +61,12 @@ def cell_sizes(lef_files):
 
 
 def read_def(def_file):
-    """components and the instances that share a net with a port"""
+    """components, the instances that share a net with a port, and the spare
+    cells whose outputs reach another cell or a port"""
     components = []
     at_port = set()
+    wired_spares = set()
+    in_wiring = False
     section = None
     net_items = []
     with open(def_file) as lines:
@@ -78,12 +88,20 @@ def read_def(def_file):
                 stripped = line.strip()
                 if stripped.startswith("- "):
                     net_items = []
-                net_items.extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line))
+                    in_wiring = False
+                # connections stand before the net's first '+', wiring after it
+                if not in_wiring:
+                    head, plus, _ = line.partition("+")
+                    net_items.extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+                    in_wiring = bool(plus)
                 if stripped.endswith(";"):
                     if any(inst == "PIN" for inst, _ in net_items):
                         at_port.update(inst.replace("\\", "") for inst, _ in net_items if inst != "PIN")
+                    drivers = [inst for inst, pin in net_items if SPARE.fullmatch(inst) and pin in OUTPUT_PINS]
+                    if drivers and any(inst == "PIN" or not SPARE.fullmatch(inst) for inst, _ in net_items):
+                        wired_spares.update(drivers)
                     net_items = []
-    return components, at_port
+    return components, at_port, wired_spares
 
 
 def classify(name, master, at_port):
@@ -109,15 +127,20 @@ def classify(name, master, at_port):
 
 
 def measure(level, def_file, sizes):
-    components, at_port = read_def(def_file)
+    components, at_port, wired_spares = read_def(def_file)
     smallest = sizes[SMALLEST_BUFFER]
     cell_area = 0.0
     cells = 0
     kinds = {}
     listed = []
+    spares = [0, 0.0]
     for name, master in components:
         area = sizes.get(master)
         if area is None:
+            continue
+        if SPARE.fullmatch(name) and name not in wired_spares:
+            spares[0] += 1
+            spares[1] += area
             continue
         cells += 1
         cell_area += area
@@ -132,7 +155,7 @@ def measure(level, def_file, sizes):
             listed.append(f"{level} {kind}: {name} {master}")
     if cells == 0:
         raise SystemExit(f"hold padding: no standard cell in {def_file}")
-    return cells, cell_area, kinds, listed
+    return cells, cell_area, kinds, listed, spares
 
 
 def main():
@@ -160,12 +183,13 @@ def main():
         if not Path(def_file).is_file():
             print(f"FAIL hold padding: no layout {def_file}")
             return 1
-        cells, cell_area, kinds, listed = measure(level, def_file, sizes)
+        cells, cell_area, kinds, listed, spares = measure(level, def_file, sizes)
         padding = sum(area for _, area in kinds.values())
         share = 100.0 * padding / cell_area
         block_area += count * cell_area
         block_padding += count * padding
         lines.append(f"{level}: cells {cells}, cell area {cell_area:.0f} um2, in the block {count}x")
+        lines.append(f"  spare cells, left out      {spares[0]:6d} cells, {spares[1]:9.1f} um2")
         for kind in sorted(kinds):
             number, area = kinds[kind]
             lines.append(f"  {kind:24} {number:6d} cells, {area:9.1f} um2 counted")
