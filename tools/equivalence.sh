@@ -25,12 +25,13 @@ done
 cp "$EQ_SYNTH_NETLIST" "$work/in/synth.v"
 cp -r "$EQ_STAGES" "$work/in/stages"
 write_copy() {
-  EQ_DB=$1 EQ_NETLIST=$work/in/$2 EQ_FUNCTION=$3 "$EQ_PNR_EXE" -exit -no_init -threads "$EQ_THREADS" \
+  EQ_DB=$1 EQ_NETLIST=$work/in/$2 EQ_FUNCTION=$3 EQ_DROP=${4:-} "$EQ_PNR_EXE" -exit -no_init -threads "$EQ_THREADS" \
     "$tools/equivalence_netlist.tcl" > "$work/copy_${2%.v}.log" 2>&1
 }
 write_copy "$EQ_FIRST_DB" first.v 0
 write_copy "$EQ_FIRST_DB" first_function.v 1
 write_copy "$EQ_LAST_DB" last_function.v 1
+write_copy "$EQ_LAST_DB" last_without_spares.v 1 "$EQ_SPARES"
 
 # block views are read from in/, since the checker refuses paths through links
 liberty=()
@@ -73,10 +74,11 @@ write_job() {
 write_job rtl rtl.v synth.v "mode: replace" "golden_x: free" "coarse_cells: true" "hints: [in/stages]"
 write_job import synth.v first.v
 write_job layout first_function.v last_function.v "constants: {$EQ_SCAN_ENABLE: 0}"
+write_job layout_without_spares first_function.v last_without_spares.v "constants: {$EQ_SCAN_ENABLE: 0}"
 
 cd "$work"
 status=0
-for job in rtl import layout; do
+for job in rtl import layout layout_without_spares; do
   if "$EQ_EXE" --config "$job.yaml" > "$job.out" 2>&1; then
     result=pass
   else
@@ -85,4 +87,20 @@ for job in rtl import layout; do
   fi
   echo "$job $result: $(grep -h 'Verdict' "$job.out" | tail -n 1 | sed 's/.*Verdict: //')"
 done
+
+# The spare flops are read by nothing and have no reset, so the layout job
+# leaves them unpaired. They must be exactly the unpaired registers: as many
+# as the layout has spare flops, and none once the spares are taken out.
+spare_flops=$(grep -cE "^ *sg13g2_dfrbp_1 +${EQ_SPARES%\*}" in/last_function.v || true)
+if python3 - "$spare_flops" <<'CHECK'
+import json, sys
+flops = int(sys.argv[1])
+with_spares = json.load(open("layout.json"))["registers"]["unpaired"]
+without = json.load(open("layout_without_spares.json"))["registers"]["unpaired"]
+ok = with_spares == [0, flops] and without == [0, 0]
+print(f"spares {'pass' if ok else 'fail'}: {flops} spare flops in the layout; unpaired registers "
+      f"{with_spares[1]} with the spares, {without[1]} without them")
+sys.exit(0 if ok else 1)
+CHECK
+then :; else status=1; fi
 exit $status

@@ -25,4 +25,23 @@ if {$::env(EQ_FUNCTION)} {
   }
 }
 
+# spare cells taken out, to show that they alone are the unpaired registers
+if {[info exists ::env(EQ_DROP)] && $::env(EQ_DROP) ne ""} {
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {[string match $::env(EQ_DROP) [$inst getName]]} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          $net setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  puts "dropped $dropped instances named $::env(EQ_DROP)"
+}
+
 write_verilog $::env(EQ_NETLIST)
