@@ -42,6 +42,30 @@ endef
 # repaired.
 export ECO_HOLD_ARGS = -hold_missed_only
 
+# $(call synthesize_rtl,LEVEL,RTL_FOLDER,OUT_FOLDER,LOG): the netlist of a
+# level from another RTL folder, with the settings of synthesize. The folder
+# is listed by the shell, since a prerequisite may make it.
+define synthesize_rtl
+	@mkdir -p $(3) $(dir $(4))
+	rm -f $(3)/$(1).v
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(3) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_STDCELL_LIB) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(BLOCK_LIBS_$(1))" \
+	SYNTH_LEFS="$(SYNTH_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(BLOCK_LEFS_$(1))" \
+	SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_INCLUDE=$(2) \
+	SYNTH_SOURCES="$(2)/rdo_pkg.sv $$(LC_ALL=C ls $(2)/*.sv | grep -vx $(2)/rdo_pkg.sv)" \
+	SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_UNSCANNED_MODULES="$(UNSCANNED_MODULES_$(1))" \
+	SIGNOFF_MODE=func \
+	$(SYNTH_EXE) --run-record $(3)/run.json $(CURDIR)/tools/synth.tcl \
+	  > $(4) 2>&1 || (tail -20 $(4); exit 1)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(4)
+endef
+
 # place and route through OpenROAD-flow-scripts; the netlist and SDC are given
 # with -o so that the stock flow never tries to synthesize them again
 PNR_RESULTS = $(BUILD_ROOT)/$(1)/results/ihp-sg13g2/$(1)/base
