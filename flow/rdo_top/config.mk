@@ -172,7 +172,9 @@ export COMMON_CTS_REPAIR = $(COMMON_DIR)/cts_repair.tcl
 
 # Hold is repaired once, by the ECO on the extracted routed layout, as in
 # the partition: the repair after the tree, on placement estimates, padded
-# paths that the routed wires already hold.
+# paths that the routed wires already hold. Sign-off read the partitions'
+# read data into the event buffer 0.03 ns under the ECO's 0.04 ns at the
+# slow corner, so the ECO keeps 0.07 ns.
 export HOLD_SLACK_MARGIN = 0.04
 export CTS_REPAIR_HOLD = 0
 
@@ -189,7 +191,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.04
+export ECO_HOLD_MARGIN = 0.07
 
 # diodes at the partitions' inputs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/diodes.tcl
