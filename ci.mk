@@ -115,6 +115,10 @@ ci:
 
 	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory -o $(PART_BUILD)/6_final.def check-partition)
 	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-top)
+	$(call run_step,revision-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-revision)
+	$(call run_step,spares-check-bad,$(MAKE) --no-print-directory -o $(PART_BUILD)/6_final.def check-spares-bad)
+	$(call run_step,revision-check-bad,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-revision-bad)
+	$(call run_step,equivalence-spares-bad,$(MAKE) --no-print-directory equivalence-spares-bad)
 
 	$(step_summary)
 
@@ -135,6 +139,7 @@ signoff:
 	$(call run_step,flow-slack,$(MAKE) --no-print-directory flow-slack)
 	$(call run_step,$(PART).floorplan-check,$(MAKE) --no-print-directory check-partition)
 	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory check-top)
+	$(call run_step,revision-check,$(MAKE) --no-print-directory check-revision)
 	$(call run_step,handoff,$(MAKE) --no-print-directory handoff)
 	$(call run_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call run_step,clock-tree,$(MAKE) --no-print-directory clock-tree)
@@ -152,6 +157,8 @@ signoff:
 	$(call run_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
 	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
 	$(call run_step,floorplan-check-bad,$(MAKE) --no-print-directory check-top-bad)
+	$(call run_step,spares-check-bad,$(MAKE) --no-print-directory check-spares-bad)
+	$(call run_step,revision-check-bad,$(MAKE) --no-print-directory check-revision-bad)
 	$(call run_step,hold-buffers-bad,$(MAKE) --no-print-directory hold-buffers-bad)
 	$(call run_step,ir-drop-bad,$(MAKE) --no-print-directory ir-drop-bad)
 	$(call run_step,tm2-spacing-bad,$(MAKE) --no-print-directory tm2-spacing-bad)

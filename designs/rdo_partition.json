@@ -36,6 +36,7 @@
       "rtl/rdo_scan_clocks.sv",
       "rtl/rdo_sram_256x48.sv",
       "rtl/rdo_sync.sv",
+      "rtl/rdo_revision_bit.sv",
       "rtl/rdo_top.sv",
       "rtl/rdo_top_regs.sv",
       "rtl/rdo_trigger.sv",

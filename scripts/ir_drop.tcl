@@ -141,7 +141,11 @@ if {$load eq "shift"} {
 
   set registers 0
   set covered 0
+  # spare flops toggle nothing and stay out of the count
   foreach cell [all_registers -cells] {
+    if {[string match spare_* [get_full_name $cell]]} {
+      continue
+    }
     set output [get_pins -quiet [get_full_name $cell]/Q]
     if {[llength $output] != 1} {
       continue
