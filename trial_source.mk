@@ -35,7 +35,7 @@ define trial_tree
 	@mv $(1)/design.tmp $(1)/design.json
 endef
 
-.PHONY: trial-source trial-synth trial-signoff trial-bench-bad trial
+.PHONY: trial-source trial-synth trial-check trial-signoff trial-bench-bad trial
 trial-source: $(TRIAL_SRC)/design.json
 
 $(TRIAL_SRC)/design.json: $(TRIAL_STAMPS)/source.sha
@@ -54,12 +54,14 @@ $(TRIAL_STAMPS)/synth.sha: $(TRIAL_SRC)/design.json FORCE
 $(TRIAL_SYNTH)/$(TOP).v: $(TRIAL_STAMPS)/synth.sha
 	$(call synthesize_rtl,$(TOP),$(TRIAL_SRC)/rtl,$(TRIAL_SYNTH),$(TRIAL_BUILD)/logs/synth.log)
 
-# The revision bits of the trial's layout read 0x03, and the whole sign-off
-# run of the trial follows.
-trial-signoff: $(TRIAL_SYNTH)/$(TOP).v
-	@test -f $(TRIAL_BUILD)/6_final.def || (echo "trial-signoff: no trial layout (make trial-layout)"; exit 1)
+# the revision bits of the trial's layout and netlist read 0x03
+trial-check: trial-layout $(TRIAL_SYNTH)/$(TOP).v
 	@$(PYTHON) scripts/check_revision.py --expect $(TRIAL_REVISION) --def $(TRIAL_BUILD)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	@$(PYTHON) scripts/check_revision.py --expect $(TRIAL_REVISION) --verilog $(TRIAL_SYNTH)/$(TOP).v
+
+# the whole sign-off run of the trial
+trial-signoff: trial-check
 	signoff run signoff/rdo_top_trial.toml -D partition_views=$(PART_VIEWS) --out $(TRIAL_BUILD)/signoff \
 	  -j $(THREADS) > $(TRIAL_BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(TRIAL_BUILD)/logs/signoff.log; exit $$status
