@@ -14,7 +14,9 @@ from a reading of the plan of release 1.1, the CRC over the trailer made as
 an ECO, by a reader who had no part in that plan. Rows H1 to H6 come
 from a reading of release 1.1 as released, and are corrected in release
 1.1.1. Rows G1 to G3 come from a reading of the plan of release 1.2, the
-clock gating, before its RTL was written. The ``eco-`` targets that rows
+clock gating, before its RTL was written. Rows M1 to M5 come from a
+reading of the plan of release 1.3, the spare cells and the revision in
+metal, by a reader who had no part in that plan. The ``eco-`` targets that rows
 E1 to H6 name stand in the commits of releases 1.1 and 1.1.1; on main
 their checks run on the base layouts (``make known-answers``, ``make
 bench-bad`` and the checks of ``make signoff``).
@@ -470,3 +472,71 @@ bench-bad`` and the checks of ``make signoff``).
        (chapter "Test", section "Pixel counters at 0xFFFF"); ``make
        saturation-bad`` shows it failing on one counter of each
        partition that wraps or stops short.
+   * - M1
+     - The fast command decoder sits at the root of the H-tree. An ECO
+       routed as the project's ECO stage does (wires destroyed,
+       incremental global route, detailed route up to Metal5) moves
+       neighbouring nets and clock trunks on Metal4 and Metal5, and a
+       frozen table of ports, pins, pin order, outline and base layers
+       compares no wire, so it passes with changed Via3, Metal4 and Metal5
+       masks.
+     - high
+     - The changed nets are routed in a session of their own from the
+       routed DEF, with every other net held as special wiring, on Metal1
+       to Metal3 and Via1 to Via2, and their wiring is spliced back. The
+       trial's frozen table keeps every shape on Via3 and above by layer.
+     - the trial's sign-off run and its frozen layer items; the trial's
+       count of changed shapes by layer (record "Trial metal-only
+       change").
+   * - M2
+     - Synthesis flattens the design and reads ``sg13g2_tielo`` as the
+       constant 0, so seven of the eight revision bits fold into the read
+       data's logic and their unloaded ties are swept; the floorplan
+       removes unloaded ties and puts new ones beside the loads. The
+       routed top then has no ``sg13g2_tiehi`` beside bit 0.
+     - high
+     - Each bit enters the read logic through an instantiated kit gate
+       (``rdo_revision_bit``); synthesis keeps the wrapper's cells and
+       nets, and a step before the floorplan's dead-logic removal and tie
+       repair sets dont_touch on them again. The band's removal of
+       dangling ties leaves them alone.
+     - ``make check-revision`` on the synthesized netlist, the
+       floorplan's DEF and the final DEF, and ``check-revision-bad`` (a
+       folded bit, a pair apart); the trial on bit 0.
+   * - M3
+     - The rule that every logic cell lies within 200 um of a whole
+       cluster meets cells where clusters are barred: a capture register
+       in the middle of a partition's macro channel lies about 400 um from
+       an allowed place, the middle of the pin band about as far, and the
+       top's front-end band buffers about 1 mm.
+     - medium
+     - The distance bar applies to the rows where clusters may stand (the
+       south strip, the partition's lanes and side columns). Cells of the
+       macro channels, the pin band and the front-end band are listed by
+       region with their measured distance.
+     - ``make check-partition`` and ``check-top`` on the first layouts
+       with spares (farthest 121 um and 142 um; channels up to 420 um,
+       pin band 515 um, band 1,136 um); ``make check-spares-bad``.
+   * - M4
+     - The locked bench expects ID 0x52444F02 exactly. With the trial's
+       revision 0x03 in the RTL the bench, gate-level simulation and the
+       mutant runs fail; with the base RTL, equivalence fails on bit 0.
+     - medium
+     - The trial's RTL and bench are copies with the patches of ``eco/``
+       on top, the revision in ``rtl/rdo_pkg.sv`` and the ID in the bench.
+       The bench patch has two lines, since the model holds the ID too.
+       The bench on main stays as locked.
+     - the trial's sign-off run (bench and gate-level simulation with the
+       patches); ``make trial-bench-bad`` (the base bench on the patched
+       RTL and the trial's netlist).
+   * - M5
+     - The project's equivalence job pairs registers one to one, and
+       every ``spare_*`` flop of the last layout is unpaired, unread and
+       without a reset.
+     - medium
+     - The job compares the layout as it is and with the spare cells
+       taken out, and passes only if the unpaired registers are exactly
+       the spare flops.
+     - ``make equivalence-partition`` and ``equivalence-top`` in CI on
+       the first layouts with spares (24 and 45 unpaired, none without
+       them); ``make equivalence-spares-bad``.

@@ -405,6 +405,26 @@ Inputs agree within 1 ps. The chip's timing of the outputs with these
 files is therefore safe, and an output that fails by less than these
 figures should be judged with the block's netlist and parasitics.
 
+Metal-only changes
+------------------
+
+From release 1.3 a fix can be made in the metal and via masks alone. Each
+partition holds 24 spare clusters and the top 45, each of 16 unused cells
+with its own tie cells (specification, section "Spare cells and
+revision"). The spares are in every netlist of the hand-off, the LVS
+netlists included, with their inputs tied and their outputs open, and in
+the abstracts as the cells they are.
+
+``ID[7:0]`` is the revision, and each bit's wire can move from one tie
+cell to its neighbour in Metal1 and Via1. A metal-only release of the
+block changes wiring on Metal1 to Metal3 and Via1 to Via2 only and keeps
+every cell, the pins, the outline and every shape from Via3 up, so the
+chip's masks from Via3 up stay, and its abstract, pins and supply taps
+do not change. Its timing views and parasitics are written again. The
+trial change of release 1.3 made revision 0x03 and wired one spare gate
+into the fast command decoder in this way (run record "Trial metal-only
+change"); it is not released.
+
 Netlists and antenna areas
 --------------------------
 

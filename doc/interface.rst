@@ -322,6 +322,12 @@ Offset   Name                    Acc.  Reset       Content
 0x040    ``UNKNOWN_COMMANDS``    RW    0           counter of reserved codes
 =======  ======================  ====  ==========  =====================================
 
+``ID``: bits 31:8 identify the block (0x52444F) and bits 7:0 are the
+revision. From release 1.3 each revision bit is taken from one of a pair
+of tie cells in metal, so a metal-only release may change bits 7:0 while
+bits 31:8 stay. Software tells a metal-only fix from its base by bits
+7:0 alone. Release 1.3 reads 0x52444F02, as release 1.2 does.
+
 A counter is 16 bits, saturates at 0xFFFF, and is loaded with
 ``apb_pwdata[15:0]`` by a write. Data bits above a register's fields are
 ignored. A write whose ``LATENCY`` field (bits 7:0) is outside 2 to 250,

@@ -237,6 +237,7 @@ Module                       Function                                           
 ``rdo_apb_bridge``           APB crossing                                       top
 ``rdo_top_regs``             registers, partition access, MBIST control         top
 ``rdo_scan_clocks``          phase counter, phase gates, ``scan_en`` retiming   top
+``rdo_revision_bit``         one revision bit of ``ID``, in kit cells           top
 ===========================  =================================================  ========
 
 Clock gates, synchronizers and memories stand behind the wrappers
@@ -363,6 +364,95 @@ Partitions route on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1; the top adds TopMetal2. Macros, pins, rows and the band's
 cells are placed by script from instance and port names, and the die,
 rows and pins are derived from the figures above.
+
+Spare cells and revision
+------------------------
+
+A late fix must change only metal and via masks, so both levels carry
+clusters of unused cells that such a change can wire into the logic, and
+the low byte of ``ID`` can be changed in metal.
+
+A cluster is 16 cells (190.5 um2) standing side by side in one row,
+50.4 um long:
+
+=====================  =====  ===========================================
+Cell                   Count  Inputs tied to
+=====================  =====  ===========================================
+``sg13g2_nand2_1``     2      the cluster's ``sg13g2_tielo``
+``sg13g2_nor2_1``      2      the cluster's ``sg13g2_tielo``
+``sg13g2_inv_1``       2      the cluster's ``sg13g2_tielo``
+``sg13g2_and2_1``,     1 each the cluster's ``sg13g2_tielo``
+``sg13g2_or2_1``,
+``sg13g2_xor2_1``,
+``sg13g2_mux2_1``,
+``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``,
+``sg13g2_buf_4``
+``sg13g2_dfrbp_1``     1      ``D`` and ``CLK`` to the ``sg13g2_tielo``,
+                              ``RESET_B`` to the ``sg13g2_tiehi``
+``sg13g2_tielo``,      1 each none; each drives only its own cluster
+``sg13g2_tiehi``
+=====================  =====  ===========================================
+
+Every output is left open, so no spare toggles, loads a clock or enters a
+timing path. The cells are named ``spare_<k>_<role>`` (``spare_12_and2``,
+``spare_12_tie_hi``) and the two tie nets ``spare_<k>_lo`` and
+``spare_<k>_hi``. The gates, the ties and both nets carry dont_touch, so
+repair neither sizes, buffers nor removes them. The flop does not, since
+the tree builder stops on a dont_touch flop. The scan stitching runs
+before the spares exist, and the names keep the spare flops out of the
+chains, the clock tree, the hold padding and the register counts.
+
+A flow step after global placement and before detailed placement creates
+the clusters. The rows where clusters may stand are the core less each
+macro with its halo, less the channels between macros closer than a set
+gap, and in the partition less everything below the stack (the pin band).
+At the top only the south strip below y = 289 um is used, which keeps the
+strip's top four rows for the diodes, the phase gates and the H-tree's
+leaf buffers. Each rectangle of those rows gets round(w / 150 um) by
+round(h / 150 um) grid points, and each cluster takes the free row place
+nearest to its point, FIRM, so that every rebuild makes the same clusters
+and no later legalization moves them.
+
+==========  ==========================================  ========  ==========
+Level       Rows                                        Clusters  Pitch (um)
+==========  ==========================================  ========  ==========
+partition   side columns, 163 x 692.5 um, two           5 + 5     139 (y)
+            lanes and register file, 1,120 x 275 um     7 x 2     160 x 138
+top         strip above the banks, 4,631 x 162 um       31 x 1    149
+            strip between the bank pairs, 2,143 x 123   14 x 1    153
+==========  ==========================================  ========  ==========
+
+That is 24 clusters (384 cells, 4,572 um2) in each partition and 45 (720
+cells, 8,573 um2) in the top. A pitch of 200 um gives 12 and 34 clusters
+by the same rule and leaves lane cells up to about 230 um from a cluster;
+150 um gives the counts of about 25 and 45 that the plan estimated. The floorplan check holds
+every logic cell in these rows within 200 um (Manhattan) of a whole
+cluster, and lists the cells of the partition's macro channels and pin
+band and of the top's front-end band with their distance, since a change
+there needs a longer wire or a new base. It also wants two whole clusters
+within 200 um of the fast command decoder and of the register read data,
+where the next metal-only change is planned.
+
+Each bit of ``ID[7:0]`` comes from an ``rdo_revision_bit``: an
+``sg13g2_tiehi`` and an ``sg13g2_tielo`` side by side, the bit's wire on
+one of them, and an ``sg13g2_and2_1`` whose other input is the ID address
+decode and whose output enters the read logic. Moving the wire to the
+other tie is a Metal1 and Via1 change. Synthesis keeps the wrappers'
+cells and nets as instantiated, a flow step before the floorplan's
+dead-logic removal and tie repair sets dont_touch on them again, and the
+spare step places each pair side by side with its gate beside the
+register read logic. ``make check-revision`` finds the 16 ties and 8
+gates in the synthesized netlist, the floorplan's database and the final
+one, each bit's net from one tie to its gate, the pairs side by side once
+placed, and reads the revision against the RTL.
+
+A metal-only change routes only its changed nets, in a session of its own
+from the routed DEF in which every other net is held as special wiring,
+on Metal1 to Metal3 and Via1 to Via2, and splices that wiring back. The
+router would otherwise move neighbouring nets and clock trunks on Metal4
+and Metal5. The trial change of release 1.3 (run record "Trial metal-only
+change") shows the base taking such a change.
 
 Sizes
 -----

@@ -209,6 +209,24 @@ Target                  What it checks
                         for every read bit and one tie for every unread
                         partition pin straight under its port and over its
                         partition pin, and no other cell but fill in it.
+                        The spare clusters: as many as the grid holds, each
+                        whole in one row with its two ties, every input on
+                        its cluster's tie, none on a chain or a clock net,
+                        every logic cell in the rows where clusters stand
+                        within 200 um of a whole cluster, and two whole
+                        clusters within 200 um of the fast command decoder
+                        and of the register read data. ``check-spares-bad``
+                        takes five copies of the partition (a cluster
+                        removed, an input untied, a spare flop on a clock
+                        net, a chain through a spare, the lanes' clusters
+                        removed).
+``check-revision``      The 16 ties and 8 gates of the revision bits in the
+                        synthesized netlist, the floorplan's database and
+                        the final one, each bit's net from one tie to its
+                        gate, the pairs side by side once placed, and the
+                        bits reading the RTL's revision.
+                        ``check-revision-bad`` takes a netlist with bit 5
+                        folded and a layout with bit 2's ties apart.
 ``ir-drop``             Static drop per rail at both levels for the shift load
                         (every net 0.5 transitions a shift cycle, every clock
                         gate open, counted against the clock gates of the
@@ -299,13 +317,21 @@ level and over the whole block. It is
   ``output``, the scan ports' buffers) and the front-end band
   (``fe_buffer``).
 
+Spare cells (``spare_*``) whose outputs reach no other cell pad no path,
+so they are neither padding nor part of the cell area, and adding spares
+cannot lower the share. A spare that a metal-only change has wired into a
+path counts by its function like any other cell: a spare buffer there is
+a buffer that no known step explains, at its full area.
+
 The share is the padding over the standard-cell area without fill,
-macros and partitions. The block's share counts each partition four
-times. ``make hold-buffers-bad`` runs the count on two copies of the
-partition's layout, one with 100 buffers named ``eco_hold_buf_N`` and one
-with 50 ``sg13g2_dlygate4sd3_1`` cells named ``u_delay_N``, and passes
-only when both fail the partition's limit (2.03% and 2.05%). The count by
-name that release 1.1 used passed both.
+macros, partitions and open spares. The block's share counts each
+partition four times. ``make hold-buffers-bad`` runs the count on three
+copies of the partition's layout, one with 1,000 buffers named
+``eco_hold_buf_N``, one with 450 ``sg13g2_dlygate4sd3_1`` cells named
+``u_delay_N`` and one with 1,000 buffers named ``spare_pad_N`` whose
+outputs drive a port, and passes only when all three fail the partition's
+limit. The count by name that release 1.1 used passed the first two, and
+a rule that left out every ``spare_*`` cell by name would pass the third.
 
 A name that a repair gives is taken as the record of which repair made the
 cell, so a hold buffer that were given a setup repair's name would not be
@@ -314,3 +340,34 @@ counted.
 The flow's constraints set no slew limit of their own on clock paths, so
 no check measures the slew at the tree's pins beyond the Liberty limits
 that sign-off applies.
+
+Trial metal-only change
+-----------------------
+
+``make trial`` takes the routed top of a release candidate through the
+trial change (specification, section "Spare cells and revision") and
+signs it off whole with ``signoff/rdo_top_trial.toml``:
+
+=======================  ===================================================
+Target                   What it does
+=======================  ===================================================
+``trial-layout``         The netlist edits on a copy of the routed top, the
+                         changed nets routed alone on Metal1 to Metal3, the
+                         splice, and the shapes of the base and the trial
+                         compared by layer: no component may differ, no net
+                         but the changed ones, and no shape from Via3 up.
+``trial-check``          The revision bits of the trial's layout and of the
+                         patched RTL's netlist read 0x03. CI runs it.
+``trial-signoff``        The whole sign-off of the trial: the locked rdo_top
+                         limits, equivalence with the patched RTL, the
+                         patched bench on the RTL and the netlist, and the
+                         frozen table against the candidate's routed DEF.
+``trial-bench-bad``      Sign-off's bench and gate-level simulation with the
+                         base bench on the patched RTL; both must fail.
+=======================  ===================================================
+
+The scratch session's router reports violations between the held nets'
+special wiring and the obstructions that keep the clock tree's spacing
+around it, so in its report and in the router's check of the final
+database only violations that name a changed net count. Sign-off's DRC
+then judges the trial's whole GDS.
