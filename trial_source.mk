@@ -14,12 +14,12 @@ TRIAL_BAD_SRC := $(TRIAL_BUILD)/src_old_bench
 TRIAL_BAD_PATCHES := eco/revision.patch
 
 $(TRIAL_STAMPS)/source.sha: FORCE
-	$(call stamp,$@,$(sort $(shell find rtl tb model -type f)) design.json $(TRIAL_PATCHES))
+	$(call stamp,$@,$(sort $(shell find rtl tb model -type f)) design.json designs/$(PART).json $(TRIAL_PATCHES))
 
 # $(call trial_tree,FOLDER,PATCHES): rtl/, tb/ and model/ copied with the
-# patches on top, and the design description pointed at the copy. A hunk
-# that needs fuzz fails, and a failed patch leaves no tree behind. Paths are
-# rewritten in values only, since "model" is also a key.
+# patches on top, and both levels' design descriptions pointed at the copy.
+# A hunk that needs fuzz fails, and a failed patch leaves no tree behind.
+# Paths are rewritten in values only, since "model" is also a key.
 define trial_tree
 	@rm -rf $(1) && mkdir -p $(1)
 	@cp -r rtl tb model $(1)/
@@ -29,10 +29,13 @@ define trial_tree
 	  fi; \
 	  grep '^patching' $(1)/patch.log | sed "s|^patching file|$$file:|"; \
 	done
-	@sed -E 's#"(rtl|tb|model)(/[^"]*)?"(,|]|$$)#"$(patsubst $(CURDIR)/%,%,$(1))/\1\2"\3#g' design.json > $(1)/design.tmp
-	@for path in $$(grep -o '"$(patsubst $(CURDIR)/%,%,$(1))/[^"]*"' $(1)/design.tmp | tr -d '"'); do \
-	  test -e $$path || { rm -rf $(1); echo "trial-source: FAIL ($$path is missing)"; exit 1; }; done
-	@mv $(1)/design.tmp $(1)/design.json
+	@mkdir -p $(1)/designs
+	@for file in design.json designs/$(PART).json; do \
+	  sed -E 's#"(rtl|tb|model)(/[^"]*)?"(,|]|$$)#"$(patsubst $(CURDIR)/%,%,$(1))/\1\2"\3#g' $$file > $(1)/$$file.tmp; \
+	  for path in $$(grep -o '"$(patsubst $(CURDIR)/%,%,$(1))/[^"]*"' $(1)/$$file.tmp | tr -d '"'); do \
+	    test -e $$path || { rm -rf $(1); echo "trial-source: FAIL ($$path is missing)"; exit 1; }; done; \
+	  mv $(1)/$$file.tmp $(1)/$$file; \
+	done
 endef
 
 .PHONY: trial-source trial-synth trial-check trial-signoff trial-bench-bad trial
@@ -60,11 +63,17 @@ trial-check: trial-layout $(TRIAL_SYNTH)/$(TOP).v
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	@$(PYTHON) scripts/check_revision.py --expect $(TRIAL_REVISION) --verilog $(TRIAL_SYNTH)/$(TOP).v
 
-# the whole sign-off run of the trial
+# The whole sign-off run of the trial. Its top takes the partition's
+# layout as the base has it, and sign-off wants that partition signed off
+# on the same RTL, which here is the patched copy, so the partition's run
+# comes first.
 trial-signoff: trial-check
+	signoff run signoff/$(PART).toml -D partition_design=$(patsubst $(CURDIR)/%,%,$(TRIAL_SRC))/designs/$(PART).json \
+	  --out $(TRIAL_BUILD)/signoff_partition -j $(THREADS) > $(TRIAL_BUILD)/logs/signoff_partition.log 2>&1; \
+	status=$$?; grep -E '^SIGNOFF' $(TRIAL_BUILD)/logs/signoff_partition.log; [ $$status -eq 0 ] || exit $$status
 	signoff run signoff/rdo_top_trial.toml -D partition_views=$(PART_VIEWS) --out $(TRIAL_BUILD)/signoff \
 	  -j $(THREADS) > $(TRIAL_BUILD)/logs/signoff.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(TRIAL_BUILD)/logs/signoff.log; exit $$status
+	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' $(TRIAL_BUILD)/logs/signoff.log; exit $$status
 
 # The bench of the base, which expects ID 0x52444F02, on the patched RTL and
 # on the trial's netlist must fail.

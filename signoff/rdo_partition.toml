@@ -1,5 +1,10 @@
 include = "signoff/rdo_partition.limits.toml"
-design = "designs/rdo_partition.json"
+design = "$partition_design"
+
+# the trial metal-only change signs the same partition off on its patched
+# copy of the sources
+[vars]
+partition_design = "designs/rdo_partition.json"
 
 [files]
 synth = "build/rdo_partition/synth/rdo_partition.v"

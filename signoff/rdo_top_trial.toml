@@ -20,8 +20,10 @@ gds = "build/trial/6_final.gds"
 figure = "power_mw"
 max = 136
 
+# the partition as signed off on the trial's sources
 [[macro]]
 name = "rdo_partition"
+report = "build/trial/signoff_partition/report.json"
 lef = "$partition_views/rdo_partition.lef"
 gds = "$partition_views/rdo_partition.gds"
 lib = { slow = "$partition_views/rdo_partition_slow.lib", typical = "$partition_views/rdo_partition_typ.lib", fast = "$partition_views/rdo_partition_fast.lib" }
