@@ -452,7 +452,7 @@ from the routed DEF in which every other net is held as special wiring,
 on Metal1 to Metal3 and Via1 to Via2, and splices that wiring back. The
 router would otherwise move neighbouring nets and clock trunks on Metal4
 and Metal5. The trial change of release 1.3 (run record "Trial metal-only
-change") shows the base taking such a change.
+change") is the first such change on the base.
 
 Sizes
 -----

@@ -132,6 +132,17 @@ M6         both levels, clean      make        +0.291     0          +0.047    -
                                    --release
                                    (PASS at
                                    both)
+N1         partition, a577494,     sign-off    +0.340     0          +0.041    --          0      353,131       spares-01-first-layouts
+           first layout with       (PASS)
+           spares
+N2         top, a577494, first     sign-off    +0.337     0          +0.054    --          0      626,534       spares-01-first-layouts
+           layout with spares      (PASS)
+N3         top, trial metal-only   sign-off    met        0          met       --          --     --            trial-01-metal-only
+           change of N2's layout   (stopped
+                                   in DRC;
+                                   lvs,
+                                   equiv
+                                   failed)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -206,3 +217,11 @@ both levels gave SIGNOFF PASS with G1's and G2's figures, then
 ``signoff run --release`` on both (the top's first release run failed
 equiv on the same files, the second passed) and ``make lvs-kit-blackbox``
 on both levels' GDS (record "Release 1.2").
+
+N1 and N2 are the whole sign-off runs of release 1.3's first layouts with
+spare cells, at commit a577494, run with ``--record`` (record "Spare
+cells: first layouts"). N3 is the whole sign-off run of the trial
+metal-only change of N2's routed top, from the same build, with
+``signoff/rdo_top_trial.toml``; it was stopped in DRC after lvs and
+equiv had failed, and recorded nothing (record "Trial metal-only
+change").

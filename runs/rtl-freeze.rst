@@ -53,3 +53,26 @@ What the freeze rests on:
 - Flat timing, skew and insertion, hold padding, IR drop at both loads,
   the scan shift with the functional enables low and four-state
   simulation pass on the layouts of this RTL.
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 is frozen at commit 44a951b ("RTL: ID bits 7:0
+through one tie-pair wrapper and gate a bit"), which adds
+``rdo_revision_bit`` and takes ``ID[7:0]`` through it. The function at
+the ports is release 1.2's, and ID still reads 0x52444F02. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and its commit message gives it. The trial change's revision 0x03
+stands in ``eco/`` as a patch and is applied to a copy only.
+
+What the freeze rests on:
+
+- The locked system bench of release 1.2 passes on this RTL at both
+  levels, on the RTL and on the final netlists, with 100% of lines and
+  branches, and every unit bench passes (``make units``).
+- Equivalence of both levels' netlists with the RTL passes, the top's
+  with the 16 ties and 8 gates of the revision bits in it
+  (``make equivalence-top``, ``make check-revision``).
+- The whole sign-off runs of both levels' first layouts with spares gave
+  SIGNOFF PASS (runs N1 and N2), with the mutant survivors of release
+  1.2 (record "Spare cells: first layouts").

@@ -3,38 +3,38 @@ rdo_partition,bench_cycles,51714
 rdo_partition,bench_l1_sustained_khz,1000
 rdo_partition,bench_workload_end_ns,205288
 rdo_partition,bench_workload_start_ns,5313
-rdo_partition,cell_area_um2,353472
+rdo_partition,cell_area_um2,353131
 rdo_partition,core_area_um2,1.08411e+06
 rdo_partition,die_area_um2,1.10288e+06
 rdo_partition,excepted_endpoints,11138
 rdo_partition,exceptions,9
-rdo_partition,hold_slack_ns,0.047515
+rdo_partition,hold_slack_ns,0.040786
 rdo_partition,max_delays_ns,4.5
 rdo_partition,multicycles,3
 rdo_partition,period_ns,6.25
-rdo_partition,power_mw,23.7557
-rdo_partition,setup_slack_ns,0.491574
+rdo_partition,power_mw,23.5705
+rdo_partition,setup_slack_ns,0.339714
 rdo_partition,synth_cells,11708
 rdo_partition,timed_endpoints,32227
-rdo_partition,wire_length_um,1.57656e+06
+rdo_partition,wire_length_um,1.5627e+06
 rdo_top,bench_cycles,51714
 rdo_top,bench_l1_sustained_khz,1000
 rdo_top,bench_workload_end_ns,205288
 rdo_top,bench_workload_start_ns,5313
-rdo_top,cell_area_um2,628064
+rdo_top,cell_area_um2,626534
 rdo_top,core_area_um2,5.9862e+06
 rdo_top,die_area_um2,6.03432e+06
 rdo_top,excepted_endpoints,24628
 rdo_top,exceptions,17
-rdo_top,hold_slack_ns,0.046774
+rdo_top,hold_slack_ns,0.054132
 rdo_top,max_delays_ns,6.25
 rdo_top,multicycles,10
 rdo_top,period_ns,6.25
-rdo_top,power_mw,121.001
-rdo_top,setup_slack_ns,0.291193
-rdo_top,synth_cells,16135
+rdo_top,power_mw,119.697
+rdo_top,setup_slack_ns,0.337468
+rdo_top,synth_cells,16078
 rdo_top,timed_endpoints,82942
-rdo_top,wire_length_um,3.30202e+06
+rdo_top,wire_length_um,3.24961e+06
 rdo_top-eco,bench_cycles,51714
 rdo_top-eco,bench_l1_sustained_khz,1000
 rdo_top-eco,bench_workload_end_ns,205288

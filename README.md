@@ -17,35 +17,44 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Release 1.2 is commit 37ba8ce (record "Release 1.2", `runs/release-1.2.rst`).
-It keeps the function of release 1.1.1 and puts clock gates on the
-register groups that hold their value in most cycles, with both levels
-implemented again from the RTL at the outline, partitioning, macro
-placement, power grid, H-tree and phase gates of release 1.1.1
-(specification, section "Clock gating"; records "Power of release 1.1.1
-at the workload, and clock gates" and "Clock gating: first pass at both
-levels"). The RTL is frozen for release 1.2 at commit 0956647 (record
-"RTL freeze"). At the workload the block takes 121.0 mW against the goal
-of 136 mW (release 1.1.1: 169.73 mW).
+Release 1.2 is the latest release, commit 37ba8ce (record "Release 1.2",
+`runs/release-1.2.rst`): clock gates on the register groups that hold
+their value in most cycles, 121.0 mW at the workload against the goal of
+136 mW, SIGNOFF PASS at `--release` on both levels.
 
-The system bench's pixels run takes every one of the 256 pixel counters
-to 0xFFFF by counted hits and hits it there, in two steps after every
-step of release 1.1.1 (chapter "Test", section "Pixel counters at
-0xFFFF"); with them both levels' mutant draws pass their bars.
+Release 1.3 is being made on main and has not been released. It keeps
+the function of release 1.2 and readies the layout for metal-only
+changes (specification, section "Spare cells and revision"): both levels
+are built again from the RTL at release 1.2's outline, partitioning,
+macro placement, power grid, H-tree, phase gates, clock gates and band,
+with 24 spare clusters in each partition and 45 in the top's south strip
+(16 cells each, every input tied, every output open), and ID bits 7:0
+taken from tie-cell pairs that a Metal1 and Via1 change can swap. ID
+still reads 0x52444F02. The RTL is frozen for release 1.3 at commit
+44a951b (record "RTL freeze"). Hold is now repaired once, on the
+extracted layout and only where it misses, since the spares moved the
+partitions' trees and the repairs on placement estimates padded 2.34%
+of a partition (record "Spare cells: first layouts").
 
-In a clean clone of 37ba8ce with an empty build folder and the
-specification's locked files beside it, all 39 steps of `make signoff`
-passed (run M6): both levels rebuilt to the GDS of the first pass byte
-for byte, and their whole sign-off runs gave SIGNOFF PASS. `signoff run
---release` then gave SIGNOFF PASS on the partition and on the top (the
-top's first release run failed equiv alone on the same files, having
-matched fewer registers at a smaller SAT budget; the second passed), and
-the kit's LVS deck with the SRAM macros blanked (`make
-lvs-kit-blackbox`) matched both levels' GDS in the same clone.
+The first layouts with spares, at commit a577494, gave SIGNOFF PASS in
+whole sign-off runs of both levels (runs N1 and N2). The trial
+metal-only change on that top (`make trial`; record "Trial metal-only
+change") moved revision bit 0 to its tie-high and wired one spare
+`sg13g2_and2_1` into a net of the fast command decoder, changing wires
+on Metal1 to Metal3 and Via1 to Via2 alone, and its routed shapes from
+Via3 up, cells and places equal the base's. Its whole sign-off run (N3)
+passed the frozen table, the patched bench on RTL and netlist, timing
+and the mutants, but failed lvs, which wants the partition signed off on
+the trial's patched sources (the trial target now runs that first), and
+equiv, with the count that release 1.2's first top release run also
+showed under load; it was stopped in DRC. The trial is not yet signed
+off, and the release run of release 1.3 (in a clean clone, `make
+signoff`, `signoff run --release` on both levels, `make
+lvs-kit-blackbox` and `make trial`) has not been run.
 
-The table gives release 1.2's figures from run M6 (whole sign-off runs
-and the project's checks in `make signoff`), beside release 1.1.1's. The
-runs are listed in `runs/README.rst`.
+The table gives release 1.3's first layouts (runs N1 and N2 and the
+project's checks on the same layouts, commit a577494) beside release
+1.2's release run M6. The runs are listed in `runs/README.rst`.
 
 Both levels stand at the outline that 66% utilization gave at release
 1.0's RTL freeze: the block is 4,640 x 1,300.5 um (6.034 mm2, goal at
@@ -53,7 +62,7 @@ most 6.05 mm2) and each partition 1,130 x 976 um (1.103 mm2, goal at most
 1.11 mm2). Every front-end bit that a partition reads passes a buffer
 (`sg13g2_buf_1`) in a band of the top's own cells above the partitions.
 
-Closed in release 1.2: the specification with its clock gating, the reference
+Closed on main (release 1.2, and release 1.3's first layouts): the specification with its clock gating, spare cells and revision, the reference
 model, the RTL of every unit at full size, the self-checking testbench (12
 runs, 100% of lines and branches at both levels), the unit benches, the
 constraints for the three modes, scan (4 x 795 flops a partition, 9
@@ -64,10 +73,16 @@ mode at both corners at both levels, the block's power at the workload,
 and the project's checks (flat timing, skew and insertion delay over both
 levels, hold padding, IR drop for both loads, the floorplan and band,
 scan shift, four-state simulation, density, GDS that repeats byte for
-byte, the hand-off with its read-back).
+byte, the hand-off with its read-back), and for release 1.3 the spare
+clusters and revision bits with their checks (floorplan, revision,
+hold padding with spares, equivalence naming the spares), each seen to
+fail on a bad input.
 
-Open in release 1.2, each listed in `signoff/pending` where sign-off or
+Open, each listed in `signoff/pending` where sign-off or
 the flow gate sees it:
+
+- release 1.3 itself: the trial's whole sign-off (run N3 failed lvs and
+  equiv, record "Trial metal-only change") and the release run;
 
 - the partitions' `rst_n` and `test_mode` pins, 8 unconstrained endpoints
   at the top's floorplan, which the flow gate waives with its reason;
@@ -83,31 +98,33 @@ the flow gate sees it:
 - Activ, below the kit's 35% over the block, left to the chip's fill
   (integration notes, section "Fill and density").
 
-| Target | Required | Release 1.2 | Release 1.1.1 | Run |
+| Target | Required | Release 1.3, first layouts | Release 1.2 | Run |
 |---|---|---|---|---|
-| Power of the block at the workload | at most 136 mW (goal) | 121.0 mW | 169.73 mW | M6, top |
-| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.76 mW | 33.80 mW | M6, partition |
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (M6) |
+| Power of the block at the workload | at most 136 mW (goal) | 119.70 mW | 121.0 mW | N2, top |
+| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.57 mW | 23.76 mW | N1, partition |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (N1, N2) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | 6 cycles | specification |
-| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | M6 |
-| Cell area, top / partition | reported | 628,064 / 353,472 um2 | 651,607 / 354,817 um2 | `make hold-buffers` |
-| Utilization, partition / strip | 66% | 67.0% / 63.3% | 67.1% / 64.9% | `make check-partition`, `check-top` |
-| Partition timing, every mode, all corners | closed | setup +0.492 ns, hold +0.048 ns | +0.270, +0.079 ns | M6, partition |
-| Top timing, every mode, all corners | closed | setup +0.291 ns, hold +0.047 ns | +0.819, +0.045 ns | M6, top |
-| Front-end hold, flat, fast | closed | +0.045 ns (func), +0.039 ns (shift, capture), no miss | +0.062, +0.069 ns | `make flat-timing` (M6) |
-| Flat timing over both levels, hand-off netlists | closed | setup +0.173 ns, hold +0.039 ns | +0.483, +0.045 ns | `make flat-timing` |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.592 / 3.236 ns | 0.310 / 2.305 ns | `make clock-tree` |
-| Hold padding, by the rule of chapter "Test" | under 2% of cell area | top 1.86%, partition 1.84%, block 1.85% | 1.58%, 1.83%, 1.75% | `make hold-buffers` |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.066%, VSS 0.899% (shift, all gates open); workload 0.891%, 0.734% | 1.289%, 1.054% (workload) | `make ir-drop` (M6) |
+| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | N1, N2 |
+| Spare clusters, partition / top | about 25 to 30 / about 45 | 24 / 45 (384 / 720 cells) | none | `make check-partition`, `check-top` |
+| Logic cell to a whole cluster, rows where clusters stand | at most 200 um | 121 um / 142 um | -- | `make check-partition`, `check-top` |
+| Cell area, top / partition (sign-off) | reported | 626,534 / 353,131 um2 | 628,064 / 353,472 um2 | N1, N2 |
+| Utilization, partition / strip | 66% within 3 points | 67.0% / 63.2% | 67.0% / 63.3% | `make check-partition`, `check-top` |
+| Partition timing, every mode, all corners | closed | setup +0.340 ns, hold +0.041 ns | +0.492, +0.048 ns | N1 |
+| Top timing, every mode, all corners | closed | setup +0.337 ns, hold +0.054 ns | +0.291, +0.047 ns | N2 |
+| Front-end hold, flat, fast | closed | +0.034 ns (func), +0.028 ns (shift, capture), no miss | +0.045, +0.039 ns | `make flat-timing` |
+| Flat timing over both levels, hand-off netlists | closed | setup +0.592 ns, hold +0.028 ns | +0.173, +0.039 ns | `make flat-timing` |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.740 / 3.014 ns | 0.592 / 3.236 ns | `make clock-tree` |
+| Hold padding, by the rule of chapter "Test" | under 2% of cell area | top 0.36%, partition 0.62%, block 0.54% | 1.86%, 1.84%, 1.85% | `make hold-buffers` |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.062%, VSS 0.916% (shift, all gates open); workload 0.871%, 0.713% | 1.066%, 0.899%; 0.891%, 0.734% | `make ir-drop` |
 | Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | the same | `make check-partition`, `check-top` |
 | Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
-| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | M6 |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 18 | 29 / 19, 28 / 18 | M6 |
+| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | N1, N2 |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 18 | the same | N1, N2 |
 
 The figures of earlier releases are in their records.
 
-Mutant survivors, from run M6's whole sign-off runs (runs V1 and V2 gave
-the same counts). In the partition: 5, one counter gate's clock pin
+Mutant survivors, from runs N1 and N2 (release 1.2's run M6 and runs V1
+and V2 gave the same ones). In the partition: 5, one counter gate's clock pin
 inverted, so that counter moves half a core cycle early. The interface
 lets a counter read that meets a count return the counter's value in any
 core cycle of the transfer (chapter "Interface", section "Where requests
@@ -215,6 +232,10 @@ is the project's sign-off.
     make fill-timing   # both levels timed with metal fill on copies of their databases
     make lvs-kit       # each level's GDS against its SPICE netlist in the kit's LVS deck
     make lvs-kit-blackbox  # the same in a copy of the deck that blanks the kit's SRAM macros
+    make check-revision    # the revision bits in the synthesized netlist, the floorplan and the final layout
+    make check-spares-bad  # the floorplan check on five layouts with a spare-cell fault, which it must reject
+    make trial         # the trial metal-only change of the routed top, and its whole sign-off
+    make trial-check   # the trial's layout alone, with its revision bits read as 0x03
 
 The hand-off views and what each serves in integration are described in
 `doc/integration.rst`.
