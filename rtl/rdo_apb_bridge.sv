@@ -56,11 +56,12 @@ module rdo_apb_bridge (
   logic        answer_load;
   logic        answer_clock;
 
-  // core reset seen from the apb side. core_alive falls with rst_n at once
-  // and turns a transfer that ends later into an error. the state machine
-  // takes the second copy, which is clean on both edges. that copy has no
-  // reset, so it stays valid through an apb reset and the first access
-  // after it completes normally.
+  // core reset seen from the apb side. core_alive falls with rst_n at once,
+  // and a transfer that completes at a later edge of apb_pclk ends with an
+  // error, which is registered on that edge like every apb output. the state
+  // machine takes the second copy, which is clean on both edges. that copy
+  // has no reset, so it stays valid through an apb reset and the first
+  // access after it completes normally.
   rdo_reset_sync u_core_reset_sync (
     .clk(apb_pclk),
     .rst_n(core_rst_n),
@@ -118,7 +119,7 @@ module rdo_apb_bridge (
         pending <= 1'b0;
         request <= 1'b0;
         ready <= 1'b1;
-        error <= error_hold;
+        error <= error_hold || !core_alive;
         rdata <= rdata_hold;
       end else if (pending && !acknowledge_sync) begin
         request <= 1'b1;
@@ -127,7 +128,7 @@ module rdo_apb_bridge (
   end
 
   assign apb_pready = ready;
-  assign apb_pslverr = ready && (error || !core_alive);
+  assign apb_pslverr = ready && error;
   assign apb_prdata = rdata;
 
   // core side

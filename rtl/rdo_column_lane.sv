@@ -8,7 +8,7 @@ module rdo_column_lane
   // front end
   input  logic [127:0]   fe_data,
   input  logic [1:0]     beat,
-  input  logic           count_enable,
+  input  logic           framed,
 
   // configuration
   input  logic [15:0]    mask,
@@ -95,9 +95,8 @@ module rdo_column_lane
     end
   end
 
-  // the beat register is a cycle ahead of this stage, which holds beat - 1.
-  // a crossing that follows a restart has its beat 0 sent with the old
-  // count, and is still framed here by its beat 1.
+  // the beat register is a cycle ahead of this stage, which holds beat - 1
+  // while framed is high. framed is low for a cycle of no crossing.
   assign stage_beat = beat - 2'd1;
 
   // merge the beats
@@ -109,6 +108,8 @@ module rdo_column_lane
       first_row <= '0;
       record <= '0;
       hits <= '0;
+    end else if (!framed) begin
+      // a cycle of no crossing leaves the row of the last one as it is
     end else if (stage_beat == 2'd0) begin
       flags <= {12'd0, stage_accept};
       first_row <= {2'd0, stage_index};
@@ -147,7 +148,7 @@ module rdo_column_lane
     logic        increment;
     logic        counter_clk;
 
-    assign increment = count_enable && stage_accept[r % 4] && stage_beat == 2'(r / 4);
+    assign increment = framed && stage_accept[r % 4] && stage_beat == 2'(r / 4);
 
     // a write wins over a hit. A hit on a full counter still opens the gate,
     // so the saturation stays here.

@@ -57,14 +57,16 @@ module rdo_fast_command
   assign accept_l1a = accept && run && fcmd_code == FCMD_L1A;
 
   // the partition registers lb_beat together with the front-end beat, so
-  // the counter runs one beat ahead. it rests at 0 until the first crossing,
-  // which the partition then frames from its first beat.
+  // the counter runs one beat ahead. only an accepted fcmd_sync starts a
+  // crossing: the count runs from 1 to 3 after it and then rests at 0 until
+  // the next one, so a cycle after beat 3 without fcmd_sync shows 0 twice in
+  // a row, which the partition reads as a cycle of no crossing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_beat <= 2'd0;
     end else if (accept) begin
       lb_beat <= 2'd1;
-    end else if (synced) begin
+    end else if (lb_beat != 2'd0) begin
       lb_beat <= lb_beat + 2'd1;
     end
   end

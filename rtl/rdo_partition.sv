@@ -41,6 +41,7 @@ module rdo_partition
   logic                     rd_q;
   logic [7:0]               rrow_q;
   logic                     mbist_start_q;
+  logic                     beat_before;
   logic                     framed;
   logic [COLUMNS*16-1:0]    mask;
   logic [COLUMNS*10-1:0]    toa_low;
@@ -84,15 +85,20 @@ module rdo_partition
     end
   end
 
-  // lb_beat rests at 0 until the first crossing, and nothing before it
-  // is counted
+  // lb_beat rests at 0 outside crossings. The lanes' stage holds the data
+  // of the cycle before beat's, which belongs to a crossing unless beat
+  // was 0 then and is 0 now: before the first crossing, and in every cycle
+  // after beat 3 that carries no fcmd_sync. Nothing is merged, written or
+  // counted for such a cycle.
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
-      framed <= 1'b0;
-    end else if (beat != 2'd0) begin
-      framed <= 1'b1;
+      beat_before <= 1'b0;
+    end else begin
+      beat_before <= beat != 2'd0;
     end
   end
+
+  assign framed = beat_before || beat != 2'd0;
 
   rdo_partition_regs u_regs (
     .clk,
@@ -125,7 +131,7 @@ module rdo_partition
       .scan_en,
       .fe_data(fe_data[128*c +: 128]),
       .beat,
-      .count_enable(framed || beat != 2'd0),
+      .framed,
       .mask(mask[16*c +: 16]),
       .toa_low(toa_low[10*c +: 10]),
       .toa_high(toa_high[10*c +: 10]),
