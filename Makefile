@@ -404,5 +404,3 @@ include lvs.mk
 include fill_timing.mk
 include power.mk
 include slack.mk
-include trial.mk
-include trial_source.mk

@@ -119,7 +119,6 @@ ci:
 	$(call run_step,spares-check-bad,$(MAKE) --no-print-directory -o $(PART_BUILD)/6_final.def check-spares-bad)
 	$(call run_step,revision-check-bad,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-revision-bad)
 	$(call run_step,equivalence-spares-bad,$(MAKE) --no-print-directory equivalence-spares-bad)
-	$(call run_step,trial-layout,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def trial-check)
 
 	$(step_summary)
 

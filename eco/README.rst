@@ -1,6 +1,13 @@
 Patches of the trial metal-only change
 ======================================
 
+The trial was made on the layout of commit e514713 and runs there, where
+the makefile includes ``trial.mk`` and ``trial_source.mk`` (``make trial``).
+Later layouts do not need it, so those makefiles, the scripts
+``flow/rdo_top/trial_*.tcl``, ``scripts/def_splice.py``,
+``scripts/def_layers.py`` and ``signoff/rdo_top_trial.toml`` stay in the
+tree outside the build and CI.
+
 ``make trial-source`` copies ``rtl/``, ``tb/`` and ``model/`` into
 ``build/trial/src`` and applies these patches on top. The copies on main
 stay as they are, and the bench there stays the locked one.
