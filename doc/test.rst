@@ -115,7 +115,30 @@ inverted core clock, so that counter moves half a core cycle early; every
 error of the second names that counter. The system bench cannot see the
 second fault: a counter read that meets a count may return the value of
 any core cycle of the transfer (chapter "Interface", section "Where
-requests meet").
+requests meet"). With ``framed`` low, which marks a cycle of no crossing,
+the lane's bench expects no count and the row unchanged.
+
+``rdo_top_smoke_tb`` gives ``fcmd_sync`` five, six and seven cycles after
+the previous one, and after one and after two whole crossings without it,
+with hits on four columns in every cycle between. Each crossing on either
+side of a gap is read as an event, which must carry exactly that
+crossing's hits, and the ``HIT_COUNT`` registers of those columns, read
+over APB, must count the hits of crossings alone. ``rdo_partition_tb``
+drives the same gaps at the partition's ports with ``lb_beat`` held at 0,
+as the top holds it, and compares the rows read back and the counters
+with its model. A beat count that runs on without ``fcmd_sync`` fails
+the first, and a partition that merges and counts the cycles of a gap
+fails both.
+
+``rdo_apb_bridge_tb`` requires ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` to change only at rising edges of ``apb_pclk`` outside an
+APB reset. It lets ``rst_n`` fall at six points in each of four APB cycles
+around the end of a transfer (the two cycles before ``apb_pready`` rises,
+the cycle in which it is high, and the cycle after the transfer). A
+transfer must end with ``apb_pslverr`` when the edge that raises
+``apb_pready`` comes after the fall, and without it when ``apb_pready``
+rose before the fall. An error that follows ``rst_n`` without waiting for
+the clock fails both checks.
 
 Pixel counters at 0xFFFF
 ------------------------

@@ -155,6 +155,28 @@ module rdo_apb_bridge_tb;
     end
   end
 
+  // outside the APB reset the outputs change only at a rising edge of apb_pclk
+  realtime last_rise;
+
+  always @(posedge apb_pclk) begin
+    last_rise = $realtime;
+  end
+
+  always @(apb_pready) begin
+    check(!apb_presetn || $realtime == last_rise,
+          $sformatf("apb_pready changed %0.2f ns after a rising edge of apb_pclk", $realtime - last_rise));
+  end
+
+  always @(apb_pslverr) begin
+    check(!apb_presetn || $realtime == last_rise,
+          $sformatf("apb_pslverr changed %0.2f ns after a rising edge of apb_pclk", $realtime - last_rise));
+  end
+
+  always @(apb_prdata) begin
+    check(!apb_presetn || $realtime == last_rise,
+          $sformatf("apb_prdata changed %0.2f ns after a rising edge of apb_pclk", $realtime - last_rise));
+  end
+
   // APB master. A transfer ends at pready or is abandoned by an APB reset.
   typedef enum {
     DONE,
@@ -162,6 +184,7 @@ module rdo_apb_bridge_tb;
   } ending_t;
 
   realtime last_setup;
+  realtime last_ready;
   realtime last_end;
   realtime last_release;
 
@@ -170,6 +193,7 @@ module rdo_apb_bridge_tb;
                           output logic [31:0] rdata, output logic error, output ending_t ending,
                           input logic immediate = 1'b0);
     int waits;
+    realtime previous_edge;
     ending = ABANDONED;
     rdata = 'x;
     error = 1'bx;
@@ -187,6 +211,7 @@ module rdo_apb_bridge_tb;
     apb_paddr = {word, 2'($urandom)};
     apb_pwdata = data;
     @(posedge apb_pclk);
+    previous_edge = $realtime;
     #0.5;
     apb_penable = 1'b1;
     waits = 0;
@@ -199,9 +224,11 @@ module rdo_apb_bridge_tb;
         rdata = apb_prdata;
         error = apb_pslverr;
         ending = DONE;
+        last_ready = previous_edge;
         last_end = $realtime;
         break;
       end
+      previous_edge = $realtime;
       waits++;
     end
     check(ending == ABANDONED || waits >= 1, "no wait state");
@@ -359,6 +386,90 @@ module rdo_apb_bridge_tb;
     apb_presetn = 1'b1;
   endtask
 
+  // core reset falls around the last APB cycle
+  realtime last_cycle_offsets [6] = '{1.0, 7.5, 15.0, 24.0, 33.0, 46.0};
+  int      count_core_reset_before_ready;
+  int      count_core_reset_in_last_cycle;
+  int      count_core_reset_after_end;
+
+  // A transfer with a fall of rst_n, then accesses during the reset and
+  // after its release. With edges 0 the fall comes offset ns after the edge
+  // before the setup phase, else after the given rising edge of apb_pclk
+  // that follows the core edge taking bus_done. The third of those edges
+  // raises apb_pready.
+  task automatic transfer_in_core_reset(input int edges, input realtime offset);
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic [9:0] word;
+    logic write;
+    logic error;
+    ending_t ending;
+    realtime reset_time;
+    write = $urandom_range(1);
+    word = plain_word();
+    data = unique_data();
+    last_ready = 0;
+    last_end = 0;
+    fork
+      transfer(write, word, data, rdata, error, ending);
+      begin
+        if (edges == 0) begin
+          @(posedge apb_pclk);
+        end else begin
+          @(posedge bus_done);
+          @(posedge clk);
+          repeat (edges) @(posedge apb_pclk);
+        end
+        #(offset);
+        reset_time = $realtime;
+        rst_n = 1'b0;
+      end
+    join
+    check(ending == DONE, "transfer abandoned by core reset");
+
+    // the edge that raises apb_pready decides the error
+    if (last_ready > reset_time) begin
+      check(error === 1'b1, $sformatf("transfer with apb_pready from %0.1f ns after the core reset ended without pslverr",
+                                      last_ready - reset_time));
+      count_cut_by_core_reset++;
+      if (last_ready - reset_time < APB_PERIOD + 1) begin
+        count_core_reset_before_ready++;
+      end
+      free_accesses++;
+      if (write) begin
+        unknown[word] = 1'b1;
+      end
+    end else begin
+      check(error === 1'b0, $sformatf("transfer with apb_pready from %0.1f ns before the core reset ended with pslverr",
+                                      reset_time - last_ready));
+      if (reset_time < last_end) begin
+        count_core_reset_in_last_cycle++;
+      end else begin
+        count_core_reset_after_end++;
+      end
+      normal_accesses++;
+      if (write) begin
+        shadow[word] = data;
+        unknown[word] = 1'b0;
+      end else if (!unknown[word]) begin
+        check(rdata === shadow[word], "read before core reset");
+      end
+    end
+
+    // accesses during the reset
+    while (rst_n == 1'b0 && $realtime - reset_time < CORE_RESET_MIN - 3 * APB_PERIOD) begin
+      refused_transfer($urandom_range(1));
+    end
+    if ($realtime - reset_time < CORE_RESET_MIN) begin
+      #(CORE_RESET_MIN - ($realtime - reset_time));
+    end
+    rst_n = 1'b1;
+    last_release = $realtime;
+    after_core_release();
+    random_traffic(3);
+    check_accounting("core reset in a transfer");
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [31:0] rdata;
@@ -388,49 +499,15 @@ module rdo_apb_bridge_tb;
 
     // core reset falling at every point of a transfer
     for (int offset = 0; offset < 600; offset += 9) begin
-      write = $urandom_range(1);
-      word = plain_word();
-      data = unique_data();
-      last_end = 0;
-      fork
-        transfer(write, word, data, rdata, error, ending);
-        begin
-          @(posedge apb_pclk);
-          #(1 + offset);
-          reset_time = $realtime;
-          rst_n = 1'b0;
-        end
-      join
-      check(ending == DONE, "transfer abandoned by core reset");
-      if (last_end > reset_time) begin
-        check(error === 1'b1, $sformatf("transfer cut by core reset at %0.1f ns completed without pslverr", offset));
-        count_cut_by_core_reset++;
-        free_accesses++;
-        if (write) begin
-          unknown[word] = 1'b1;
-        end
-      end else begin
-        normal_accesses++;
-        if (write) begin
-          shadow[word] = data;
-          unknown[word] = 1'b0;
-        end else if (!unknown[word]) begin
-          check(rdata === shadow[word], "read before core reset");
-        end
-      end
+      transfer_in_core_reset(0, 1 + offset);
+    end
 
-      // accesses during the reset
-      while (rst_n == 1'b0 && $realtime - reset_time < CORE_RESET_MIN - 3 * APB_PERIOD) begin
-        refused_transfer($urandom_range(1));
+    // core reset falling in the cycle before apb_pready rises, in the cycle
+    // in which it is high, and after the edge that ends the transfer
+    for (int edges = 1; edges <= 4; edges++) begin
+      foreach (last_cycle_offsets[k]) begin
+        transfer_in_core_reset(edges, last_cycle_offsets[k]);
       end
-      if ($realtime - reset_time < CORE_RESET_MIN) begin
-        #(CORE_RESET_MIN - ($realtime - reset_time));
-      end
-      rst_n = 1'b1;
-      last_release = $realtime;
-      after_core_release();
-      random_traffic(3);
-      check_accounting("core reset in a transfer");
     end
 
     // APB reset at every point of a transfer, then an access in the first cycle
@@ -517,9 +594,13 @@ module rdo_apb_bridge_tb;
     apb_half = APB_PERIOD / 2;
 
     check(count_cut_by_core_reset > 10 && count_abandoned > 10, "resets met transfers");
+    check(count_core_reset_before_ready >= 5 && count_core_reset_in_last_cycle >= 5 && count_core_reset_after_end >= 5,
+          "core resets around the last APB cycle");
     check(count_after_release_normal > 10 && count_after_release_error > 10, "both outcomes after core release");
     $display("transfers: %0d normal, %0d refused in reset, %0d cut by core reset, %0d abandoned",
              count_normal, count_refused, count_cut_by_core_reset, count_abandoned);
+    $display("core reset falls: %0d in the cycle before apb_pready, %0d in its cycle, %0d after the transfer",
+             count_core_reset_before_ready, count_core_reset_in_last_cycle, count_core_reset_after_end);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -12,7 +12,7 @@ module rdo_column_lane_tb;
   logic [127:0]   fe_data;
   logic [1:0]     lb_beat;
   logic [1:0]     beat;
-  logic           count_enable;
+  logic           framed;
   logic [15:0]    mask;
   logic [9:0]     toa_low;
   logic [9:0]     toa_high;
@@ -29,7 +29,7 @@ module rdo_column_lane_tb;
     .scan_en,
     .fe_data,
     .beat,
-    .count_enable,
+    .framed,
     .mask,
     .toa_low,
     .toa_high,
@@ -110,6 +110,7 @@ module rdo_column_lane_tb;
   task automatic step(input logic [1:0] beat_value, input logic [31:0] beat_words [4],
                       input logic [15:0] load, input logic [15:0] value);
     logic [15:0] hits;
+    row_t        held_row;
     @(negedge clk);
     lb_beat = beat_value;
     for (int i = 0; i < 4; i++) begin
@@ -133,18 +134,24 @@ module rdo_column_lane_tb;
     for (int r = 0; r < PIXELS; r++) begin
       if (load[r]) begin
         count_model[r] = value;
-      end else if ((scan_en || (count_enable && landing[0][r])) && count_model[r] != 16'hFFFF) begin
+      end else if ((scan_en || (framed && landing[0][r])) && count_model[r] != 16'hFFFF) begin
         count_model[r] = count_model[r] + 16'd1;
       end
     end
     landing[0] = landing[1];
     landing[1] = hits;
+    held_row = row;
 
     @(posedge clk);
     #1;
     for (int r = 0; r < PIXELS; r++) begin
       check(counter(r) === count_model[r],
             $sformatf("counter %0d reads 0x%04h, expected 0x%04h", r, counter(r), count_model[r]));
+    end
+
+    // an edge with framed low leaves the row as it was
+    if (!framed) begin
+      check(row === held_row, $sformatf("row 0x%016h changed to 0x%016h with framed low", held_row, row));
     end
   endtask
 
@@ -251,7 +258,7 @@ module rdo_column_lane_tb;
     scan_en = 1'b0;
     fe_data = '0;
     lb_beat = 2'd0;
-    count_enable = 1'b1;
+    framed = 1'b1;
     mask = '0;
     toa_low = 10'd0;
     toa_high = 10'd1023;
@@ -295,12 +302,12 @@ module rdo_column_lane_tb;
     tot_low = 9'd0;
     tot_high = 9'd511;
 
-    // hits are not counted while count_enable is low
-    count_enable = 1'b0;
+    // nothing is merged or counted while framed is low
+    framed = 1'b0;
     for (int k = 0; k < 3; k++) begin
       random_crossing(100, 0);
     end
-    count_enable = 1'b1;
+    framed = 1'b1;
     quiet_crossings(1);
 
     // write and hit on pixel 9, checked against fixed values

@@ -96,6 +96,7 @@ module rdo_fast_command_tb;
   int          count_bcid_wrap;
   int          count_row_wrap;
   int          count_short;
+  int          count_rest;
   int          count_holdoff_ignored;
 
   task automatic model_reset();
@@ -215,8 +216,10 @@ module rdo_fast_command_tb;
         if (restart) begin
           model_first_pending = 1'b1;
         end
-        if (model_synced) begin
+        if (model_beat != 2'd0) begin
           model_beat = model_beat + 2'd1;
+        end else if (model_synced) begin
+          count_rest++;
         end
       end
       released_edges++;
@@ -340,8 +343,9 @@ module rdo_fast_command_tb;
     check(count_restart_with_sync > 5, "restart with a sync");
     check(count_bcid_wrap > 0 && count_row_wrap > 0, "bcid and row wrap");
     check(count_short > 20, "short crossings");
-    $display("crossings: %0d L1A, %0d stopped, %0d BC0, %0d ECR, %0d reserved, %0d short",
-             count_l1a, count_l1a_stopped, count_bc0, count_ecr, count_unknown, count_short);
+    check(count_rest > 100, "cycles of no crossing");
+    $display("crossings: %0d L1A, %0d stopped, %0d BC0, %0d ECR, %0d reserved, %0d short, %0d cycles between",
+             count_l1a, count_l1a_stopped, count_bc0, count_ecr, count_unknown, count_short, count_rest);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -50,6 +50,7 @@ module rdo_partition_tb;
   bit          read_next;
   int          read_next_row;
   bit          cut_next;
+  int          gap_next;
   bit          bist_window;
 
   // crossing stream
@@ -131,7 +132,10 @@ module rdo_partition_tb;
   // words with lb_beat = b, the row and BCID of the previous crossing, and
   // a read in beat 2. A read lands at the edge that registers beat 1 of
   // the next crossing. A crossing can be cut short after two beats; the top
-  // then sends the next one's beat 0 with the old count (2).
+  // then sends the next one's beat 0 with the old count (2). A crossing can
+  // also be followed by cycles without fcmd_sync, in which the top holds
+  // lb_beat at 0 and the row and BCID of that crossing. The front end
+  // carries hits in them, and no row or counter may take those.
   initial begin : stream
     logic [31:0] words [COLUMNS][PIXELS];
     logic [63:0] pending_row [COLUMNS];
@@ -146,6 +150,7 @@ module rdo_partition_tb;
     bit          read_known;
     logic [64*COLUMNS-1:0] held_rdata;
     int          beats;
+    int          gap;
     bit          previous_cut;
     previous_valid = 1'b0;
     previous_row = 0;
@@ -178,6 +183,8 @@ module rdo_partition_tb;
           read_next = 1'b0;
           beats = cut_next ? 2 : 4;
           cut_next = 1'b0;
+          gap = gap_next;
+          gap_next = 0;
           -> crossing_begin;
         end
         // lb_rdata changes only at the edge that registers beat 1
@@ -241,6 +248,19 @@ module rdo_partition_tb;
       write_pointer = (write_pointer + 1) % 256;
       bcid_counter = (bcid_counter + 1) % (BCID_LAST + 1);
       crossings++;
+
+      // cycles of no crossing
+      for (int g = 0; g < gap; g++) begin
+        @(negedge clk);
+        lb_beat = 2'd0;
+        lb_wrow = 8'(previous_row);
+        lb_bcid = 12'(previous_bcid);
+        lb_rd = 1'b0;
+        lb_rrow = 8'($urandom);
+        for (int w = 0; w < 4 * COLUMNS; w++) begin
+          fe_data[32*w +: 32] = $urandom | 32'h8000_0000;
+        end
+      end
     end
   end
 
@@ -399,6 +419,8 @@ module rdo_partition_tb;
     bcid_counter = 0;
   endtask
 
+  int          gap_lengths [5] = '{1, 2, 3, 4, 8};
+  int          gap_rows [$];
   int          restart_row;
   int          kept_row;
   int          other_row;
@@ -435,6 +457,7 @@ module rdo_partition_tb;
     read_next = 1'b0;
     read_next_row = 0;
     cut_next = 1'b0;
+    gap_next = 0;
     bist_window = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
       mask_model[c] = '0;
@@ -571,6 +594,26 @@ module rdo_partition_tb;
     check(!memory_known[(restart_row + 255) % 256], "the cut crossing was not marked");
     check_counters();
 
+    // fcmd_sync one, two and three cycles late, and one and two whole
+    // crossings without it: the crossings on either side read back whole
+    gap_rows.delete();
+    foreach (gap_lengths[k]) begin
+      random_pixels(50);
+      gap_next = gap_lengths[k];
+      next_crossing();
+      gap_rows.push_back(write_pointer);
+      random_pixels(50);
+      next_crossing();
+      gap_rows.push_back(write_pointer);
+    end
+    quiet_pixels();
+    next_crossing();
+    foreach (gap_rows[k]) begin
+      read_row(gap_rows[k]);
+    end
+    repeat (2) next_crossing();
+    check_counters();
+
     // rows written before a core reset read back unchanged after it: row 0,
     // which the reset addresses, and two rows named during the rest
     kept_row = (write_pointer + 200) % 256;
@@ -634,7 +677,7 @@ module rdo_partition_tb;
     repeat (8) @(negedge clk);
     check(mbist_done === 1'b1 && mbist_fail === '0, "mbist_done or mbist_fail after the second run");
 
-    check(reads_checked == 23, $sformatf("%0d reads checked", reads_checked));
+    check(reads_checked == 33, $sformatf("%0d reads checked", reads_checked));
     $display("FIGURE cycles %0d", cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -109,6 +109,11 @@ module rdo_top_smoke_tb;
   hit_t hits [$];
   int accepts [$];
 
+  // cycles without fcmd_sync after a crossing, and the columns that carry
+  // hits in them
+  int gap_cycles [int];
+  int gap_columns [4] = '{4, 5, 10, 11};
+
   initial begin
     hits.push_back('{3, 0, 5, 10'd101, 9'd11, 10'd201});
     hits.push_back('{3, 0, 9, 10'd102, 9'd12, 10'd202});
@@ -122,6 +127,25 @@ module rdo_top_smoke_tb;
     hits.push_back('{12, 12, 7, 10'd777, 9'd77, 10'd777});
     // crossing 5 is not filled yet, crossing 8 has no hit
     accepts = '{5, 3 + LATENCY, 6 + LATENCY, 8 + LATENCY, 12 + LATENCY};
+
+    // fcmd_sync 5, 6 and 7 cycles after the previous one, and after one and
+    // two whole crossings without it. The crossings on either side are read.
+    gap_cycles[30] = 1;
+    gap_cycles[40] = 2;
+    gap_cycles[50] = 3;
+    gap_cycles[60] = 4;
+    gap_cycles[70] = 8;
+    for (int k = 0; k < 5; k++) begin
+      for (int r = k; r < 16; r += 5) begin
+        hits.push_back('{30 + 10 * k, 4, r, 10'(600 + r), 9'(40 + k), 10'(700 + r)});
+      end
+      hits.push_back('{30 + 10 * k, 10, 15 - k, 10'd650, 9'(50 + k), 10'd750});
+      hits.push_back('{31 + 10 * k, 4, 2 * k + 1, 10'd660, 9'(60 + k), 10'd760});
+      hits.push_back('{31 + 10 * k, 5, 3 - k % 4, 10'd670, 9'(70 + k), 10'd770});
+      hits.push_back('{31 + 10 * k, 11, 12 + k % 4, 10'd680, 9'(80 + k), 10'd780});
+      accepts.push_back(30 + 10 * k + LATENCY);
+      accepts.push_back(31 + 10 * k + LATENCY);
+    end
   end
 
   function automatic logic [127:0] column_beat(input int crossing, input int column, input int beat);
@@ -143,6 +167,23 @@ module rdo_top_smoke_tb;
       fcmd_code <= (beat == 0) ? code : FCMD_IDLE;
       for (int k = 0; k < SENSOR_COLUMNS; k++) begin
         fe_data[128*k +: 128] <= column_beat(crossing, k, beat);
+      end
+    end
+  endtask
+
+  // every pixel word of the gap columns is a hit
+  task automatic send_gap(input int cycles);
+    logic [127:0] bus;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      fcmd_sync <= 1'b0;
+      fcmd_code <= FCMD_IDLE;
+      fe_data <= '0;
+      foreach (gap_columns[g]) begin
+        for (int i = 0; i < 4; i++) begin
+          bus[32*i +: 32] = {1'b1, 10'(900 + cycle), 9'(90 + i), 10'(800 + g), 2'b00};
+        end
+        fe_data[128*gap_columns[g] +: 128] <= bus;
       end
     end
   endtask
@@ -257,6 +298,8 @@ module rdo_top_smoke_tb;
   initial begin
     logic [31:0] data;
     int l1id;
+    int column;
+    int count;
 
     #1ns;
     rst_n = 1'b0;
@@ -288,12 +331,32 @@ module rdo_top_smoke_tb;
       end else begin
         send_crossing(n, FCMD_IDLE);
       end
+      if (gap_cycles.exists(n)) begin
+        $display("%10.1f ns  %0d cycles without fcmd_sync after crossing %0d", $realtime, gap_cycles[n], n);
+        send_gap(gap_cycles[n]);
+      end
     end
     @(posedge clk);
     fcmd_sync <= 1'b0;
     fe_data <= '0;
 
     repeat (200) @(posedge clk);
+
+    // HIT_COUNT counts the hits of crossings alone
+    foreach (gap_columns[g]) begin
+      for (int r = 0; r < 16; r++) begin
+        column = gap_columns[g];
+        count = 0;
+        foreach (hits[h]) begin
+          count += hits[h].column == column && hits[h].row == r;
+        end
+        apb_read(12'h800 + 12'(12'h200 * (column / 4) + 4 * (64 + 16 * (column % 4) + r)), data);
+        if (data != 32'(count)) begin
+          fail($sformatf("HIT_COUNT of column %0d row %0d reads %0d, expected %0d", column, r, data, count));
+        end
+      end
+    end
+
     apb_read(12'h010, data);
     apb_read(12'h03C, data);
     if (data != 32'(accepts.size())) begin
