@@ -147,20 +147,17 @@ export HTREE_BUFFER = sg13g2_buf_16
 # which keeps the front-end hold at the partitions and leaves 1.5% of the
 # top's cell area to hold buffers on their read data.
 export HTREE_ROOT_STAGES = 1
-# Release 1.2's clock gates made the top's own tree about 0.45 ns longer
-# and the partitions' 0.3 ns, so the top's mean moved later than the
-# partitions' registers at the slow corner but not at the fast one, where
-# the front-end inputs missed hold at the partitions' pins by 0.06 ns
-# against their views. Buffers ahead of the top's own tree move it later
-# against the partitions, about 0.05 ns a pair at the fast corner, where
-# the H-tree's own delay moves by up to 0.03 ns between layouts; the
-# partitions' read data into the event buffer had 0.3 ns of hold to spare
-# at the fast corner.
-# Release 1.3's partition tree came out 0.19 ns shorter at the slow corner
-# and about 0.06 ns at the fast one, which moved the partitions' registers
-# that much earlier against the top's, so one pair of these buffers is
-# taken out again.
-export HTREE_TOP_STAGES = 2
+# Buffers ahead of the top's own tree set its registers later against the
+# partitions', about 0.05 ns a pair at the fast corner. The front-end inputs
+# are timed from the top's mean arrival, so at the fast corner the
+# partitions' registers must not be later than that mean by more than their
+# own hold repair covers. The H-tree's delay moves by a few hundredths of a
+# nanosecond between layouts, and two stages left the front-end inputs
+# 0.08 ns short at the partitions' pins against their views (run record
+# "Crossings without fcmd_sync"); six leave them 0.03 ns to spare, and the
+# partitions' read data into the event buffer, which loses the same amount,
+# is repaired by the ECO.
+export HTREE_TOP_STAGES = 6
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 
