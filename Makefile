@@ -257,7 +257,29 @@ CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 
 check-top: $(CHECK_TOP_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
-	  --max-chain $(TOP_CHAIN_LIMIT) $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	  --max-chain $(TOP_CHAIN_LIMIT) --pending $(PENDING) $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+# Phase 0 of the final top must fail its balance against a pending list
+# without the row and against one whose row names other lengths.
+SCAN_PHASES_BAD_DIR := $(TOP_BUILD)/scan_phases_bad
+SCAN_PHASES_BAD_CASES := no_row other_lengths
+SCAN_PHASES_BAD_no_row := /dev/null
+SCAN_PHASES_BAD_other_lengths := tests/cases/scan_phases_bad/pending
+
+.PHONY: check-scan-phases-bad
+check-scan-phases-bad: $(CHECK_TOP_DEF)
+	@mkdir -p $(SCAN_PHASES_BAD_DIR)
+	@rejected=0; \
+	$(foreach case,$(SCAN_PHASES_BAD_CASES),log=$(SCAN_PHASES_BAD_DIR)/$(case).log; \
+	  $(PYTHON) scripts/check_floorplan.py --def $< --config $(TOP_FLOW)/config.mk --top \
+	    --max-chain $(TOP_CHAIN_LIMIT) --pending $(SCAN_PHASES_BAD_$(case)) $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+	    > $$log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^(PASS|FAIL|WAIVED) scan phases' $$log); \
+	  if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^FAIL scan phases: phase 0: '; then \
+	    echo "$(case): rejected, $$verdict"; rejected=$$((rejected + 1)); \
+	  else echo "$(case): not rejected ($${verdict:-no verdict, exit $$status}; see $$log)"; fi;) \
+	if [ $$rejected -eq $(words $(SCAN_PHASES_BAD_CASES)) ]; then echo "check-scan-phases-bad: PASS"; \
+	else echo "check-scan-phases-bad: FAIL"; exit 1; fi
 
 # a copy of the final top with a port buffer off its pin, a strip register
 # in the band and a port joined straight to its partition pin must fail

@@ -69,6 +69,28 @@ grid-check-partition grid-check-top: grid-check-%:
 LEVEL_partition := $(PART)
 LEVEL_top := $(TOP)
 
+# The gate must reject two sets of logs with the lines of each case's
+# expected file: the partition's with a fault in every check, and the
+# top's with 1234 unconstrained endpoints at the clock tree beside the 8
+# at the floorplan that the pending list names.
+FLOW_GATE_BAD_CASES := flow_gate_bad flow_gate_top_bad
+FLOW_GATE_BAD_flow_gate_bad := --level $(PART) --pending tests/cases/flow_gate_bad/pending
+FLOW_GATE_BAD_flow_gate_top_bad := --level $(TOP) --pending $(PENDING)
+
+.PHONY: flow-gate-bad
+flow-gate-bad:
+	@rejected=0; \
+	$(foreach case,$(FLOW_GATE_BAD_CASES),\
+	  output=$$($(PYTHON) scripts/flow_gate.py --work tests/cases/$(case) $(FLOW_GATE_BAD_$(case)) 2>&1); status=$$?; \
+	  missing=0; while IFS= read -r line; do \
+	    printf '%s\n' "$$output" | grep -Fxq -- "$$line" || { echo "$(case): no line '$$line'"; missing=1; }; \
+	  done < tests/cases/$(case)/expected; \
+	  if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then \
+	    echo "$(case): rejected, $$(printf '%s\n' "$$output" | grep '^FAIL' | head -n 1)"; rejected=$$((rejected + 1)); \
+	  else printf '%s\n' "$$output"; echo "$(case): not rejected as expected (exit $$status)"; fi;) \
+	if [ $$rejected -eq $(words $(FLOW_GATE_BAD_CASES)) ]; then echo "flow-gate-bad: PASS"; \
+	else echo "flow-gate-bad: FAIL"; exit 1; fi
+
 .PHONY: ci
 ci: STEP_LOGS = $(CI_DIR)/logs
 ci: STEP_RECORD = $(CI_DIR)/steps.txt
@@ -85,6 +107,7 @@ ci:
 	$(call run_step,saturation-bad,$(MAKE) --no-print-directory saturation-bad)
 	$(call run_step,known-answers,$(MAKE) --no-print-directory known-answers)
 	$(call run_step,known-answers-bad,$(MAKE) --no-print-directory known-answers-bad)
+	$(call run_step,flow-gate-bad,$(MAKE) --no-print-directory flow-gate-bad)
 
 	$(call flow_step,$(PART),synth,synth-partition)
 	$(call flow_step,$(PART),floorplan,floorplan-partition)
@@ -117,6 +140,7 @@ ci:
 	$(call run_step,$(TOP).floorplan-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-top)
 	$(call run_step,revision-check,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-revision)
 	$(call run_step,spares-check-bad,$(MAKE) --no-print-directory -o $(PART_BUILD)/6_final.def check-spares-bad)
+	$(call run_step,scan-phases-check-bad,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-scan-phases-bad)
 	$(call run_step,revision-check-bad,$(MAKE) --no-print-directory -o $(TOP_BUILD)/6_final.def check-revision-bad)
 	$(call run_step,equivalence-spares-bad,$(MAKE) --no-print-directory equivalence-spares-bad)
 
@@ -158,6 +182,7 @@ signoff:
 	$(call run_step,clock-tree-bad,$(MAKE) --no-print-directory clock-tree-bad)
 	$(call run_step,floorplan-check-bad,$(MAKE) --no-print-directory check-top-bad)
 	$(call run_step,spares-check-bad,$(MAKE) --no-print-directory check-spares-bad)
+	$(call run_step,scan-phases-check-bad,$(MAKE) --no-print-directory check-scan-phases-bad)
 	$(call run_step,revision-check-bad,$(MAKE) --no-print-directory check-revision-bad)
 	$(call run_step,hold-buffers-bad,$(MAKE) --no-print-directory hold-buffers-bad)
 	$(call run_step,ir-drop-bad,$(MAKE) --no-print-directory ir-drop-bad)
@@ -174,4 +199,5 @@ signoff:
 	$(call run_step,bench-bad,$(MAKE) --no-print-directory bench-bad)
 	$(call run_step,counter-gate-bad,$(MAKE) --no-print-directory counter-gate-bad)
 	$(call run_step,saturation-bad,$(MAKE) --no-print-directory saturation-bad)
+	$(call run_step,flow-gate-bad,$(MAKE) --no-print-directory flow-gate-bad)
 	$(step_summary)

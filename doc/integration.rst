@@ -327,12 +327,15 @@ clocked arrival, and sign-off counts them as timed because the
 ``set_max_delay`` from ``rst_n`` bounds them (slack +1.21 to +2.76 ns
 over the four at the slow corner in release 1.2's whole sign-off run of
 the top, record "Release 1.2"). Its check of constrained endpoints
-passes. The layout flow's own report at the
-floorplan counts a setup check that only an unclocked port reaches as
-unconstrained, whatever bounds it, so it lists these 8 pins (the four
-partitions' ``rst_n`` and ``test_mode``), and the project's flow gate
-waives exactly that item (row ``rdo_top.flow-unconstrained`` of the
-pending list) with this reason.
+passes. The layout flow's own check at the floorplan counts a setup
+check that only an unclocked port reaches as unconstrained, whatever
+bounds it, so the floorplan's log (``2_1_floorplan.log``) reports 8
+unconstrained endpoints, these pins of the four partitions. No later
+stage of the top reports an unconstrained endpoint or path. Row
+``rdo_top.flow-unconstrained`` of the pending list names exactly that
+count in that log, with this reason, and the project's flow gate waives
+nothing else: another count, or an unconstrained endpoint or path in any
+other log or report, fails it.
 
 Scan
 ----
@@ -344,7 +347,11 @@ clock. With ``test_mode`` high the core-clock edge that samples
 ``fcmd_sync`` high is followed by the phase-0 pulse, and the phases then
 follow one another every core period in the order 0 to 3, each at a
 quarter of the core rate. Chains 0 to 3 and 16 to 24 shift on phase 0,
-partition *p*'s chains on phase *p*. A pattern is shifted with
+partition *p*'s chains on phase *p*. Phase 0 is therefore not balanced,
+against the requirement of chains balanced per phase (pending list, row
+``rdo_top.scan-phase-balance``): a top chain's load begins with 93 or 94
+bits that pass through it, and only the first 702 or 701 bits of its
+unload are captured values. A pattern is shifted with
 ``scan_en`` high and captured with ``scan_en`` low; ``scan_en`` is
 sampled on phase 0 and retimed inside, and it must change 10 ns after a
 phase-0 edge. ``scan_in`` is taken and ``scan_out`` changes at the phase
@@ -421,9 +428,9 @@ block changes wiring on Metal1 to Metal3 and Via1 to Via2 only and keeps
 every cell, the pins, the outline and every shape from Via3 up, so the
 chip's masks from Via3 up stay, and its abstract, pins and supply taps
 do not change. Its timing views and parasitics are written again. The
-trial change of release 1.3 made revision 0x03 and wired one spare gate
-into the fast command decoder in this way (run record "Trial metal-only
-change"); it is not released.
+trial change on the layout of commit e514713 made revision 0x03 and
+wired one spare gate into the fast command decoder in this way (run
+record "Trial metal-only change"); it is not released.
 
 Netlists and antenna areas
 --------------------------

@@ -10,7 +10,10 @@ The RTL declares the scan ports, ties the outputs low and leaves the inputs
 unread, so that the chains are the flow's alone. A partition has four
 chains of equal length, one for each of its ``scan_in`` bits. The top's
 chains are on phase 0 with partition 0, and each is no longer than a
-partition's chain, so that one shift length serves every phase.
+partition's chain, so that one shift length serves every phase. Phase 0
+is the one phase whose chains are not balanced (795 flops in partition 0,
+701 or 702 in the top), and the pending list carries it as row
+``rdo_top.scan-phase-balance``.
 
 The enable of a partition's scan flops is the partition's ``scan_en``
 pin, which the top drives from the retiming flop of that partition's
@@ -196,6 +199,23 @@ as 1,024 less the words written, while the packer counts the memories
 alone, so an event that is not FULL with room within three words of its
 need would be reported falsely; no run has met that case.
 
+Flow gate
+---------
+
+After the flow of each level, CI holds its logs and reports to the landing
+rules: no unconstrained endpoint or path, no constraint that matches
+nothing, no macro-placement or supply fault, every net routed, no DRC
+violation after detailed routing, and no negative setup or hold slack at
+the last stage reached. A finding fails unless a row of the pending list
+names it in brackets after its key, written as the gate reports it: the
+log or report, then the count or the line (for example
+``2_1_floorplan.log: 8 unconstrained endpoints``). A row that names no
+finding waives nothing. ``make flow-gate-bad`` runs the gate on two sets
+of logs that it must reject with the expected lines. One is a partition's
+with a fault in every check. The other is the top's, with 1234
+unconstrained endpoints in the clock tree's log beside the 8 at the
+floorplan that the pending list names.
+
 Checks on the final layouts
 ---------------------------
 
@@ -242,7 +262,12 @@ Target                  What it checks
                         takes five copies of the partition (a cluster
                         removed, an input untied, a spare flop on a clock
                         net, a chain through a spare, the lanes' clusters
-                        removed).
+                        removed). At the top, the chain lengths of phase 0,
+                        partition 0's and the top's, differ by at most one
+                        flop unless a row of the pending list names those
+                        lengths. ``check-scan-phases-bad`` runs the top's
+                        check against a pending list without that row and
+                        against one whose row names other lengths.
 ``check-revision``      The 16 ties and 8 gates of the revision bits in the
                         synthesized netlist, the floorplan's database and
                         the final one, each bit's net from one tie to its
@@ -367,9 +392,11 @@ that sign-off applies.
 Trial metal-only change
 -----------------------
 
-``make trial`` takes the routed top of a release candidate through the
-trial change (specification, section "Spare cells and revision") and
-signs it off whole with ``signoff/rdo_top_trial.toml``:
+The trial change (specification, section "Spare cells and revision") was
+made on the routed top of commit e514713 and runs at that commit, where
+``make trial`` takes the top through it and signs it off whole with
+``signoff/rdo_top_trial.toml``. Later commits keep its scripts and
+patches outside the build and CI:
 
 =======================  ===================================================
 Target                   What it does
@@ -380,7 +407,7 @@ Target                   What it does
                          compared by layer: no component may differ, no net
                          but the changed ones, and no shape from Via3 up.
 ``trial-check``          The revision bits of the trial's layout and of the
-                         patched RTL's netlist read 0x03. CI runs it.
+                         patched RTL's netlist read 0x03.
 ``trial-signoff``        The whole sign-off of the trial: the locked rdo_top
                          limits, equivalence with the patched RTL, the
                          patched bench on the RTL and the netlist, and the

@@ -2,8 +2,12 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
+from pathlib import Path
+
+from flow_gate import read_pending, unused_rows
 
 # targets of the specification
 UTILIZATION_TARGET = 0.66
@@ -547,7 +551,7 @@ def check_chains(report, design, macros, config, max_chain=None):
 
     if not scan_flops:
         report.check("scan chains", False, "no scan flops in the design")
-        return
+        return []
     spares_on_chain = sorted(name for name in on_chain if SPARE_NAME.fullmatch(name))
     if spares_on_chain:
         faults.append(f"spare cells on a chain, such as {spares_on_chain[0]}")
@@ -565,6 +569,30 @@ def check_chains(report, design, macros, config, max_chain=None):
         if not faults
         else "; ".join(faults),
     )
+    return lengths
+
+
+def check_phases(report, lengths, partition_chain, rows, key):
+    # Phase 0 shifts partition 0's chains with the top's; phases 1 to 3 each
+    # shift one partition's chains, which the partition's own check balances.
+    if partition_chain is None:
+        report.check("scan phases", False, "no partition chain length (--max-chain) for phase 0")
+        return set()
+    if not lengths:
+        report.check("scan phases", False, "no chain of the top traced")
+        return set()
+    phase = sorted(set(lengths) | {partition_chain})
+    figures = ", ".join(map(str, phase[:-1])) + " and " + str(phase[-1]) if len(phase) > 1 else str(phase[0])
+    finding = f"phase 0: chains of {figures} flops"
+    if phase[-1] - phase[0] <= CHAIN_IMBALANCE:
+        report.check("scan phases", True, f"{finding}; phases 1 to 3: partition chains of {partition_chain} flops")
+        return set()
+    for row in rows:
+        if row.findings and fnmatch.fnmatchcase(key, row.key) and finding in row.findings:
+            print(f"WAIVED scan phases: {finding} ({row.key})")
+            return {(row.key, finding)}
+    report.check("scan phases", False, f"{finding}, which differ by {phase[-1] - phase[0]}")
+    return set()
 
 
 def read_sites(paths):
@@ -1166,7 +1194,11 @@ def main():
     parser.add_argument("--no-chains", action="store_true", help="before stitching: chains are not judged")
     parser.add_argument("--no-spares", action="store_true", help="before placement: spare cells are not judged")
     parser.add_argument("--top", action="store_true", help="the top level: partitions, banks and the south strip")
-    parser.add_argument("--max-chain", type=int, help="longest chain allowed, the partition's chain length")
+    parser.add_argument("--max-chain", type=int,
+                        help="the partition's chain length: the longest chain allowed, and at the top the "
+                        "length that shifts on phase 0 with the top's chains")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"),
+                        help="pending list, whose rows may waive a phase imbalance")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a setting that a later ECO changed, over the flow's")
     args = parser.parse_args()
@@ -1203,8 +1235,16 @@ def main():
         check_spares(report, design, macros, config, args.top)
     if args.no_chains:
         print("SKIP scan chains: not stitched before placement")
+        if args.top:
+            print("SKIP scan phases: not stitched before placement")
     else:
-        check_chains(report, design, macros, config, args.max_chain)
+        lengths = check_chains(report, design, macros, config, args.max_chain)
+        if args.top:
+            key = f"{config['DESIGN_NAME']}.scan-phase-balance"
+            rows = read_pending(args.pending)
+            used = check_phases(report, lengths, args.max_chain, rows, key)
+            for note in unused_rows(rows, [key], used):
+                print(note)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 

@@ -32,7 +32,7 @@ STAGE_NUMBER = {"floorplan": 2, "place": 3, "cts": 4, "grt": 5, "route": 5, "fin
 # gap counts.
 STALE_SECONDS = 1.0
 
-CHECKS = ("unconstrained", "unmatched", "macros", "supply", "unrouted", "drc", "setup", "hold")
+CHECKS = ("logs", "unconstrained", "unmatched", "macros", "supply", "unrouted", "drc", "setup", "hold")
 
 UNCONSTRAINED = re.compile(r"There (?:is|are) (\d+) (unconstrained endpoints?|unclocked register/latch pins?)")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(?:not found|does nothing)")
@@ -42,25 +42,37 @@ SUPPLY_PASS = re.compile(r"All shapes on net (\S+) are connected")
 UNROUTED = re.compile(r"unrouted nets", re.IGNORECASE)
 
 
-class Gate:
-    def __init__(self, level, rows):
-        self.level = level
-        self.rows = rows
-        self.used = set()
-        self.failures = 0
+class Row:
+    def __init__(self, key, findings):
+        self.key = key
+        self.findings = findings
 
-    def judge(self, check, ok, detail):
-        if ok:
-            print(f"PASS {check}: {detail}")
-            return
-        key = f"{self.level}.flow-{check}"
-        for row, reason in self.rows:
-            if fnmatch.fnmatchcase(key, row):
-                self.used.add(row)
-                print(f"WAIVED {check}: {detail} ({row}: {reason})")
-                return
-        self.failures += 1
-        print(f"FAIL {check}: {detail}")
+
+def plain(text):
+    return " ".join(text.split())
+
+
+def split_findings(text):
+    # A finding may hold brackets of its own (message IDs, bus bits), so the
+    # list ends at the bracket that closes the first one.
+    if not text.startswith("["):
+        return []
+    depth = 0
+    items = [""]
+    for index, char in enumerate(text):
+        if char == "[":
+            depth += 1
+            if depth == 1:
+                continue
+        elif char == "]":
+            depth -= 1
+            if depth == 0:
+                return [plain(item) for item in items if item.strip()]
+        elif char == ";" and depth == 1:
+            items.append("")
+            continue
+        items[-1] += char
+    return None
 
 
 def read_pending(path):
@@ -71,9 +83,52 @@ def read_pending(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        key, _, reason = line.partition(" ")
-        rows.append((key, reason.strip()))
+        key, _, rest = line.partition(" ")
+        rows.append(Row(key, split_findings(rest.strip())))
     return rows
+
+
+def unused_rows(rows, keys, used):
+    notes = []
+    for row in rows:
+        if not any(fnmatch.fnmatchcase(key, row.key) for key in keys):
+            continue
+        if row.findings is None:
+            notes.append(f"note: {row.key} has no closing bracket after its findings, so it waives nothing")
+        elif not row.findings:
+            notes.append(f"note: {row.key} names no finding, so it waives nothing")
+        else:
+            notes.extend(f"note: {row.key} names {finding}, which is not reported"
+                         for finding in row.findings if (row.key, finding) not in used)
+    return notes
+
+
+class Gate:
+    def __init__(self, level, rows):
+        self.level = level
+        self.rows = rows
+        self.used = set()
+        self.failures = 0
+
+    def judge(self, check, findings, clean):
+        if not findings:
+            print(f"PASS {check}: {clean}")
+            return
+        key = f"{self.level}.flow-{check}"
+        rows = [row for row in self.rows if row.findings and fnmatch.fnmatchcase(key, row.key)]
+        failed = []
+        for where, what in findings:
+            finding = plain(f"{where}: {what}")
+            row = next((row for row in rows if finding in row.findings), None)
+            if row is None:
+                failed.append(finding)
+            else:
+                self.used.add((row.key, finding))
+                print(f"WAIVED {check}: {finding} ({row.key})")
+        if failed:
+            self.failures += 1
+            more = f" and {len(failed) - 5} more" if len(failed) > 5 else ""
+            print(f"FAIL {check}: {'; '.join(failed[:5])}{more}")
 
 
 def read_metrics(path):
@@ -119,7 +174,7 @@ def main():
 
     reached, failed = walk_steps(log_dir)
     if not reached:
-        gate.judge("logs", False, f"no finished step of the flow in {log_dir}")
+        gate.judge("logs", [(str(log_dir), "no finished step of the flow")], "")
         print(f"{gate.failures} failed")
         return 1
     last_step, last_stage = reached[-1][0], reached[-1][1]
@@ -137,94 +192,97 @@ def main():
         if int(report.name[0]) <= stage_limit and report.stat().st_mtime >= first_time:
             reports.append((report, report.read_text(errors="replace")))
 
+    def lines_of(log, text, pattern):
+        return [(log.name, line) for line in dict.fromkeys(line.strip() for line in text.splitlines())
+                if pattern.search(line)]
+
     # unconstrained endpoints
     found = []
     for log, text in logs:
         for match in UNCONSTRAINED.finditer(text):
             if int(match.group(1)) > 0:
-                found.append(f"{log.name}: {match.group(0)}")
+                found.append((log.name, f"{match.group(1)} {match.group(2)}"))
     for report, text in reports:
         count = text.count("(Path is unconstrained)")
         if count:
-            found.append(f"{report.name}: {count} unconstrained paths")
-    gate.judge("unconstrained", not found, "; ".join(found) or "every endpoint is constrained")
+            found.append((report.name, f"{count} unconstrained path{'s' if count > 1 else ''}"))
+    gate.judge("unconstrained", found, "every endpoint is constrained")
 
     # constraints that match nothing
     found = []
     for log, text in logs:
-        lines = sorted({line.strip() for line in text.splitlines() if UNMATCHED.search(line)})
-        found.extend(f"{log.name}: {line}" for line in lines)
-    detail = "; ".join(found[:5]) + (f" and {len(found) - 5} more" if len(found) > 5 else "")
-    gate.judge("unmatched", not found, detail or "every constraint matches an object")
+        found.extend(lines_of(log, text, UNMATCHED))
+    gate.judge("unmatched", found, "every constraint matches an object")
 
     # macro placement
     found = []
     for log, text in logs:
         if log.name.startswith(("2_2", "3_5", "4_1")):
-            lines = [line.strip() for line in text.splitlines() if MACRO_FAULT.search(line)]
-            found.extend(f"{log.name}: {line}" for line in lines)
-    gate.judge("macros", not found, "; ".join(found[:5]) or "macro placer and placement checks report no fault")
+            found.extend(lines_of(log, text, MACRO_FAULT))
+    gate.judge("macros", found, "macro placer and placement checks report no fault")
 
     # supply connection
     found = []
     for log, text in logs:
-        lines = [line.strip() for line in text.splitlines() if SUPPLY_FAULT.search(line)]
-        found.extend(f"{log.name}: {line}" for line in lines)
+        found.extend(lines_of(log, text, SUPPLY_FAULT))
     grid_log = args.work / "logs" / "grid_check.log"
+    detail = ""
     if grid_log.exists():
         text = grid_log.read_text(errors="replace")
-        lines = [line.strip() for line in text.splitlines() if SUPPLY_FAULT.search(line)]
-        found.extend(f"{grid_log.name}: {line}" for line in lines)
+        faults = lines_of(grid_log, text, SUPPLY_FAULT)
+        found.extend(faults)
         connected = sorted(set(SUPPLY_PASS.findall(text)))
-        if not connected and not lines:
-            found.append(f"{grid_log.name}: no supply net was checked")
+        if not connected and not faults:
+            found.append((grid_log.name, "no supply net was checked"))
         detail = "connected: " + ", ".join(connected)
     else:
-        found.append(f"no power grid check in {grid_log}")
-        detail = ""
-    gate.judge("supply", not found, "; ".join(found[:5]) or detail)
+        found.append((grid_log.name, "not written"))
+    gate.judge("supply", found, detail)
 
     # routing
     routed = [entry for entry in reached if entry[1] in ("route", "finish")]
     route_tried = routed or (failed and failed[1] == "route")
     if not route_tried:
-        gate.judge("unrouted", True, f"not judged, the level has not reached detailed routing ({last_stage})")
-        gate.judge("drc", True, f"not judged, the level has not reached detailed routing ({last_stage})")
+        gate.judge("unrouted", [], f"not judged, the level has not reached detailed routing ({last_stage})")
+        gate.judge("drc", [], f"not judged, the level has not reached detailed routing ({last_stage})")
     else:
-        route_text = "".join(text for log, text in logs if log.name.startswith("5_2"))
-        unrouted = [line.strip() for line in route_text.splitlines() if UNROUTED.search(line)]
-        gate.judge("unrouted", not unrouted, "; ".join(unrouted[:3]) or "every net is routed")
+        found = []
+        for log, text in logs:
+            if log.name.startswith("5_2"):
+                found.extend(lines_of(log, text, UNROUTED))
+        gate.judge("unrouted", found, "every net is routed")
         route_json = log_dir / "5_2_route.json"
         if route_json.exists():
             count = read_metrics(route_json).get("detailedroute__route__drc_errors")
             if count is None:
-                gate.judge("drc", False, f"no DRC count in {route_json.name}")
+                gate.judge("drc", [(route_json.name, "no DRC count")], "")
             else:
-                gate.judge("drc", count == 0, f"{count} violations after detailed routing")
+                found = [(route_json.name, f"{count} violations")] if count else []
+                gate.judge("drc", found, f"{route_json.name}: no violations after detailed routing")
         else:
-            gate.judge("drc", False, f"no {route_json.name}")
+            gate.judge("drc", [(route_json.name, "not written")], "")
 
     # slack at the last stage reached
     figures = None
-    for step, _, log, _ in reached:
+    for _, _, log, _ in reached:
         metrics_file = log.with_suffix(".json")
         if metrics_file.exists():
             metrics = read_metrics(metrics_file)
             setup = [value for key, value in metrics.items() if key.endswith("__timing__setup__ws")]
             hold = [value for key, value in metrics.items() if key.endswith("__timing__hold__ws")]
             if setup and hold:
-                figures = (step, setup[-1], hold[-1])
+                figures = (metrics_file.name, setup[-1], hold[-1])
     if figures is None:
-        gate.judge("setup", False, "no slack figures in the metrics of the finished steps")
-        gate.judge("hold", False, "no slack figures in the metrics of the finished steps")
+        for check in ("setup", "hold"):
+            gate.judge(check, [("metrics", "no slack figures in the finished steps")], "")
     else:
-        step, setup, hold = figures
-        gate.judge("setup", setup >= 0, f"worst setup slack {setup:.3f} ns after {step}")
-        gate.judge("hold", hold >= 0, f"worst hold slack {hold:.3f} ns after {step}")
+        source, setup, hold = figures
+        for check, slack in (("setup", setup), ("hold", hold)):
+            text = f"worst {check} slack {slack:.3f} ns"
+            gate.judge(check, [(source, text)] if slack < 0 else [], f"{source}: {text}")
 
-    for row, _ in gate.rows:
-        if row not in gate.used and any(fnmatch.fnmatchcase(f"{args.level}.flow-{check}", row) for check in CHECKS):
-            print(f"note: {row} waives nothing at {args.level}")
+    for note in unused_rows(gate.rows, [f"{args.level}.flow-{check}" for check in CHECKS], gate.used):
+        print(note)
 
     print(f"{gate.failures} failed")
     return 1 if gate.failures else 0

@@ -116,7 +116,7 @@ the flow gate sees it:
 | Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.740 / 3.014 ns | 0.592 / 3.236 ns | `make clock-tree` |
 | Hold padding, by the rule of chapter "Test" | under 2% of cell area | top 0.36%, partition 0.62%, block 0.54% | 1.86%, 1.84%, 1.85% | `make hold-buffers` |
 | Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.062%, VSS 0.916% (shift, all gates open); workload 0.871%, 0.713% | 1.066%, 0.899%; 0.891%, 0.734% | `make ir-drop` |
-| Scan chains | at most 1,000, balanced per level | partition 4 x 795, top 9 x 701 or 702 | the same | `make check-partition`, `check-top` |
+| Scan chains | at most 1,000, balanced per phase | missed: phase 0 shifts partition 0's 4 x 795 with the top's 9 x 701 or 702, since the top's chain count follows its scan ports and a partition's length its flops (design review, row R10). Phases 1 to 3 shift 4 x 795 each | the same | `make check-partition`, `check-top` |
 | Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
 | DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | N1, N2 |
 | Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 18 | the same | N1, N2 |
