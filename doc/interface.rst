@@ -24,7 +24,8 @@ Port               Dir   Width  Clock  Reset  Function
 ``ser_data``       out   40     core   0      event word, zero while ``ser_valid`` is low
 ``ser_valid``      out   1      core   0      ``ser_data`` holds a word
 ``ser_ready``      in    1      core   --     the serializer takes the word
-``apb_pclk``       in    1      --     --     APB clock, 20 MHz, asynchronous to ``clk``
+``apb_pclk``       in    1      --     --     APB clock, up to 20 MHz, asynchronous to
+                                              ``clk``
 ``apb_presetn``    in    1      --     --     APB reset, active low, asynchronous assertion,
                                               release synchronous to ``apb_pclk``
 ``apb_psel``       in    1      APB    --     APB select
@@ -98,14 +99,21 @@ sets it to 0.
 After ``rst_n`` rises, ``fcmd_sync`` and ``fcmd_code`` are ignored for the
 first 16 cycles after the top's reset synchronizer releases. The tester
 sends the first ``fcmd_sync`` at least 20 cycles after ``rst_n`` rises.
-The first accepted ``fcmd_sync`` starts the first crossing, which gets
-BCID 0 and latency-buffer row 0. Before it no crossing is counted and no
-command is decoded. A later ``fcmd_sync`` that is not four cycles after
-the previous one restarts the beat count at 0. The crossing that it cut
-short, and the crossing that it starts, are written with what their
-lanes received, and their data are not defined. The same holds for the
-hits of an event whose L1 accept comes in a crossing shorter than four
-cycles.
+Only an accepted ``fcmd_sync`` starts a crossing. The first one gets
+BCID 0 and latency-buffer row 0, and the BCID and the row advance with
+each later one. Cycles after beat 3 that carry no ``fcmd_sync`` belong to
+no crossing, like the cycles before the first crossing, and nothing is
+written or counted for them. This covers a late ``fcmd_sync``, five or
+more cycles after the previous one, also when whole crossings are left
+out. The crossing before a late ``fcmd_sync`` has had its four beats and
+is complete.
+
+An early ``fcmd_sync``, fewer than four cycles after the previous one,
+restarts the beat count at 0. The crossing that it cuts short and the
+crossing that it starts are written with what their lanes received, and
+their data are not defined. The same holds for the hits of an event whose
+L1 accept comes in a crossing shorter than four cycles, or in the crossing
+right after one.
 
 Front-end words
 ---------------
@@ -198,20 +206,20 @@ for every event, and takes each word most significant bit first, with no
 reflection and no final inversion. What it covers depends on the release,
 which the ``ID`` register tells apart:
 
-=======  ==========  ===================================================
-Release  ``ID``      CRC covers
-=======  ==========  ===================================================
-1.1      0x52444F02  the header, the hit words and bits 39:8 of the
-                     trailer, in that order
-1.0      0x52444F01  the header and the hit words
-=======  ==========  ===================================================
+=============  ====================  =========================================
+Release        ``ID``                CRC covers
+=============  ====================  =========================================
+1.1 and later  0x52444F02 and above  the header, the hit words and bits 39:8
+                                     of the trailer, in that order
+1.0            0x52444F01            the header and the hit words
+=============  ====================  =========================================
 
 An event without hit words (NOT_FILLED, BUSY, FULL or HITS = 0) covers
-its header, and in release 1.1 also its trailer's bits 39:8. A flipped
-bit in the trailer's HITS, OVERFLOW or FLAGS passes the release 1.0 CRC.
-As an example, a NOT_FILLED event with L1 ID 5 and BCID 100 has the
-header 0x8014190001 and the trailer 0xC000000166 in release 1.1, or
-0xC000000137 in release 1.0.
+its header, and from release 1.1 on also its trailer's bits 39:8. A
+flipped bit in the trailer's HITS, OVERFLOW or FLAGS passes the release
+1.0 CRC. As an example, a NOT_FILLED event with L1 ID 5 and BCID 100 has
+the header 0x8014190001 and the trailer 0xC000000166 from release 1.1 on,
+or 0xC000000137 in release 1.0.
 
 Flags
 ~~~~~
@@ -222,13 +230,14 @@ Bit    Name         Set when
 0      NOT_FILLED   the row was not written since the write pointer last
                     restarted, so the event has no hits and HITS and
                     OVERFLOW are 0
-1      BUSY         no event slot was free at the accept, so the event has
-                    no hits and HITS and OVERFLOW are 0
+1      BUSY         no event slot was free at an accept that is not
+                    NOT_FILLED, so the event has no hits and HITS and
+                    OVERFLOW are 0
 2      LOST         one or more accepts were lost between this accept
                     and the previous accept that gave an event
 3      BCID_ERROR   some column's stored BCID differs from the header's
-4      TRUNCATED    HITS exceeds ``MAX_HITS``, and the first ``MAX_HITS``
-                    hits are kept
+4      TRUNCATED    HITS exceeds ``MAX_HITS``, and unless the event is FULL
+                    the first ``MAX_HITS`` hits are kept
 5      FULL         the derandomizer had too little room, and no hit word
                     is kept
 =====  ===========  ========================================================
@@ -240,8 +249,11 @@ reset, after MBIST ends, and after a write of ``LATENCY``. That crossing is
 written to row 0.
 
 An event with a slot keeps min(HITS, ``MAX_HITS``) hit words, unless fewer
-than that number plus 33 words of the derandomizer are free when its
-header is written. It then keeps none and is marked FULL. Every hit that is
+than that number plus 33 of the 1,024 words of the derandomizer's memories
+are free just before its header is written. A word is free in the memories
+once the drain has read it, so the up to three words on their way to the
+serializer, which ``OCCUPANCY`` still counts, are free there. An event
+short of room keeps no hit word and is marked FULL. Every hit that is
 not kept is added to ``DROPPED_HITS``. The 33 words are the event's own
 trailer and two words for each of the 16 queue entries, so that queued
 accepts find room for their headers and trailers. A header or trailer
@@ -263,7 +275,13 @@ Throughput
 With ``ser_ready`` high at least once per crossing, the block sustains L1
 accepts at an average of 1 MHz with 32 accepted hits each and gives every
 event complete (no BUSY, LOST, TRUNCATED or FULL flag), provided that
-the accepts are at least ten crossings apart.
+the accepts are at least ten crossings apart and come in bursts of at most
+three at that spacing, each followed by a pause that restores the average.
+Such an accept brings 34 words and the drain takes one word a crossing, so
+every accept at the least spacing leaves 24 more words in the derandomizer,
+and an unbroken run of them ends in FULL events. The workload run drives
+200 accepts at random spacings of ten crossings or more that average
+exactly 1 MHz, with at most three in a row at the least spacing.
 
 APB
 ---
@@ -276,7 +294,9 @@ The bridge carries one transfer at a time across to the core, and
 ``apb_prdata`` and ``apb_pslverr``. With the nominal clocks a transfer has
 four wait states, and a read of a partition register has five (checked in
 the pixels run). The count follows from the synchronizers and changes with
-the clock ratio, so the master must wait for ``apb_pready``.
+the clock ratio, so the master must wait for ``apb_pready``. ``apb_pclk``
+may stop between transfers. Every APB output changes only at a rising edge
+of ``apb_pclk`` or with the assertion of ``apb_presetn``.
 
 A write has taken effect in the core when ``apb_pready`` rises. A read
 returns the register as it stood in one core cycle between the setup phase
@@ -318,7 +338,9 @@ Offset   Name                    Acc.  Reset       Content
 0x034    ``L1ID``                RO    0           bits 11:0, L1 ID of the next accept
 0x038    ``OCCUPANCY``           RO    0           bits 10:0, words written and not yet
                                                    transferred, at most 1,027
-0x03C    ``EVENTS_OUT``          RW    0           counter of trailers transferred
+0x03C    ``EVENTS_OUT``          RW    0           counter of transferred words whose
+                                                   end-of-event bit is set after
+                                                   correction
 0x040    ``UNKNOWN_COMMANDS``    RW    0           counter of reserved codes
 =======  ======================  ====  ==========  =====================================
 
@@ -343,12 +365,13 @@ by a start), bit 6 some macro failed the last MBIST, bit 7 the first
 crossing has started.
 
 ``ECC_INJECT``: bits 5:0 bit index A (0 to 47), bit 6 enable A, bits 13:8
-bit index B, bit 14 enable B. The next word written to the derandomizer is
-stored with the enabled bits inverted, and both enables then clear. Bits
-39:0 of a stored entry are the word, bit 40 the end-of-event bit, bits
-47:41 the check bits. A single inverted bit is corrected on the way out
-and counted in ``ECC_CORRECTED``. Two inverted bits are counted in
-``ECC_FAILED`` and the word leaves as stored, without correction.
+bit index B, bit 14 enable B. Indexes 48 to 63 are not allowed. The next
+word written to the derandomizer is stored with the enabled bits inverted,
+and both enables then clear. Bits 39:0 of a stored entry are the word,
+bit 40 the end-of-event bit, bits 47:41 the check bits. A single inverted
+bit is corrected on the way out and counted in ``ECC_CORRECTED``. Two
+inverted bits are counted in ``ECC_FAILED`` and the word leaves as stored,
+without correction.
 
 MBIST is started by writing 1 to ``MBIST_START``, and a write of 0 has no
 effect. The start is accepted only while RUN is clear, ``STATUS`` bits 0 to
@@ -384,29 +407,33 @@ runs, and is a counter as above.
 Resets
 ------
 
-================  ==============  =============================================
-Reset             Minimum low     Effect
-================  ==============  =============================================
-``rst_n``         400 ns, both    every core register to its reset value: the
-                  clocks running  configuration, counters, event slots, queue,
-                                  packer and derandomizer pointers, the BCID,
-                                  L1 ID and fill count. Buffered data and
-                                  waiting events are lost. ``ser_valid`` is
-                                  low from the assertion. The APB side
-                                  answers every access with ``apb_pslverr``.
-``apb_presetn``   200 ns, both    the bridge's APB side. A transfer in
-                  clocks running  progress is abandoned. The core keeps
-                                  running with its configuration, and the
-                                  bridge's core side returns to idle.
-================  ==============  =============================================
+================  =====================  =============================================
+Reset             Minimum low            Effect
+================  =====================  =============================================
+``rst_n``         400 ns and four        every core register to its reset value: the
+                  ``apb_pclk`` cycles,   configuration, counters, event slots, queue,
+                  both clocks running    packer and derandomizer pointers, the BCID,
+                                         L1 ID and fill count. Buffered data and
+                                         waiting events are lost. ``ser_valid`` is
+                                         low from the assertion. The APB side
+                                         answers every access with ``apb_pslverr``.
+``apb_presetn``   200 ns, both           the bridge's APB side. A transfer in
+                  clocks running         progress is abandoned. The core keeps
+                                         running with its configuration, and the
+                                         bridge's core side returns to idle.
+================  =====================  =============================================
 
-The minimum of ``rst_n`` covers the core synchronizers (two core cycles),
-the bridge's synchronizer of the core reset on the APB side (two APB
-cycles) and the handshake's return to idle (four APB cycles), with
-margin. The minimum of ``apb_presetn`` covers the bridge's APB flops and
-the core side's view of the request falling (two core cycles). Memory
-contents are not cleared by either reset, but nothing written before a
-core reset is read after it.
+The minimum of ``rst_n`` covers the core synchronizers (two core cycles)
+and the bridge. The bridge's APB side sees the core reset through a
+two-flop synchronizer and drops a waiting request at the next edge of
+``apb_pclk``, at the latest three ``apb_pclk`` cycles after ``rst_n``
+falls. The request must be low before the bridge's core side leaves
+reset, or the core would perform the access after the reset. The fourth
+cycle is margin, and at 20 MHz the 400 ns are eight cycles. The minimum
+of ``apb_presetn`` covers the bridge's APB flops and the core side's view
+of the request falling (two core cycles). Memory contents are not cleared
+by either reset, but nothing written before a core reset is read after
+it.
 
 While the core is in reset, ``fe_data`` and the fast commands are
 ignored and no port accepts a transfer. ``ser_valid`` is low and the APB
@@ -454,7 +481,9 @@ until the first read.
 
 The partition registers each port at its edge. In the cycle in which its
 ``lb_beat`` register holds *b*, its ``fe_data`` register holds beat *b* of
-a crossing. The row of that crossing is written to its latency buffer in
+a crossing. The top holds ``lb_beat`` at 0 between crossings, and a cycle
+in which the register holds 0 and holds 0 again in the next cycle belongs
+to no crossing. The row of a crossing is written to its latency buffer in
 the next crossing's beat 2, at the row and with the BCID that the
 partition registers together with ``lb_beat`` = 0 of that next crossing.
 A read request registered with ``lb_beat`` = 2 reads the macro in beat 3,
@@ -466,11 +495,12 @@ Where requests meet
 -------------------
 
 Wherever two requests can meet on one register or resource, the outcome is
-given below with the bench run (``+test=NAME``) that covers it. The core
-cycle in which an APB write lands cannot be seen at the ports, so an
-outcome that depends on it is given as the range that a testbench can
-check. Crossings are then counted as starting before the setup phase,
-during the transfer, or after ``apb_pready``.
+given below with the bench run (``+test=NAME``) that covers it, or with
+``units`` where only the unit benches do. The core cycle in which an APB
+write lands cannot be seen at the ports, so an outcome that depends on it
+is given as the range that a testbench can check. Crossings are then
+counted as starting before the setup phase, during the transfer, or after
+``apb_pready``.
 
 Registers and commands
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -519,9 +549,12 @@ L1 accept with BC0 or ECR                     cannot happen, because one code is
 BC0 at a BCID other than 0                    the BCID of its own crossing becomes 0            commands
 ECR while accepts wait in the queue           Their events keep their L1 IDs, and the next      burst
                                               accept gets L1 ID 0.
-``fcmd_sync`` out of phase                    The beat count restarts. The crossing cut short   commands
-                                              and the one that the early ``fcmd_sync`` starts
-                                              are not defined.
+``fcmd_sync`` out of phase, early             The beat count restarts. The crossing cut short,  commands
+                                              the one that the early ``fcmd_sync`` starts and
+                                              the hits of an accept in either are not defined.
+``fcmd_sync`` out of phase, late              The crossing before the late ``fcmd_sync`` has    units
+                                              its four beats and is defined, and the cycles
+                                              between belong to no crossing.
 ============================================  ================================================  =========
 
 MBIST
@@ -575,8 +608,13 @@ APB access just after ``rst_n`` rises         A transfer whose setup phase is wi
                                               during the reset.
 APB access just after ``apb_presetn`` rises   A transfer in the first APB cycle after the rise  resets
                                               completes normally.
-``rst_n`` falls during a transfer             The transfer completes with ``apb_pslverr`` and   resets
-                                              ``apb_prdata`` is not defined. Every register
+``rst_n`` falls during a transfer             A transfer whose ``apb_pready`` rises at an edge  resets
+                                              after the fall completes with ``apb_pslverr``,
+                                              and ``apb_prdata`` is not defined. One whose
+                                              ``apb_pready`` rose before the fall completes
+                                              normally, also when ``rst_n`` falls in its last
+                                              APB cycle. A fall within the setup time of that
+                                              edge can give either outcome. Every register
                                               holds its reset value after it.
 ``apb_presetn`` falls during a transfer       The transfer is abandoned without                 resets
                                               ``apb_pready``, and a write may or may not have

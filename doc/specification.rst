@@ -93,10 +93,18 @@ ports. The partition's ``fe_data`` register holds beat *b* after the edge
 that ends cycle *b*, and the top sends ``lb_beat`` one cycle ahead so that
 the partition's ``lb_beat`` register holds the same beat number.
 
+The fast command decoder's ``lb_beat`` counts 1 to 3 in the cycles after
+an accepted ``fcmd_sync`` and rests at 0 until the next one, so it is 0 in
+beat 0 and in every cycle that belongs to no crossing. An early
+``fcmd_sync`` restarts the count. The partition's lanes take a cycle as
+part of a crossing unless its beat is 0 and the next cycle's beat is 0
+too. For such a cycle they merge, write and count nothing, and the row of
+the last crossing stays as it is until the next crossing writes it.
+
 =======  ================================================  ===========
 Cycle    Step                                              Where
 =======  ================================================  ===========
-0        ``fcmd_code`` registered, beat counter to 0       top
+0        ``fcmd_code`` registered, beat counter started    top
 0 to 3   beats 0 to 3 registered at the partition edge     partition
 4, 5     mask, windows and record merged, row registered   partition
 6        row at the macro's interface registers            partition
@@ -252,6 +260,11 @@ location after global placement. A partition has four chains of equal
 length, which sets the shift length of every phase. The top has nine chains
 on phase 0, each no longer than a partition chain. No chain exceeds 1,000
 flops, and within each level the chain lengths differ by at most one flop.
+Phase 0 shifts partition 0's chains with the top's, so its chains hold 795
+and 701 or 702 flops, and the requirement of chains balanced per phase is
+missed there. The top's chain count is set by the block's scan ports and a
+partition's chain length by its flops (design review, row R10). Phases 1
+to 3 each shift one partition's four chains.
 The phase counter, the phase gates' enables, the ``scan_en`` retiming
 flops, the synchronizers and the APB-domain registers are not scanned.
 
@@ -375,24 +388,24 @@ the low byte of ``ID`` can be changed in metal.
 A cluster is 16 cells (190.5 um2) standing side by side in one row,
 50.4 um long:
 
-=====================  =====  ===========================================
-Cell                   Count  Inputs tied to
-=====================  =====  ===========================================
-``sg13g2_nand2_1``     2      the cluster's ``sg13g2_tielo``
-``sg13g2_nor2_1``      2      the cluster's ``sg13g2_tielo``
-``sg13g2_inv_1``       2      the cluster's ``sg13g2_tielo``
-``sg13g2_and2_1``,     1 each the cluster's ``sg13g2_tielo``
+=====================  ======  ===========================================
+Cell                   Count   Inputs tied to
+=====================  ======  ===========================================
+``sg13g2_nand2_1``     2       the cluster's ``sg13g2_tielo``
+``sg13g2_nor2_1``      2       the cluster's ``sg13g2_tielo``
+``sg13g2_inv_1``       2       the cluster's ``sg13g2_tielo``
+``sg13g2_and2_1``,     1 each  the cluster's ``sg13g2_tielo``
 ``sg13g2_or2_1``,
 ``sg13g2_xor2_1``,
 ``sg13g2_mux2_1``,
 ``sg13g2_a21oi_1``,
 ``sg13g2_o21ai_1``,
 ``sg13g2_buf_4``
-``sg13g2_dfrbp_1``     1      ``D`` and ``CLK`` to the ``sg13g2_tielo``,
-                              ``RESET_B`` to the ``sg13g2_tiehi``
-``sg13g2_tielo``,      1 each none; each drives only its own cluster
+``sg13g2_dfrbp_1``     1       ``D`` and ``CLK`` to the ``sg13g2_tielo``,
+                               ``RESET_B`` to the ``sg13g2_tiehi``
+``sg13g2_tielo``,      1 each  none; each drives only its own cluster
 ``sg13g2_tiehi``
-=====================  =====  ===========================================
+=====================  ======  ===========================================
 
 Every output is left open, so no spare toggles, loads a clock or enters a
 timing path. The cells are named ``spare_<k>_<role>`` (``spare_12_and2``,
@@ -451,8 +464,8 @@ A metal-only change routes only its changed nets, in a session of its own
 from the routed DEF in which every other net is held as special wiring,
 on Metal1 to Metal3 and Via1 to Via2, and splices that wiring back. The
 router would otherwise move neighbouring nets and clock trunks on Metal4
-and Metal5. The trial change of release 1.3 (run record "Trial metal-only
-change") is the first such change on the base.
+and Metal5. The trial change on the layout of commit e514713 (run record
+"Trial metal-only change") is the first such change on the base.
 
 Sizes
 -----
