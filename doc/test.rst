@@ -119,7 +119,8 @@ error of the second names that counter. The system bench cannot see the
 second fault: a counter read that meets a count may return the value of
 any core cycle of the transfer (chapter "Interface", section "Where
 requests meet"). With ``framed`` low, which marks a cycle of no crossing,
-the lane's bench expects no count and the row unchanged.
+the lane's bench expects no count and the row unchanged, and at every
+edge that merges a beat it compares the row's flags with its model.
 
 ``rdo_top_smoke_tb`` gives ``fcmd_sync`` five, six and seven cycles after
 the previous one, and after one and after two whole crossings without it,
@@ -129,7 +130,9 @@ crossing's hits, and the ``HIT_COUNT`` registers of those columns, read
 over APB, must count the hits of crossings alone. ``rdo_partition_tb``
 drives the same gaps at the partition's ports with ``lb_beat`` held at 0,
 as the top holds it, and compares the rows read back and the counters
-with its model. A beat count that runs on without ``fcmd_sync`` fails
+with its model. Before each gap one column has no hits, while every hit
+in the gap lies inside the windows, and that column's row must read back
+with a zero record. A beat count that runs on without ``fcmd_sync`` fails
 the first, and a partition that merges and counts the cycles of a gap
 fails both.
 

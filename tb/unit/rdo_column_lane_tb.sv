@@ -54,6 +54,7 @@ module rdo_column_lane_tb;
   int          errors;
   int          cycles;
   logic [15:0] count_model [PIXELS];
+  logic [15:0] flags_model;
   logic [15:0] landing [2];
   logic [15:0] no_loads [4];
   logic [15:0] no_values [4];
@@ -110,6 +111,7 @@ module rdo_column_lane_tb;
   task automatic step(input logic [1:0] beat_value, input logic [31:0] beat_words [4],
                       input logic [15:0] load, input logic [15:0] value);
     logic [15:0] hits;
+    logic [1:0]  merged;
     row_t        held_row;
     @(negedge clk);
     lb_beat = beat_value;
@@ -138,6 +140,16 @@ module rdo_column_lane_tb;
         count_model[r] = count_model[r] + 16'd1;
       end
     end
+
+    // flags of the beat that merges at this edge
+    if (framed) begin
+      merged = beat - 2'd1;
+      if (merged == 2'd0) begin
+        flags_model = landing[0];
+      end else begin
+        flags_model[4*merged +: 4] = landing[0][4*merged +: 4];
+      end
+    end
     landing[0] = landing[1];
     landing[1] = hits;
     held_row = row;
@@ -148,6 +160,8 @@ module rdo_column_lane_tb;
       check(counter(r) === count_model[r],
             $sformatf("counter %0d reads 0x%04h, expected 0x%04h", r, counter(r), count_model[r]));
     end
+    check(row.flags === flags_model,
+          $sformatf("row flags read 0x%04h, expected 0x%04h", row.flags, flags_model));
 
     // an edge with framed low leaves the row as it was
     if (!framed) begin
@@ -268,6 +282,7 @@ module rdo_column_lane_tb;
     counter_value = '0;
     landing[0] = '0;
     landing[1] = '0;
+    flags_model = '0;
     for (int b = 0; b < 4; b++) begin
       no_loads[b] = '0;
       no_values[b] = '0;
@@ -377,6 +392,7 @@ module rdo_column_lane_tb;
     end
     landing[0] = '0;
     landing[1] = '0;
+    flags_model = '0;
     for (int k = 0; k < 4; k++) begin
       random_crossing(50, 20);
     end

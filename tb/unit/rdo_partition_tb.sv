@@ -135,7 +135,8 @@ module rdo_partition_tb;
   // then sends the next one's beat 0 with the old count (2). A crossing can
   // also be followed by cycles without fcmd_sync, in which the top holds
   // lb_beat at 0 and the row and BCID of that crossing. The front end
-  // carries hits in them, and no row or counter may take those.
+  // carries hits in them, with TOA and TOT inside every window that the
+  // test sets, and no row or counter may take those.
   initial begin : stream
     logic [31:0] words [COLUMNS][PIXELS];
     logic [63:0] pending_row [COLUMNS];
@@ -258,7 +259,7 @@ module rdo_partition_tb;
         lb_rd = 1'b0;
         lb_rrow = 8'($urandom);
         for (int w = 0; w < 4 * COLUMNS; w++) begin
-          fe_data[32*w +: 32] = $urandom | 32'h8000_0000;
+          fe_data[32*w +: 32] = {1'b1, 10'(200 + $urandom % 501), 9'(100 + $urandom % 301), 12'($urandom)};
         end
       end
     end
@@ -595,10 +596,15 @@ module rdo_partition_tb;
     check_counters();
 
     // fcmd_sync one, two and three cycles late, and one and two whole
-    // crossings without it: the crossings on either side read back whole
+    // crossings without it: the crossings on either side read back whole.
+    // One column has no hits before each gap, so its row must keep a zero
+    // record while the gap's hits pass through the lane.
     gap_rows.delete();
     foreach (gap_lengths[k]) begin
       random_pixels(50);
+      for (int r = 0; r < PIXELS; r++) begin
+        pixel_word[k % COLUMNS][r][31] = 1'b0;
+      end
       gap_next = gap_lengths[k];
       next_crossing();
       gap_rows.push_back(write_pointer);
