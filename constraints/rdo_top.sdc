@@ -116,6 +116,12 @@ for {set partition 0} {$partition < 4} {incr partition} {
 set fast_commands [get_ports {fcmd_sync fcmd_code*}]
 set_input_delay {*}$outside(core_clk) -max 2.8 $fast_commands
 set_input_delay {*}$outside(core_clk) -min 0.0 $fast_commands
+if {$free_test_pins} {
+  # Flat timing takes the ports' mean arrival over both levels, before the
+  # top's own, and the phase counter sits on a late branch, so the flow
+  # repairs these inputs' hold against a reference 0.3 ns earlier.
+  set_input_delay {*}$outside(core_clk) -min -0.3 $fast_commands
+}
 if {$mode ne "func"} {
   set_input_delay {*}$outside(scan_clk_p0) -max 2.8 -add_delay $fast_commands
   set_input_delay {*}$outside(scan_clk_p0) -min 0.0 -add_delay $fast_commands
@@ -124,6 +130,9 @@ if {$mode ne "func"} {
 # serializer
 set_input_delay {*}$outside($core_side) -max 2.5 [get_ports ser_ready]
 set_input_delay {*}$outside($core_side) -min 0.0 [get_ports ser_ready]
+if {$free_test_pins} {
+  set_input_delay {*}$outside(core_clk) -min -0.3 [get_ports ser_ready]
+}
 set_output_delay {*}$outside($core_side) -max 2.5 [get_ports {ser_data* ser_valid}]
 set_output_delay {*}$outside($core_side) -min 0.0 [get_ports {ser_data* ser_valid}]
 

@@ -50,7 +50,8 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_UNSCANNED_LIST = $(SYNTH_DIR)/unscanned.txt
-export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+# the floorplan's setup repair can size a flop up before the swap
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out

@@ -102,7 +102,8 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/revision.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export SCAN_UNSCANNED_LIST = $(SYNTH_DIR)/unscanned.txt
 export SCAN_UNSCANNED_CLOCKS = apb_pclk
-export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+# the floorplan's setup repair can size a flop up before the swap
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
