@@ -149,16 +149,15 @@ export HTREE_BUFFER = sg13g2_buf_16
 # top's cell area to hold buffers on their read data.
 export HTREE_ROOT_STAGES = 1
 # Buffers ahead of the top's own tree set its registers later against the
-# partitions', about 0.05 ns a pair at the fast corner. The front-end inputs
-# are timed from the top's mean arrival, so at the fast corner the
-# partitions' registers must not be later than that mean by more than their
-# own hold repair covers. The H-tree's delay moves by a few hundredths of a
-# nanosecond between layouts, and two stages left the front-end inputs
-# 0.08 ns short at the partitions' pins against their views (run record
-# "Crossings without fcmd_sync"); six leave them 0.03 ns to spare, and the
-# partitions' read data into the event buffer, which loses the same amount,
-# is repaired by the ECO.
-export HTREE_TOP_STAGES = 6
+# partitions'. The front-end inputs are timed from the top's mean arrival,
+# so at the fast corner the partitions' registers must not be later than
+# that mean by more than their own hold repair covers, while at the slow
+# corner the top's registers must stay within 0.8 ns of skew of the
+# partitions'. The window is narrow and moves between layouts: with the
+# layouts of run record "Crossings without fcmd_sync", two stages left the
+# front-end inputs 0.024 ns short of hold in flat timing, six gave 0.876
+# and five 0.827 ns of skew, and four give +0.054 ns and 0.676 ns.
+export HTREE_TOP_STAGES = 4
 export HTREE_TREE_CELLS = sg13g2_buf_*
 
 
