@@ -143,6 +143,12 @@ N3         top, trial metal-only   sign-off    met        0          met       -
                                    lvs,
                                    equiv
                                    failed)
+Q1         partition, d514733,     sign-off    +0.379     0          +0.037    --          0      344,433       crossings-01-late-sync
+           mended RTL              (PASS)
+Q2         top, 2a60cf7, mended    sign-off    +0.216     0          +0.065    --          --     --            crossings-01-late-sync
+           RTL                     (FAIL:
+                                   equiv,
+                                   rtl)
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -225,3 +231,9 @@ metal-only change of N2's routed top, from the same build, with
 ``signoff/rdo_top_trial.toml``; it was stopped in DRC after lvs and
 equiv had failed, and recorded nothing (record "Trial metal-only
 change").
+
+Q1 and Q2 are the whole sign-off runs of the layouts with the mended RTL
+of record "Crossings without fcmd_sync", run with ``--record``: Q1 on the
+partition at commit d514733, whose layout is the same byte for byte at
+commit 2a60cf7, and Q2 on the top at commit 2a60cf7, with the layouts
+built at 8 threads.

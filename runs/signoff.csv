@@ -3,20 +3,20 @@ rdo_partition,bench_cycles,51714
 rdo_partition,bench_l1_sustained_khz,1000
 rdo_partition,bench_workload_end_ns,205288
 rdo_partition,bench_workload_start_ns,5313
-rdo_partition,cell_area_um2,353131
+rdo_partition,cell_area_um2,344433
 rdo_partition,core_area_um2,1.08411e+06
 rdo_partition,die_area_um2,1.10288e+06
 rdo_partition,excepted_endpoints,11138
 rdo_partition,exceptions,9
-rdo_partition,hold_slack_ns,0.040786
+rdo_partition,hold_slack_ns,0.036567
 rdo_partition,max_delays_ns,4.5
 rdo_partition,multicycles,3
 rdo_partition,period_ns,6.25
-rdo_partition,power_mw,23.5705
-rdo_partition,setup_slack_ns,0.339714
-rdo_partition,synth_cells,11708
+rdo_partition,power_mw,23.9421
+rdo_partition,setup_slack_ns,0.379288
+rdo_partition,synth_cells,11700
 rdo_partition,timed_endpoints,32227
-rdo_partition,wire_length_um,1.5627e+06
+rdo_partition,wire_length_um,1.51857e+06
 rdo_top,bench_cycles,51714
 rdo_top,bench_l1_sustained_khz,1000
 rdo_top,bench_workload_end_ns,205288

@@ -22,39 +22,46 @@ Release 1.2 is the latest release, commit 37ba8ce (record "Release 1.2",
 their value in most cycles, 121.0 mW at the workload against the goal of
 136 mW, SIGNOFF PASS at `--release` on both levels.
 
-Release 1.3 is being made on main and has not been released. It keeps
-the function of release 1.2 and readies the layout for metal-only
-changes (specification, section "Spare cells and revision"): both levels
-are built again from the RTL at release 1.2's outline, partitioning,
-macro placement, power grid, H-tree, phase gates, clock gates and band,
-with 24 spare clusters in each partition and 45 in the top's south strip
-(16 cells each, every input tied, every output open), and ID bits 7:0
-taken from tie-cell pairs that a Metal1 and Via1 change can swap. ID
-still reads 0x52444F02. The RTL is frozen for release 1.3 at commit
-44a951b (record "RTL freeze"). Hold is now repaired once, on the
-extracted layout and only where it misses, since the spares moved the
-partitions' trees and the repairs on placement estimates padded 2.34%
-of a partition (record "Spare cells: first layouts").
+Main holds the RTL of release 1.3, which keeps the function of release
+1.2 and readies the layout for metal-only changes (specification,
+section "Spare cells and revision"): 24 spare clusters in each partition
+and 45 in the top's south strip (16 cells each, every input tied, every
+output open), and ID bits 7:0 taken from tie-cell pairs that a Metal1
+and Via1 change can swap. ID still reads 0x52444F02. Two faults at the
+ports of `rdo_top` are mended in it (record "Crossings without
+fcmd_sync"): cycles after beat 3 without `fcmd_sync` now belong to no
+crossing, so a late `fcmd_sync` no longer overwrites the crossing before
+it and `HIT_COUNT` counts no gap cycle, and `apb_pslverr` changes only
+after a rising edge of `apb_pclk`. Both levels were laid out again with
+these mends (the layouts of commit 2a60cf7). The partition's whole
+sign-off run gave SIGNOFF PASS (run Q1). The top's (run Q2) passed every
+check but two and gave SIGNOFF FAIL: equiv and rtl read the next state
+of every scan flop as differing from the synthesized netlist (6,315 of
+6,417 registers) and from the RTL (5,178 of 5,343), with `scan_en` held
+at 0. Release 1.2's first release run of the top failed equiv with the
+same pattern and its second passed on the same files; the earlier whole
+run of this top failed equiv alike. The project's own equivalence job
+proves the top's layout netlist equal to the RTL with `scan_en` at 0,
+and sign-off's gate-level simulation of the final netlist passes, but
+the cause is not known and the top is not signed off. Release 1.3 itself
+has not been made: its release run in a clean clone (`make signoff`,
+`signoff run --release` on both levels, `make lvs-kit-blackbox`) has not
+been run.
 
-The first layouts with spares, at commit a577494, gave SIGNOFF PASS in
-whole sign-off runs of both levels (runs N1 and N2). The trial
-metal-only change on that top (`make trial`; record "Trial metal-only
-change") moved revision bit 0 to its tie-high and wired one spare
+The trial metal-only change (record "Trial metal-only change") was made
+on the top of commit e514713 and runs there (`make trial` at that
+commit). It moved revision bit 0 to its tie-high and wired one spare
 `sg13g2_and2_1` into a net of the fast command decoder, changing wires
-on Metal1 to Metal3 and Via1 to Via2 alone, and its routed shapes from
-Via3 up, cells and places equal the base's. Its whole sign-off run (N3)
-passed the frozen table, the patched bench on RTL and netlist, timing
-and the mutants, but failed lvs, which wants the partition signed off on
-the trial's patched sources (the trial target now runs that first), and
-equiv, with the count that release 1.2's first top release run also
-showed under load; it was stopped in DRC. The trial is not yet signed
-off, and the release run of release 1.3 (in a clean clone, `make
-signoff`, `signoff run --release` on both levels, `make
-lvs-kit-blackbox` and `make trial`) has not been run.
+on Metal1 to Metal3 and Via1 to Via2 alone. Its whole sign-off run (N3)
+failed lvs and equiv and was stopped in DRC, so the trial is not signed
+off. Its makefiles (`trial.mk`, `trial_source.mk`), scripts
+(`flow/rdo_top/trial_*.tcl`, `scripts/def_splice.py`,
+`scripts/def_layers.py`), configuration (`signoff/rdo_top_trial.toml`)
+and patches (`eco/`) stay in the tree, outside the build and CI.
 
-The table gives release 1.3's first layouts (runs N1 and N2 and the
-project's checks on the same layouts, commit a577494) beside release
-1.2's release run M6. The runs are listed in `runs/README.rst`.
+The table gives the layouts of commit 2a60cf7 (runs Q1 and Q2 and the
+project's checks on the same layouts) beside release 1.2's release run
+M6. The runs are listed in `runs/README.rst`.
 
 Both levels stand at the outline that 66% utilization gave at release
 1.0's RTL freeze: the block is 4,640 x 1,300.5 um (6.034 mm2, goal at
@@ -62,33 +69,50 @@ most 6.05 mm2) and each partition 1,130 x 976 um (1.103 mm2, goal at most
 1.11 mm2). Every front-end bit that a partition reads passes a buffer
 (`sg13g2_buf_1`) in a band of the top's own cells above the partitions.
 
-Closed on main (release 1.2, and release 1.3's first layouts): the specification with its clock gating, spare cells and revision, the reference
+Closed on main (release 1.2, and the layouts of commit 2a60cf7): the specification with its clock gating, spare cells and revision, the reference
 model, the RTL of every unit at full size, the self-checking testbench (12
 runs, 100% of lines and branches at both levels), the unit benches, the
 constraints for the three modes, scan (4 x 795 flops a partition, 9
-chains of 701 or 702 in the top) with every clock gate open through every
-shift, the H-tree, the front-end band, routing, an ECO stage at both
-levels, GDS, DRC and sign-off's LVS of the merged GDS, timing in every
-mode at both corners at both levels, the block's power at the workload,
-and the project's checks (flat timing, skew and insertion delay over both
-levels, hold padding, IR drop for both loads, the floorplan and band,
-scan shift, four-state simulation, density, GDS that repeats byte for
-byte, the hand-off with its read-back), and for release 1.3 the spare
-clusters and revision bits with their checks (floorplan, revision,
-hold padding with spares, equivalence naming the spares), each seen to
-fail on a bad input.
+chains of 701 or 702 in the top, every flop of the core domain on a
+chain) with every clock gate open through every shift, the H-tree,
+the front-end band, routing, an ECO stage at both
+levels, GDS, sign-off's LVS of the merged GDS at both levels and its DRC
+at the partition, timing in every mode at both corners at both levels,
+the block's power at the workload, and the project's checks (flat
+timing, skew and insertion delay over both levels, hold padding, IR drop
+for both loads, the floorplan and band, scan shift, four-state
+simulation, density, GDS that repeats byte for byte, the hand-off with
+its read-back, the flow gate, and the project's equivalence job), and
+for release 1.3 the spare clusters and revision bits with their checks
+(floorplan, revision, hold padding with spares, equivalence naming the
+spares), each seen to fail on a bad input. The project's fill-timing
+check fails at the top until the top's sign-off figures are recorded
+again (record "Crossings without fcmd_sync").
 
 Open, each listed in `signoff/pending` where sign-off or
 the flow gate sees it:
 
-- release 1.3 itself: the trial's whole sign-off (run N3 failed lvs and
-  equiv, record "Trial metal-only change") and the release run;
+- the top's sign-off (run Q2): equiv and rtl, above;
+- release 1.3 itself: the release run, and the trial's whole sign-off at
+  commit e514713 (run N3 failed lvs and equiv, record "Trial metal-only
+  change");
+- chains balanced per phase: phase 0 shifts partition 0's four chains of
+  795 flops with the top's nine of 701 or 702, since the top's chain
+  count follows its scan ports and a partition's length its flops
+  (design review, row R10); the top's floorplan check fails on it unless
+  the pending list's row `rdo_top.scan-phase-balance` names those lengths;
 
 - the partitions' `rst_n` and `test_mode` pins, 8 unconstrained endpoints
-  at the top's floorplan, which the flow gate waives with its reason;
+  in the top's floorplan log, which the flow gate waives, and nothing
+  else, by the pending list's row that names that count in that log;
   sign-off's own check of constrained endpoints passes at the top, and
   the integration notes, section "Timing arcs of the reset and test-mode
   pins", give their arcs and the constraints the chip must give them;
+- the top's flow report reads `fcmd_sync` to `u_fast_command.cross_start`
+  0.005 ns short of hold against the flow's own reference, 0.3 ns before
+  the ports' mean arrival, which the flow gate waives by the pending
+  list's row `rdo_top.flow-hold`; against sign-off's constraints the path
+  has +0.295 ns, and sign-off and flat timing pass;
 - the mutant survivors below, which no test through the block's ports
   reaches;
 - the kit's LVS deck on the SPICE netlists, which cannot pass on either
@@ -98,51 +122,51 @@ the flow gate sees it:
 - Activ, below the kit's 35% over the block, left to the chip's fill
   (integration notes, section "Fill and density").
 
-| Target | Required | Release 1.3, first layouts | Release 1.2 | Run |
+| Target | Required | Main, layouts of commit 2a60cf7 | Release 1.2 | Run |
 |---|---|---|---|---|
-| Power of the block at the workload | at most 136 mW (goal) | 119.70 mW | 121.0 mW | N2, top |
-| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.57 mW | 23.76 mW | N1, partition |
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (N1, N2) |
+| Power of the block at the workload | at most 136 mW (goal) | 121.67 mW | 121.0 mW | Q2, top |
+| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.94 mW | 23.76 mW | Q1, partition |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (Q1, Q2) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | 6 cycles | specification |
-| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | N1, N2 |
+| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | Q1, Q2 |
 | Spare clusters, partition / top | about 25 to 30 / about 45 | 24 / 45 (384 / 720 cells) | none | `make check-partition`, `check-top` |
-| Logic cell to a whole cluster, rows where clusters stand | at most 200 um | 121 um / 142 um | -- | `make check-partition`, `check-top` |
-| Cell area, top / partition (sign-off) | reported | 626,534 / 353,131 um2 | 628,064 / 353,472 um2 | N1, N2 |
-| Utilization, partition / strip | 66% within 3 points | 67.0% / 63.2% | 67.0% / 63.3% | `make check-partition`, `check-top` |
-| Partition timing, every mode, all corners | closed | setup +0.340 ns, hold +0.041 ns | +0.492, +0.048 ns | N1 |
-| Top timing, every mode, all corners | closed | setup +0.337 ns, hold +0.054 ns | +0.291, +0.047 ns | N2 |
-| Front-end hold, flat, fast | closed | +0.034 ns (func), +0.028 ns (shift, capture), no miss | +0.045, +0.039 ns | `make flat-timing` |
-| Flat timing over both levels, hand-off netlists | closed | setup +0.592 ns, hold +0.028 ns | +0.173, +0.039 ns | `make flat-timing` |
-| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.740 / 3.014 ns | 0.592 / 3.236 ns | `make clock-tree` |
-| Hold padding, by the rule of chapter "Test" | under 2% of cell area | top 0.36%, partition 0.62%, block 0.54% | 1.86%, 1.84%, 1.85% | `make hold-buffers` |
-| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.062%, VSS 0.916% (shift, all gates open); workload 0.871%, 0.713% | 1.066%, 0.899%; 0.891%, 0.734% | `make ir-drop` |
+| Logic cell to a whole cluster, rows where clusters stand | at most 200 um | 122 um / 142 um | -- | `make check-partition`, `check-top` |
+| Cell area, top / partition (sign-off) | reported | top not read from Q2, partition 344,433 um2 | 628,064 / 353,472 um2 | Q1, Q2 |
+| Utilization, partition / strip | 66% within 3 points | 66.2% / 63.2% | 67.0% / 63.3% | `make check-partition`, `check-top` |
+| Partition timing, every mode, all corners | closed | setup +0.379 ns, hold +0.037 ns | +0.492, +0.048 ns | Q1 |
+| Top timing, every mode, all corners | closed | setup +0.216 ns, hold +0.065 ns | +0.291, +0.047 ns | Q2 |
+| Front-end hold, flat, fast | closed | +0.054 ns (func), +0.029 ns (shift, capture), no miss | +0.045, +0.039 ns | `make flat-timing` |
+| Flat timing over both levels, hand-off netlists | closed | setup +0.354 ns, hold +0.029 ns | +0.173, +0.039 ns | `make flat-timing` |
+| Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.676 / 3.154 ns | 0.592 / 3.236 ns | `make clock-tree` |
+| Hold padding, by the rule of chapter "Test" | under 2% of cell area | top 0.79%, partition 0.96%, block 0.91% | 1.86%, 1.84%, 1.85% | `make hold-buffers` |
+| Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.069%, VSS 0.888% (shift, all gates open); workload 0.880%, 0.763% | 1.066%, 0.899%; 0.891%, 0.734% | `make ir-drop` |
 | Scan chains | at most 1,000, balanced per phase | missed: phase 0 shifts partition 0's 4 x 795 with the top's 9 x 701 or 702, since the top's chain count follows its scan ports and a partition's length its flops (design review, row R10). Phases 1 to 3 shift 4 x 795 each | the same | `make check-partition`, `check-top` |
 | Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
-| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | N1, N2 |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 18 | the same | N1, N2 |
+| DRC / LVS (sign-off) | clean | partition 0 / pass; top LVS pass, DRC not finished when this was written | 0 / pass at both levels | Q1, Q2 |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 17 | top 27 / 18, partition 27 / 18 | Q1, Q2 |
 
 The figures of earlier releases are in their records.
 
-Mutant survivors, from runs N1 and N2 (release 1.2's run M6 and runs V1
-and V2 gave the same ones). In the partition: 5, one counter gate's clock pin
-inverted, so that counter moves half a core cycle early. The interface
-lets a counter read that meets a count return the counter's value in any
-core cycle of the transfer (chapter "Interface", section "Where requests
-meet"), so a half-cycle move is not visible at the ports; the lane's unit
-bench catches it (`make units`; `make counter-gate-bad` shows it failing
-on a lane whose row-3 gate takes the inverted clock). 7, an extra
-latency-buffer write in beat 0 that beat 1 overwrites; 27, a flag stage
-of a crossing cut short, whose data the interface leaves undefined;
-control 96 (a read tracking that loads the same data a cycle early) and
-103 (MBIST's running flag stuck low, whose writes are overwritten or
-never read). At the top: 15 (partition 0's reset synchronizer output
+Mutant survivors, from runs Q1 and Q2. In the partition: 5, one counter
+gate's clock pin inverted, so that counter moves half a core cycle early.
+The interface lets a counter read that meets a count return the counter's
+value in any core cycle of the transfer (chapter "Interface", section
+"Where requests meet"), so a half-cycle move is not visible at the ports;
+the lane's unit bench catches it (`make units`; `make counter-gate-bad`
+shows it failing on a lane whose row-3 gate takes the inverted clock). 7,
+an extra latency-buffer write in beat 0 that beat 1 overwrites, which the
+partition bench catches; 26, a flag stage of a crossing cut short, whose
+data the interface leaves undefined; control 93 (lane 3's record not
+held in a cycle of no crossing, which the locked bench never gives; the
+partition bench's gap test catches it), 96 (a read tracking that loads
+the same data a cycle early) and 103 (MBIST's running flag stuck low,
+whose writes are overwritten or never read). At the top: 2 (a lane's
+first_row bit inverted in a cycle of no crossing, which the partition
+bench's gap test catches), 14 (partition 0's reset synchronizer output
 never reset), 17 (the phase-1 retiming flop of `scan_en` stuck low,
-which only test mode reads), 31 (the reset term of the packer's reserve
-gate inverted, which only reloads the same sizes); control 96 (a latency
-buffer's read interlock with MBIST) and 97 (the EVENTS_OUT increment
-never reset, which the same reset clears). The top's control mutant 105
-of the first pass, a partition counter's next-value bit stuck low, is now
-caught.
+which only test mode reads); control 95 (a latency buffer's read
+interlock with MBIST) and 96 (the EVENTS_OUT increment never reset,
+which the same reset clears).
 
 ### Releases
 
@@ -234,8 +258,8 @@ is the project's sign-off.
     make lvs-kit-blackbox  # the same in a copy of the deck that blanks the kit's SRAM macros
     make check-revision    # the revision bits in the synthesized netlist, the floorplan and the final layout
     make check-spares-bad  # the floorplan check on five layouts with a spare-cell fault, which it must reject
-    make trial         # the trial metal-only change of the routed top, and its whole sign-off
-    make trial-check   # the trial's layout alone, with its revision bits read as 0x03
+    make check-scan-phases-bad  # the top's floorplan check against pending lists that do not name phase 0's lengths
+    make flow-gate-bad # the flow gate on logs with unnamed findings, which it must reject
 
 The hand-off views and what each serves in integration are described in
 `doc/integration.rst`.
