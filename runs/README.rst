@@ -145,7 +145,7 @@ N3         top, trial metal-only   sign-off    met        0          met       -
                                    failed)
 Q1         partition, d514733,     sign-off    +0.379     0          +0.037    --          0      344,433       crossings-01-late-sync
            mended RTL              (PASS)
-Q2         top, 2a60cf7, mended    sign-off    +0.216     0          +0.065    --          --     --            crossings-01-late-sync
+Q2         top, 2a60cf7, mended    sign-off    +0.216     0          +0.065    --          0      627,737       crossings-01-late-sync
            RTL                     (FAIL:
                                    equiv,
                                    rtl)

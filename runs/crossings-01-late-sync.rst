@@ -24,7 +24,7 @@ and Q2 the top's, at commit 2a60cf7, both with ``--record``. Q1 gave
 SIGNOFF PASS. The partition's layout at commit 2a60cf7 is the one that
 Q1 signed off, byte for byte (GDS sha256 25535752...): the only change
 to its inputs since, the scan map below, swaps no further flop there.
-Q2 gave SIGNOFF FAIL on equiv and rtl alone (below).
+Q2 gave SIGNOFF FAIL on equiv and rtl alone (below); 28 checks passed.
 
 Two flow faults
 ---------------
@@ -89,7 +89,7 @@ checks on the layouts of commit 2a60cf7.
 Figure                                      N1, N2                  Q1, Q2
 ==========================================  ======================  ======================
 spare clusters, partition / top             24 / 45                 24 / 45
-cell area, partition / top (sign-off)       353,131 / 626,534 um2   344,433 um2 / not read
+cell area, partition / top (sign-off)       353,131 / 626,534 um2   344,433 / 627,737 um2
 utilization, partition / strip              67.0% / 63.2%           66.2% / 63.2%
 partition setup / hold                      +0.340 / +0.041 ns      +0.379 / +0.037 ns
 top setup / hold                            +0.337 / +0.054 ns      +0.216 / +0.065 ns
@@ -153,12 +153,8 @@ signed off and no ``tool:`` row stands for it.
 What failed or is open
 ----------------------
 
-- The top's sign-off: equiv and rtl, above. Q2 recorded nothing, so the
-  record of the top's figures is still N2's, and the project's
-  fill-timing check, which holds the flow's slack before fill to the
-  recorded sign-off figures, fails at the top (+0.211 ns against N2's
-  +0.337 ns of setup). The top's DRC in Q2 had not finished when this
-  record was written.
+- The top's sign-off: equiv and rtl, above. Q2 recorded its figures
+  all the same, and the other 28 checks, DRC and LVS among them, passed.
 
 - The first top failed scan shift and flat timing, and the six-stage top
   failed the skew limit; the runs above are the fourth build.

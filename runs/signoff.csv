@@ -21,20 +21,20 @@ rdo_top,bench_cycles,51714
 rdo_top,bench_l1_sustained_khz,1000
 rdo_top,bench_workload_end_ns,205288
 rdo_top,bench_workload_start_ns,5313
-rdo_top,cell_area_um2,626534
+rdo_top,cell_area_um2,627737
 rdo_top,core_area_um2,5.9862e+06
 rdo_top,die_area_um2,6.03432e+06
 rdo_top,excepted_endpoints,24628
 rdo_top,exceptions,17
-rdo_top,hold_slack_ns,0.054132
+rdo_top,hold_slack_ns,0.064773
 rdo_top,max_delays_ns,6.25
 rdo_top,multicycles,10
 rdo_top,period_ns,6.25
-rdo_top,power_mw,119.697
-rdo_top,setup_slack_ns,0.337468
-rdo_top,synth_cells,16078
+rdo_top,power_mw,121.671
+rdo_top,setup_slack_ns,0.215695
+rdo_top,synth_cells,16120
 rdo_top,timed_endpoints,82942
-rdo_top,wire_length_um,3.24961e+06
+rdo_top,wire_length_um,3.28495e+06
 rdo_top-eco,bench_cycles,51714
 rdo_top-eco,bench_l1_sustained_khz,1000
 rdo_top-eco,bench_workload_end_ns,205288

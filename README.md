@@ -35,7 +35,7 @@ it and `HIT_COUNT` counts no gap cycle, and `apb_pslverr` changes only
 after a rising edge of `apb_pclk`. Both levels were laid out again with
 these mends (the layouts of commit 2a60cf7). The partition's whole
 sign-off run gave SIGNOFF PASS (run Q1). The top's (run Q2) passed every
-check but two and gave SIGNOFF FAIL: equiv and rtl read the next state
+check but two (28 passed, DRC and LVS among them) and gave SIGNOFF FAIL: equiv and rtl read the next state
 of every scan flop as differing from the synthesized netlist (6,315 of
 6,417 registers) and from the RTL (5,178 of 5,343), with `scan_en` held
 at 0. Release 1.2's first release run of the top failed equiv with the
@@ -76,8 +76,7 @@ constraints for the three modes, scan (4 x 795 flops a partition, 9
 chains of 701 or 702 in the top, every flop of the core domain on a
 chain) with every clock gate open through every shift, the H-tree,
 the front-end band, routing, an ECO stage at both
-levels, GDS, sign-off's LVS of the merged GDS at both levels and its DRC
-at the partition, timing in every mode at both corners at both levels,
+levels, GDS, DRC and sign-off's LVS of the merged GDS, timing in every mode at both corners at both levels,
 the block's power at the workload, and the project's checks (flat
 timing, skew and insertion delay over both levels, hold padding, IR drop
 for both loads, the floorplan and band, scan shift, four-state
@@ -85,9 +84,7 @@ simulation, density, GDS that repeats byte for byte, the hand-off with
 its read-back, the flow gate, and the project's equivalence job), and
 for release 1.3 the spare clusters and revision bits with their checks
 (floorplan, revision, hold padding with spares, equivalence naming the
-spares), each seen to fail on a bad input. The project's fill-timing
-check fails at the top until the top's sign-off figures are recorded
-again (record "Crossings without fcmd_sync").
+spares), each seen to fail on a bad input.
 
 Open, each listed in `signoff/pending` where sign-off or
 the flow gate sees it:
@@ -131,7 +128,7 @@ the flow gate sees it:
 | Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | Q1, Q2 |
 | Spare clusters, partition / top | about 25 to 30 / about 45 | 24 / 45 (384 / 720 cells) | none | `make check-partition`, `check-top` |
 | Logic cell to a whole cluster, rows where clusters stand | at most 200 um | 122 um / 142 um | -- | `make check-partition`, `check-top` |
-| Cell area, top / partition (sign-off) | reported | top not read from Q2, partition 344,433 um2 | 628,064 / 353,472 um2 | Q1, Q2 |
+| Cell area, top / partition (sign-off) | reported | 627,737 / 344,433 um2 | 628,064 / 353,472 um2 | Q1, Q2 |
 | Utilization, partition / strip | 66% within 3 points | 66.2% / 63.2% | 67.0% / 63.3% | `make check-partition`, `check-top` |
 | Partition timing, every mode, all corners | closed | setup +0.379 ns, hold +0.037 ns | +0.492, +0.048 ns | Q1 |
 | Top timing, every mode, all corners | closed | setup +0.216 ns, hold +0.065 ns | +0.291, +0.047 ns | Q2 |
@@ -142,7 +139,7 @@ the flow gate sees it:
 | Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.069%, VSS 0.888% (shift, all gates open); workload 0.880%, 0.763% | 1.066%, 0.899%; 0.891%, 0.734% | `make ir-drop` |
 | Scan chains | at most 1,000, balanced per phase | missed: phase 0 shifts partition 0's 4 x 795 with the top's 9 x 701 or 702, since the top's chain count follows its scan ports and a partition's length its flops (design review, row R10). Phases 1 to 3 shift 4 x 795 each | the same | `make check-partition`, `check-top` |
 | Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
-| DRC / LVS (sign-off) | clean | partition 0 / pass; top LVS pass, DRC not finished when this was written | 0 / pass at both levels | Q1, Q2 |
+| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | Q1, Q2 |
 | Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 17 | top 27 / 18, partition 27 / 18 | Q1, Q2 |
 
 The figures of earlier releases are in their records.
