@@ -58,11 +58,15 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers pass rst_n raw to every flop, and the tester holds it still while it shifts and captures"
 
+# scan_en reaches the top's scan flops only through the phase-0 retiming
+# flop of the scan clocks (reset to 0, loaded from scan_en every cycle), so
+# functional mode is scan_en at 0 and every scan flop's SCE pin at 0; the
+# final netlist's runs in gatesim drive that flop from scan_en at 0
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_sdfrbp_1/SCE" = 0, "sg13g2_sdfrbp_2/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement, while the RTL ties the top's scan outputs low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, while the RTL ties the top's scan outputs low; their scan enable comes from scan_en through the phase-0 retiming flop, which holds 0 in functional mode"
 
 # activity for power: the sustained workload, from its first accept to
 # its last event
