@@ -82,10 +82,10 @@ export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
 
 # Nearly every hold repair is on a front-end input, whose budget is 0 ns at
 # the top's mean arrival. Hold is repaired once, by the ECO on the extracted
-# routed layout: release 1.3's spare cells moved the tree by 0.2 ns, and the
-# repairs after the tree and at global route, on placement estimates that
-# read the routed wires short, then padded 2.3% of the cell area where the
-# routed layout needs 1.4% (run record "Spare cells: first layouts").
+# routed layout: repairs after the tree and at global route work on
+# placement estimates that read the routed wires short, and padded far more
+# cells than the routed layout needs (run record "Spare cells: first
+# layouts").
 # The repair on the extracted layout keeps 0.04 ns of hold, which sign-off
 # and flat timing at the front end check again.
 export HOLD_SLACK_MARGIN = 0.05
