@@ -149,6 +149,11 @@ Q2         top, 2a60cf7, mended    sign-off    +0.216     0          +0.065    -
            RTL                     (FAIL:
                                    equiv,
                                    rtl)
+Q3         partition, 394d80c,     sign-off    +0.379     0          +0.037    --          0      344,433       crossings-01-late-sync
+           Q1's layout             (PASS)
+Q4         top, 394d80c, Q2's      sign-off    +0.216     0          +0.065    --          0      627,737       crossings-01-late-sync
+           layout, scan enable     (PASS)
+           held in sign-off
 =========  ======================  ==========  =========  =========  ========  ==========  =====  ============  ==============================
 
 Rows P3 and T3 are the CI flow at that commit; their slack is the flow's
@@ -236,4 +241,9 @@ Q1 and Q2 are the whole sign-off runs of the layouts with the mended RTL
 of record "Crossings without fcmd_sync", run with ``--record``: Q1 on the
 partition at commit d514733, whose layout is the same byte for byte at
 commit 2a60cf7, and Q2 on the top at commit 2a60cf7, with the layouts
-built at 8 threads.
+built at 8 threads. E1 to E3 are ``--only equiv,rtl`` runs on Q2's files
+with three configurations of the top (same record). Q3 and Q4 are the
+whole sign-off runs of the same layouts at commit 394d80c, where
+sign-off also holds the top's scan flops' enable pins at 0, run with
+``--record`` one after the other in a clone whose build folder was a
+copy of Q2's; both levels' GDS there are Q1's and Q2's byte for byte.

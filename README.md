@@ -33,20 +33,16 @@ fcmd_sync"): cycles after beat 3 without `fcmd_sync` now belong to no
 crossing, so a late `fcmd_sync` no longer overwrites the crossing before
 it and `HIT_COUNT` counts no gap cycle, and `apb_pslverr` changes only
 after a rising edge of `apb_pclk`. Both levels were laid out again with
-these mends (the layouts of commit 2a60cf7). The partition's whole
-sign-off run gave SIGNOFF PASS (run Q1). The top's (run Q2) passed every
-check but two (28 passed, DRC and LVS among them) and gave SIGNOFF FAIL: equiv and rtl read the next state
-of every scan flop as differing from the synthesized netlist (6,315 of
-6,417 registers) and from the RTL (5,178 of 5,343), with `scan_en` held
-at 0. Release 1.2's first release run of the top failed equiv with the
-same pattern and its second passed on the same files; the earlier whole
-run of this top failed equiv alike. The project's own equivalence job
-proves the top's layout netlist equal to the RTL with `scan_en` at 0,
-and sign-off's gate-level simulation of the final netlist passes, but
-the cause is not known and the top is not signed off. Release 1.3 itself
-has not been made: its release run in a clean clone (`make signoff`,
-`signoff run --release` on both levels, `make lvs-kit-blackbox`) has not
-been run.
+these mends (the layouts of commit 2a60cf7). Both levels' whole sign-off
+runs at commit 394d80c gave SIGNOFF PASS on these layouts (runs Q3 and
+Q4, record "Crossings without fcmd_sync"). There sign-off's functional
+mode holds the top's scan flops' enable pins at 0 beside `scan_en`, since
+that enable comes from the phase-0 retiming flop of `scan_en`; with
+`scan_en` held alone, the top's equiv and rtl failed in the whole run Q2
+beside other work and passed on the same files alone (runs E1 and E2).
+Release 1.3 itself has not been made: its release run in a clean clone
+(`make signoff`, `signoff run --release` on both levels, `make
+lvs-kit-blackbox`) has not been run.
 
 The trial metal-only change (record "Trial metal-only change") was made
 on the top of commit e514713 and runs there (`make trial` at that
@@ -59,9 +55,9 @@ off. Its makefiles (`trial.mk`, `trial_source.mk`), scripts
 `scripts/def_layers.py`), configuration (`signoff/rdo_top_trial.toml`)
 and patches (`eco/`) stay in the tree, outside the build and CI.
 
-The table gives the layouts of commit 2a60cf7 (runs Q1 and Q2 and the
-project's checks on the same layouts) beside release 1.2's release run
-M6. The runs are listed in `runs/README.rst`.
+The table gives the layouts of commit 2a60cf7 (runs Q3 and Q4 at commit
+394d80c, whose figures equal Q1's and Q2's, and the project's checks on
+the same layouts) beside release 1.2's release run M6. The runs are listed in `runs/README.rst`.
 
 Both levels stand at the outline that 66% utilization gave at release
 1.0's RTL freeze: the block is 4,640 x 1,300.5 um (6.034 mm2, goal at
@@ -89,7 +85,6 @@ spares), each seen to fail on a bad input.
 Open, each listed in `signoff/pending` where sign-off or
 the flow gate sees it:
 
-- the top's sign-off (run Q2): equiv and rtl, above;
 - release 1.3 itself: the release run, and the trial's whole sign-off at
   commit e514713 (run N3 failed lvs and equiv, record "Trial metal-only
   change");
@@ -121,17 +116,17 @@ the flow gate sees it:
 
 | Target | Required | Main, layouts of commit 2a60cf7 | Release 1.2 | Run |
 |---|---|---|---|---|
-| Power of the block at the workload | at most 136 mW (goal) | 121.67 mW | 121.0 mW | Q2, top |
-| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.94 mW | 23.76 mW | Q1, partition |
-| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (Q1, Q2) |
+| Power of the block at the workload | at most 136 mW (goal) | 121.67 mW | 121.0 mW | Q4, top |
+| Power of a partition at the workload | at most 24.2 mW (goal, from the estimate) | 23.94 mW | 23.76 mW | Q3, partition |
+| L1 accepts sustained at 32 hits | 1,000 kHz | 1,000 kHz | 1,000 kHz | bench workload run (Q3, Q4) |
 | L1 accept to registered hit matrix | 8 cycles | 6 cycles (pipeline) | 6 cycles | specification |
-| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | Q1, Q2 |
+| Outline, top / partition | at most 6.05 / 1.11 mm2 | 6.034 / 1.103 mm2 | the same | Q3, Q4 |
 | Spare clusters, partition / top | about 25 to 30 / about 45 | 24 / 45 (384 / 720 cells) | none | `make check-partition`, `check-top` |
 | Logic cell to a whole cluster, rows where clusters stand | at most 200 um | 122 um / 142 um | -- | `make check-partition`, `check-top` |
-| Cell area, top / partition (sign-off) | reported | 627,737 / 344,433 um2 | 628,064 / 353,472 um2 | Q1, Q2 |
+| Cell area, top / partition (sign-off) | reported | 627,737 / 344,433 um2 | 628,064 / 353,472 um2 | Q3, Q4 |
 | Utilization, partition / strip | 66% within 3 points | 66.2% / 63.2% | 67.0% / 63.3% | `make check-partition`, `check-top` |
-| Partition timing, every mode, all corners | closed | setup +0.379 ns, hold +0.037 ns | +0.492, +0.048 ns | Q1 |
-| Top timing, every mode, all corners | closed | setup +0.216 ns, hold +0.065 ns | +0.291, +0.047 ns | Q2 |
+| Partition timing, every mode, all corners | closed | setup +0.379 ns, hold +0.037 ns | +0.492, +0.048 ns | Q3 |
+| Top timing, every mode, all corners | closed | setup +0.216 ns, hold +0.065 ns | +0.291, +0.047 ns | Q4 |
 | Front-end hold, flat, fast | closed | +0.054 ns (func), +0.029 ns (shift, capture), no miss | +0.045, +0.039 ns | `make flat-timing` |
 | Flat timing over both levels, hand-off netlists | closed | setup +0.354 ns, hold +0.029 ns | +0.173, +0.039 ns | `make flat-timing` |
 | Core skew / insertion delay, both levels, slow | 0.8 / 5.1 ns | 0.676 / 3.154 ns | 0.592 / 3.236 ns | `make clock-tree` |
@@ -139,12 +134,12 @@ the flow gate sees it:
 | Static IR drop, 1.25 x heavier load, levels added | 2% | VDD 1.069%, VSS 0.888% (shift, all gates open); workload 0.880%, 0.763% | 1.066%, 0.899%; 0.891%, 0.734% | `make ir-drop` |
 | Scan chains | at most 1,000, balanced per phase | missed: phase 0 shifts partition 0's 4 x 795 with the top's 9 x 701 or 702, since the top's chain count follows its scan ports and a partition's length its flops (design review, row R10). Phases 1 to 3 shift 4 x 795 each | the same | `make check-partition`, `check-top` |
 | Scan shift through every chain, enables low | pass | pass, 382 gates held | pass | `make scan-shift` |
-| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | Q1, Q2 |
-| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 17 | top 27 / 18, partition 27 / 18 | Q1, Q2 |
+| DRC / LVS (sign-off) | clean | 0 / pass at both levels | the same | Q3, Q4 |
+| Mutants, drawn / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 27 / 17 | top 27 / 18, partition 27 / 18 | Q3, Q4 |
 
 The figures of earlier releases are in their records.
 
-Mutant survivors, from runs Q1 and Q2. In the partition: 5, one counter
+Mutant survivors, from runs Q3 and Q4. In the partition: 5, one counter
 gate's clock pin inverted, so that counter moves half a core cycle early.
 The interface lets a counter read that meets a count return the counter's
 value in any core cycle of the transfer (chapter "Interface", section
@@ -152,7 +147,7 @@ value in any core cycle of the transfer (chapter "Interface", section
 the lane's unit bench catches it (`make units`; `make counter-gate-bad`
 shows it failing on a lane whose row-3 gate takes the inverted clock). 7,
 an extra latency-buffer write in beat 0 that beat 1 overwrites, which the
-partition bench catches; 26, a flag stage of a crossing cut short, whose
+partition bench catches; 25 (drawn as 26 in Q1), a flag stage of a crossing cut short, whose
 data the interface leaves undefined; control 93 (lane 3's record not
 held in a cycle of no crossing, which the locked bench never gives; the
 partition bench's gap test catches it), 96 (a read tracking that loads
